@@ -1,0 +1,20 @@
+// Single-port 64x256 SRAM macro behind a plain enable, write and address interface.
+module sram_64x256 (
+  input  logic           clk,
+  input  logic           ce,
+  input  logic           we,
+  input  logic [5:0]     addr,
+  input  logic [255:0]   wdata,
+  output logic [255:0]   rdata     // valid the cycle after a read, not held
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+// Two-stage synchronizer for a level signal from another clock domain.
+module sync_2ff (
+  input  logic clk,
+  input  logic rst_n,     // synchronous, of the destination domain
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      q      <= 1'b0;
+    end else begin
+      stage1 <= d;
+      q      <= stage1;
+    end
+  end
+
+endmodule
