@@ -1,0 +1,662 @@
+=======================
+Tajumulco-SLC interface
+=======================
+
+``slc_tag_engine`` answers tag and directory requests for one system-cache slice on two request ports, sends clean commands
+to the slice's data arrays, fills and writes back tag lines over AXI, and takes configuration and range commands over
+AHB-Lite. Everything but the AHB side runs on ``clk``. The AHB side runs on ``hclk``, which is asynchronous to it.
+
+This is what is seen at the ports and registers. How the engine is built, its sizes and the throughput figures are in
+the plan, "Tajumulco-SLC tag engine".
+
+Addresses
+=========
+
+A is a 40-bit byte address. The engine works on 64 B lines (L = A[39:6]). The bank is A[7:6]. Each line carries 16 bits of
+tags, granule g (A[5:4] = g) in bits [4g+3:4g]. Tags of the lines of bank b inside one 8 KB region (tag line T = A[39:13])
+are stored in DRAM as one 64 B tag line at ``TAG_BASE + ({T, b} << 6)``. Beat k of that burst is tag word k = A[12:11], and
+field f = A[10:8] of the word holds bits [16f+15:16f].
+
+Ports
+=====
+
+Inputs are sampled and outputs change at the rising edge of their clock. Every valid/ready pair transfers at an edge at which
+both are high. The engine never makes a ready depend on the valid of the same interface, and it holds a valid and its payload
+stable until the transfer. It does not require its neighbours to hold a valid.
+
+Clocks, resets and test (north edge)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz
+   * - ``hclk``
+     - in
+     - 1
+     - Fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset of the ``clk`` domain, active low, asserted asynchronously, released through a synchronizer
+   * - ``hresetn``
+     - in
+     - 1
+     - Reset of the ``hclk`` domain, as ``rst_n``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. 0 in functional use.
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in scan test. The reset pins then drive their domains directly. 0 in functional use.
+   * - ``scan_in``
+     - in
+     - 64
+     - Scan chain inputs, 12 for each bank and 16 for the top
+   * - ``scan_out``
+     - out
+     - 64
+     - Scan chain outputs
+
+Request ports 0 and 1 (west edge, ``clk``)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reqN_valid``
+     - in
+     - 1
+     - Request present
+   * - ``reqN_ready``
+     - out
+     - 1
+     - The port takes a request. Driven from a flop.
+   * - ``reqN_addr``
+     - in
+     - 40
+     - Byte address. A[5:0] are ignored.
+   * - ``reqN_op``
+     - in
+     - 3
+     - Operation, see below
+   * - ``reqN_tags``
+     - in
+     - 16
+     - New tags, used by TAG_WRITE only
+   * - ``reqN_gmask``
+     - in
+     - 4
+     - Granule mask, used by TAG_WRITE only. Bit g selects granule g.
+   * - ``reqN_id``
+     - in
+     - 8
+     - Request ID, returned with the response
+
+Response ports 0 and 1 (west edge, ``clk``)
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rspN_valid``
+     - out
+     - 1
+     - Response present
+   * - ``rspN_ready``
+     - in
+     - 1
+     - The requester takes the response
+   * - ``rspN_id``
+     - out
+     - 8
+     - ID of the request answered
+   * - ``rspN_hit``
+     - out
+     - 1
+     - The line was in the directory
+   * - ``rspN_way``
+     - out
+     - 3
+     - Directory way of the line
+   * - ``rspN_state``
+     - out
+     - 2
+     - 0 invalid, 1 shared, 2 unique. Code 3 is never sent.
+   * - ``rspN_dirty``
+     - out
+     - 1
+     - Dirty bit of the entry
+   * - ``rspN_tags``
+     - out
+     - 16
+     - The line's tags
+   * - ``rspN_err``
+     - out
+     - 1
+     - The operation failed, see errors below
+
+Clean command and completion (east edge, ``clk``)
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``cln_cmd_valid``
+     - out
+     - 1
+     - Clean command present
+   * - ``cln_cmd_ready``
+     - in
+     - 1
+     - The data-array side takes the command
+   * - ``cln_cmd_line``
+     - out
+     - 34
+     - Line address A[39:6]
+   * - ``cln_cmd_way``
+     - out
+     - 3
+     - Directory way that holds, or held, the line
+   * - ``cln_cmd_op``
+     - out
+     - 2
+     - 1 clean (write back, keep), 3 clean and invalidate (write back, drop)
+   * - ``cln_cmd_id``
+     - out
+     - 4
+     - Command ID, 0 to 15
+   * - ``cln_cpl_valid``
+     - in
+     - 1
+     - Completion present
+   * - ``cln_cpl_ready``
+     - out
+     - 1
+     - The engine takes the completion. High whenever the ``clk`` domain is out of reset and initialized.
+   * - ``cln_cpl_id``
+     - in
+     - 4
+     - ID of the completed command
+
+AXI4 manager (south edge, ``clk``)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - Read address handshake
+   * - ``axi_arid``
+     - out
+     - 4
+     - {bank, fill slot}
+   * - ``axi_araddr``
+     - out
+     - 40
+     - Tag-line address, 64 B aligned
+   * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
+     - out
+     - 8, 3, 2
+     - Always 3 (four beats), 4 (16 B), 1 (INCR)
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - Read data handshake. ``axi_rready`` may drop.
+   * - ``axi_rid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``
+     - in
+     - 4, 128, 2, 1
+     - Read data. Beat k carries tag word k.
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1, 1
+     - Write address handshake
+   * - ``axi_awid``
+     - out
+     - 4
+     - Always 0
+   * - ``axi_awaddr``
+     - out
+     - 40
+     - Tag-line address, 64 B aligned
+   * - ``axi_awlen``, ``axi_awsize``, ``axi_awburst``
+     - out
+     - 8, 3, 2
+     - Always 3, 4, 1
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1, 1
+     - Write data handshake
+   * - ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``
+     - out
+     - 128, 16, 1
+     - Write data. Strobes all ones, ``axi_wlast`` on beat 3.
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1, 1
+     - Write response handshake
+   * - ``axi_bid``, ``axi_bresp``
+     - in
+     - 4, 2
+     - Write response
+
+The other AXI4 signals (lock, cache, protection, QoS, region, user) are not ports. The interconnect supplies their defaults.
+
+AHB-Lite subordinate (north edge, ``hclk``)
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - Subordinate select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - Byte address. [1:0] are ignored.
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Only NONSEQ and SEQ start a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - Write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Must be 2 (word). Other sizes get an ERROR response.
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - Previous transfer finished
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - Transfer finished
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+
+Requests and responses
+======================
+
+Every accepted request gets exactly one response, on the same port, with the request's ID. Responses of one port may return
+in any order. The requester keeps IDs unique per port among its outstanding requests. A request is outstanding from its
+acceptance until its response has been taken. The testbench asserts this rule.
+
+Response fields that the table below does not name are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 44 34
+
+   * - Code
+     - Name
+     - Effect
+     - Response
+   * - 0
+     - LOOKUP
+     - None
+     - ``hit``, ``way``, ``state``, ``dirty`` of the entry (all 0 on a miss), the line's tags
+   * - 1
+     - TAG_WRITE
+     - Posted. The granules with ``gmask`` = 1 take the request's tags.
+     - Acknowledged at once from the merge buffer, all fields 0
+   * - 2
+     - ALLOC_SHARED
+     - Hit: state becomes shared, dirty kept. Miss: a way is allocated (see allocation below) and written with state
+       shared and dirty 0.
+     - ``hit`` = the line was present, ``way``, final ``state``, ``dirty``, tags
+   * - 3
+     - ALLOC_UNIQUE
+     - As 2, with state unique
+     - As 2
+   * - 4
+     - SET_DIRTY
+     - Hit: dirty becomes 1. Miss: none.
+     - ``hit``, ``way``, ``state``, ``dirty`` after the operation, tags
+   * - 5
+     - SET_SHARED
+     - Hit: state becomes shared. Miss: none.
+     - ``hit``, ``way``, ``state`` after the operation, ``dirty``, tags
+   * - 6
+     - INVALIDATE
+     - Hit: the entry becomes invalid, dirty data are dropped and no clean command is sent. Miss: none.
+     - ``hit``, ``way``, ``state`` and ``dirty`` before the operation, tags
+   * - 7
+     -
+     - None
+     - ``err`` = 1
+
+Tags returned are the line's current tags, including earlier TAG_WRITEs to that line as stated under where requests meet.
+The tags of a line do not depend on whether the line is in the directory, and allocation and
+invalidation do not change them.
+
+Allocation
+----------
+
+A miss allocates an invalid way first, lowest index first. With no invalid way it takes the PLRU way if that way can be
+chosen, else the lowest-index way that can be chosen. A way cannot be chosen while it has a clean pending or its entry is in
+the allocation-pending state. If no way can be chosen, the allocation waits until one can.
+
+A clean victim (valid, not dirty) is replaced silently. A dirty victim is sent on ``cln_cmd`` as a clean and invalidate of its
+line and way, and the allocation's response waits for that command's completion.
+
+The PLRU state of a set is a 7-bit tree. Node 0 chooses between ways 0 to 3 and 4 to 7, nodes 1 and 2 between the pairs of
+each half, and nodes 3 to 6 between the ways of pairs (0, 1), (2, 3), (4, 5) and (6, 7). A node of 0 points to the lower
+half. The PLRU way is found by following the nodes from node 0. Every port operation that hits and every allocation sets the
+nodes on its way's path to point away from that way. Walker operations leave the PLRU state alone. All nodes are 0 after
+reset.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests meeting on
+     - Outcome
+   * - One line, one port
+     - Request order. Each response reflects every earlier request of that port to that line.
+   * - One line, two ports
+     - Either order, whether in one cycle or not. Each response reflects the state after the requests before it in the
+       order taken. A request accepted after the response of another request has been taken is ordered after that request.
+   * - TAG_WRITE, then a request to the same line
+     - A later request of the same port sees the write. A request of the other port sees it if it was accepted after the
+       write's acknowledgement was sent, and may or may not see it otherwise.
+   * - Two TAG_WRITEs to one line
+     - Per granule, the later write wins. Two in the same cycle from the two ports are applied in either order.
+   * - TAG_WRITE and a merge-buffer entry being drained
+     - The write takes a new entry behind the draining one. The tags end as if the two were applied in acceptance order.
+   * - A request to a line with an older request waiting (for a tag-line fill, a clean completion or an allocation in
+       progress)
+     - It waits behind it. The line takes requests in the order its bank received them.
+   * - A request to a line whose clean is pending (a walker clean or an allocation victim)
+     - It waits for the completion. A line cleaned and invalidated then misses.
+   * - A request to a line being allocated (allocation response not yet sent)
+     - It waits until the allocation's response has been sent. Allocation pending is never seen in a response.
+   * - One directory way with a clean pending
+     - No allocation takes it until the completion.
+   * - Requests to different lines, in one bank slot or one tag line
+     - Order free. Their effects are independent.
+   * - A walker line operation and a request on one line
+     - Either order, as for two ports
+   * - A walk and TAG_WRITEs into the tag lines it touches
+     - Every TAG_WRITE acknowledged before the walk command was written is in DRAM when the walk is done. Later ones may
+       or may not be.
+   * - One write-back entry and a fill of its tag line
+     - The fill's AR waits for the write response of every buffered write-back of that tag line. A tag line being written
+       back is never read from DRAM before its write response.
+   * - One clean-queue entry
+     - An ID is reused only after its completion. A completion for an ID that is not outstanding, including one in the
+       same cycle as its command's transfer, is ignored and counted.
+   * - A WALK_CMD and a walk in progress
+     - The command gets an ERROR response and is ignored.
+
+Clean commands and completions
+==============================
+
+Clean commands come from two sources: walker hits on dirty lines (``cln_cmd_op`` 1 for a clean walk, 3 for a clean and
+invalidate walk) and dirty allocation victims (op 3). Commands are sent in the order in which they reach the clean queue, with
+IDs 0 to 15. The data-array side must answer each command with exactly one completion with its ID, in any order. A line with a
+command outstanding is not touched by the engine until the completion: requests to it wait, and its way is not reallocated.
+
+AXI transfers
+=============
+
+A fill reads one tag line with a four-beat INCR burst of 16 B beats, ``axi_arid`` = {bank, slot}. Up to 16 fills may be
+outstanding, four for each bank. A write-back writes one tag line with a four-beat INCR burst, ``axi_awid`` = 0, all strobes
+set. Write-backs are sent in buffer order and their write responses return in that order. At most one AW is sent ahead of its
+W beats, and no W beat is sent before its AW. Up to 64 write-backs may be outstanding.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Error
+     - Outcome
+   * - R beat with ``axi_rresp`` SLVERR or DECERR
+     - The tag line is not installed. Every request that waited for that fill completes its directory part and responds
+       with ``err`` = 1 and tags 0. A TAG_WRITE that waited for it is lost. ERR_STATUS[7:0] counts one for the burst. The
+       next request to that tag line starts a new fill.
+   * - B with ``axi_bresp`` SLVERR or DECERR
+     - The write-back entry is freed and those tags are lost. ERR_STATUS[15:8] counts one.
+   * - Parity error in a directory entry read by a request
+     - The request has no effect and responds with ``err`` = 1. A TAG_WRITE that meets it is lost, and a walker operation
+       is skipped. ERR_STATUS[23:16] counts one. The entry is left as it is, so its set keeps failing until ``rst_n``
+       clears the directories.
+   * - Completion with an ID not outstanding
+     - Ignored. ERR_STATUS[31:24] counts one.
+   * - Reserved operation code 7
+     - ``err`` = 1 and no effect. Not counted.
+
+A request checks the eight entries of its data-line set when it uses the directory (every code but 1 and 7) and the four
+entries of its tag-line set when it uses the tag line (every code but 7). The counters saturate at 255.
+
+Registers
+=========
+
+The registers are 32 bits wide on ``hclk`` and are accessed with word transfers only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 9 64
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x534C_4301
+   * - 0x04
+     - STATUS
+     - RO
+     - [0] core ready: the ``clk`` domain is out of reset and the banks are initialized. [1] walker busy. [2] walk done,
+       set when a walk ends and cleared by the next accepted command.
+   * - 0x08
+     - TAG_BASE_LO
+     - RW
+     - TAG_BASE[31:6] in [31:6]. [5:0] read 0.
+   * - 0x0C
+     - TAG_BASE_HI
+     - RW
+     - TAG_BASE[39:32] in [7:0]
+   * - 0x10
+     - SLICE_MASK
+     - RW
+     - Mask of A[39:13] in [26:0]
+   * - 0x14
+     - SLICE_MATCH
+     - RW
+     - Value of A[39:13] in [26:0]
+   * - 0x18
+     - WALK_START_LO
+     - RW
+     - A[31:6] in [31:6]
+   * - 0x1C
+     - WALK_START_HI
+     - RW
+     - A[39:32] in [7:0]
+   * - 0x20
+     - WALK_END_LO
+     - RW
+     - A[31:6] in [31:6], exclusive
+   * - 0x24
+     - WALK_END_HI
+     - RW
+     - A[39:32] in [7:0]
+   * - 0x28
+     - WALK_CMD
+     - WO
+     - [1:0] command: 1 clean, 2 invalidate, 3 clean and invalidate. Writing 0 does nothing. Reads 0.
+   * - 0x2C
+     - ERR_STATUS
+     - RW1C
+     - [7:0] AXI read errors, [15:8] AXI write errors, [23:16] parity errors, [31:24] stray completions. Writing a 1 to
+       any bit of a field clears that field.
+
+Unlisted bits read 0. Every register resets to 0, except ID.
+
+Access rules
+------------
+
+- Reads are answered OKAY with zero wait states.
+- Writes are answered OKAY with zero wait states. The crossing to ``clk`` is posted with held data.
+- A transfer with ``ahb_hsize`` other than 2 gets the two-cycle ERROR response and has no effect.
+- Configuration writes (0x08 to 0x24) and WALK_CMD writes need the ``clk`` domain. While STATUS[0] reads 0 they get the
+  two-cycle ERROR response and change nothing.
+- A WALK_CMD write of 1, 2 or 3 while STATUS[1] reads 1 gets the two-cycle ERROR response and is ignored. The ``hclk`` side
+  holds STATUS[1] at 1 from an accepted command until the walk ends, so two commands can never overlap.
+- Writes to ID, STATUS and unlisted offsets are ignored and answered OKAY. Unlisted offsets read 0.
+- A configuration write sends the whole configuration to ``clk``, so the ``clk`` side always ends with the last value
+  written to every register.
+- ERR_STATUS counts in the ``clk`` domain and is sampled across. A read shows the counts as they were at most 8 ``hclk``
+  cycles earlier, and a clear shows in reads within 8 ``hclk`` cycles. An error in the cycle in which a clear arrives is kept.
+  A clear written while STATUS[0] reads 0 is answered OKAY and does nothing.
+
+Walks
+-----
+
+A command walks the lines in [WALK_START, WALK_END) whose A[39:13] satisfies (A[39:13] & SLICE_MASK) == SLICE_MATCH. A range
+with WALK_END at or below WALK_START is empty and is done at once. The range and the slice fields are taken when the command
+starts, so later configuration writes do not change a running walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Command
+     - Each line in the range
+     - Each tag line the range touches
+   * - 1 clean
+     - Dirty hit: clean command (op 1), dirty becomes 0
+     - Resident and dirty: written back, stays valid and becomes clean
+   * - 2 invalidate
+     - Hit: entry invalid, dirty data dropped, no command
+     - Resident: dirty words written back, then invalidated
+   * - 3 clean and invalidate
+     - Dirty hit: clean command (op 3), entry invalid. Clean hit: entry invalid.
+     - As 2
+
+The tag-line rule holds also for a tag line that the range covers only in part, so tags of lines outside the range are
+never lost.
+
+A walk is done, STATUS[1] falls and STATUS[2] sets, only after every line and tag-line operation of the walk has left the
+banks, every clean command of the walk has completed, and the write-back buffer is empty with every write response received,
+including write-backs buffered before the walk started. When a walk is done, memory holds the current tags of every tag line
+the range touches. Port traffic that keeps evicting dirty tag lines during a walk delays done.
+
+Resets
+======
+
+No port takes a transfer while the logic behind it is in reset or initializing. Each crossing between the domains is reset at
+both ends when either reset is asserted, so neither reset alone ever makes a command or a configuration transfer.
+
+``rst_n`` alone
+---------------
+
+While ``rst_n`` is low and until the banks have cleared their directories and the configuration has been sent across again,
+``reqN_ready``, ``cln_cpl_ready``, ``axi_rready`` and ``axi_bready`` are 0, and ``rspN_valid``, ``cln_cmd_valid``,
+``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are 0. The clear takes 256 cycles after the two-cycle synchronizer has
+released, so ``reqN_ready`` is first high at least 258 and at most 300 core cycles after ``rst_n`` rises, with ``hclk`` running. A
+request in the first cycle after ``rst_n`` rises is not taken.
+
+Everything in flight on the ``clk`` side is discarded:
+
+- requests accepted and not answered get no response,
+- acknowledged TAG_WRITEs still in the merge buffer are lost,
+- the tag cache and the write-back buffer are lost, not written back,
+- clean commands and AXI transfers in flight are abandoned, which is safe only because their neighbours reset with ``rst_n``,
+- a running walk stops. STATUS[1] and STATUS[2] read 0.
+
+On the ``hclk`` side the registers keep their values and reads stay OKAY. STATUS[0] and ERR_STATUS read 0. Configuration and
+WALK_CMD writes get ERROR until STATUS[0] reads 1. A command that had not yet reached ``clk`` is dropped. After ``rst_n``
+releases, the ``clk`` side takes the whole configuration again from the AHB registers. If ``hresetn`` is asserted at that
+time, the ``clk`` side keeps the reset values, which are the registers' own.
+
+``hresetn`` alone
+-----------------
+
+The AHB registers return to their reset values and read so. The ``clk`` side keeps working with the last configuration until
+the next configuration write, which sends the whole configuration and so replaces every ``clk``-side value. Request,
+response, clean and AXI traffic go on unchanged, and so does a running walk.
+
+A command or a clear that had not yet reached ``clk`` when ``hresetn`` was asserted is dropped. One that had reached it takes
+effect. After ``hresetn`` releases, STATUS[0] reads 0 until the ``clk`` side's state has crossed over, at most 3 ``hclk``
+cycles, and writes that need the ``clk`` domain get ERROR until then. STATUS[1] then shows a walk still running, and
+STATUS[2] sets when it ends. ERR_STATUS reads 0 until the first sample after the reset arrives, and then the counts kept on
+the ``clk`` side.
+
+Both resets
+-----------
+
+Asserted together, the two resets act as ``rst_n`` alone with the registers also returned to their reset values.
+
+Integration rules
+=================
+
+- The neighbours on the request, response, clean and AXI ports reset with ``rst_n``. A neighbour that kept an open burst,
+  an outstanding read or an outstanding clean across ``rst_n`` would mix old transfers with new ones.
+- The AHB manager resets with ``hresetn``.
+- Each requester keeps its IDs unique per port among its outstanding requests.
+- The memory side returns the four beats of each read burst without interleaving beats of another read burst.
+- The data-array side answers every clean command exactly once.
+- ``TAG_BASE`` is written after ``rst_n`` and before the first request, and not changed while tag lines are held.
+  ``SLICE_MASK`` and ``SLICE_MATCH`` describe this slice's 8 KB regions.
+- Requests carry lines of this slice. The engine does not check slice membership of requests.
+- ``scan_en`` and ``test_mode`` are 0 in functional use.

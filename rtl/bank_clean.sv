@@ -1,0 +1,193 @@
+// Clean commands toward the top's clean queue and the table of cleans still waiting for completion.
+module bank_clean
+  import slc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // QUERIES FOR THE DECISION
+  input  logic [BANK_LINE_W-1:0]        s2_line,
+  input  logic [SET_W-1:0]              s2_set,
+  output logic                          line_pending,
+  output logic [BANK_CLEAN_W-1:0]       line_tag,
+  output logic [WAYS-1:0]               way_pending,
+
+  // NEW CLEAN FROM THE DECISION
+  input  logic                          push_valid,
+  input  logic [BANK_LINE_W-1:0]        push_line,
+  input  logic [WAY_W-1:0]              push_way,
+  input  logic [1:0]                    push_op,
+  output logic [BANK_CLEAN_W-1:0]       push_tag,
+
+  // CLEAN PORT
+  output logic                          cln_valid,
+  input  logic                          cln_ready,
+  output logic [BANK_LINE_W-1:0]        cln_line,
+  output logic [WAY_W-1:0]              cln_way,
+  output logic [1:0]                    cln_op,
+  output logic [BANK_CLEAN_W-1:0]       cln_tag,
+  input  logic                          cpl_valid,
+  input  logic [BANK_CLEAN_W-1:0]       cpl_tag,
+
+  // COMPLETION EVENT AND ROOM
+  output logic                          done_valid,
+  output logic [BANK_CLEAN_W-1:0]       done_tag,
+  output logic [2:0]                    fifo_free,
+  output logic [3:0]                    table_free,
+  output logic                          any_pending
+);
+
+  localparam int N     = PENDING_CLEANS;
+  localparam int DEPTH = CLEAN_FIFO_DEPTH - 1;   // the port register is the fourth entry
+
+  // PENDING TABLE
+  logic [N-1:0]                    pend_valid;
+  logic [N-1:0][BANK_LINE_W-1:0]   pend_line;
+  logic [N-1:0][WAY_W-1:0]         pend_way;
+  logic [N-1:0]                    live;
+  logic [N-1:0]                    line_hits;
+
+  // COMMAND FIFO
+  logic [DEPTH-1:0][BANK_LINE_W-1:0]  fifo_line;
+  logic [DEPTH-1:0][WAY_W-1:0]        fifo_way;
+  logic [DEPTH-1:0][1:0]              fifo_op;
+  logic [DEPTH-1:0][BANK_CLEAN_W-1:0] fifo_tag;
+  logic [1:0]                         fifo_head;
+  logic [1:0]                         fifo_tail;
+  logic [1:0]                         fifo_count;
+  logic                               fifo_pop;
+  logic                               cpl_seen;
+  logic [BANK_CLEAN_W-1:0]            cpl_seen_tag;
+
+  // COMPLETION REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_seen <= 1'b0;
+    end else begin
+      cpl_seen <= cpl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cpl_seen_tag <= cpl_tag;
+  end
+
+  // A stray completion frees nothing and wakes nobody.
+  assign done_valid = cpl_seen & pend_valid[cpl_seen_tag];
+  assign done_tag   = cpl_seen_tag;
+
+  // QUERIES
+  // The entry that completes this cycle no longer counts, so nothing parks on a finished clean.
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      live[i]      = pend_valid[i] & ~(cpl_seen & (cpl_seen_tag == i[BANK_CLEAN_W-1:0]));
+      line_hits[i] = live[i] & (pend_line[i] == s2_line);
+    end
+  end
+
+  always_comb begin
+    line_tag    = '0;
+    way_pending = '0;
+    for (int i = 0; i < N; i++) begin
+      if (line_hits[i]) begin
+        line_tag = i[BANK_CLEAN_W-1:0];
+      end
+      if (live[i] && ((pend_line[i][7:0] ^ pend_line[i][15:8]) == s2_set)) begin
+        way_pending[pend_way[i]] = 1'b1;
+      end
+    end
+  end
+
+  assign line_pending = |line_hits;
+
+  always_comb begin
+    push_tag = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (!pend_valid[i]) begin
+        push_tag = i[BANK_CLEAN_W-1:0];
+      end
+    end
+  end
+
+  // TABLE UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        if (push_valid && (push_tag == i[BANK_CLEAN_W-1:0])) begin
+          pend_valid[i] <= 1'b1;
+        end else if (done_valid && (done_tag == i[BANK_CLEAN_W-1:0])) begin
+          pend_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (push_valid && (push_tag == i[BANK_CLEAN_W-1:0])) begin
+        pend_line[i] <= push_line;
+        pend_way[i]  <= push_way;
+      end
+    end
+  end
+
+  // FIFO
+  assign fifo_pop = !cln_valid && (fifo_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_head  <= '0;
+      fifo_tail  <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (push_valid) begin
+        fifo_tail <= (fifo_tail == 2'(DEPTH - 1)) ? 2'd0 : fifo_tail + 2'd1;
+      end
+      if (fifo_pop) begin
+        fifo_head <= (fifo_head == 2'(DEPTH - 1)) ? 2'd0 : fifo_head + 2'd1;
+      end
+      fifo_count <= fifo_count + {1'b0, push_valid} - {1'b0, fifo_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      fifo_line[fifo_tail] <= push_line;
+      fifo_way[fifo_tail]  <= push_way;
+      fifo_op[fifo_tail]   <= push_op;
+      fifo_tag[fifo_tail]  <= push_tag;
+    end
+  end
+
+  // PORT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cln_valid <= 1'b0;
+    end else begin
+      cln_valid <= fifo_pop | (cln_valid & ~cln_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      cln_line <= fifo_line[fifo_head];
+      cln_way  <= fifo_way[fifo_head];
+      cln_op   <= fifo_op[fifo_head];
+      cln_tag  <= fifo_tag[fifo_head];
+    end
+  end
+
+  // ROOM
+  always_comb begin
+    table_free = 4'(N);
+    for (int i = 0; i < N; i++) begin
+      table_free = table_free - {3'b000, pend_valid[i]};
+    end
+  end
+
+  assign fifo_free   = 3'(CLEAN_FIFO_DEPTH) - {1'b0, fifo_count} - {2'b00, cln_valid};
+  assign any_pending = (|pend_valid) | cln_valid | (fifo_count != 2'd0);
+
+endmodule
