@@ -18,8 +18,8 @@ package slc_pkg;
 
   // TOP PARAMETERS
   localparam int NUM_BANKS     = 4;
-  localparam int BANK_CHAINS   = 10;
-  localparam int TOP_CHAINS    = 12;
+  localparam int BANK_CHAINS   = 12;
+  localparam int TOP_CHAINS    = 16;
   localparam int SCAN_CHAINS   = NUM_BANKS * BANK_CHAINS + TOP_CHAINS;
   localparam int FILL_SLOTS    = 4;
   localparam int CLEAN_IDS     = 16;
@@ -65,5 +65,82 @@ package slc_pkg;
   localparam logic [1:0] WALK_CLEAN     = 2'd1;
   localparam logic [1:0] WALK_INV       = 2'd2;
   localparam logic [1:0] WALK_CLEAN_INV = 2'd3;
+
+  // BANK STRUCTURE
+  localparam int WAYS             = 8;
+  localparam int TWAYS            = 4;
+  localparam int SETS             = 256;
+  localparam int TSETS            = 32;
+  localparam int PARITY_W         = 5;
+  localparam int REPLAY_ENTRIES   = 8;
+  localparam int REPLAY_W         = 3;
+  localparam int CLEAN_FIFO_DEPTH = 4;
+  localparam int PENDING_CLEANS   = 8;
+  localparam int PLRU_GROUP       = 16;  // sets behind one clock gate
+  localparam int TS_ADDR_W        = 8;   // {tag-line set, way, word[0]}
+
+  // DATA-LINE DIRECTORY ENTRY
+  localparam int DENTRY_W      = 32;
+  localparam int DENTRY_DATA_W = 27;   // address tag, state, dirty
+  localparam int DE_STATE      = 24;
+  localparam int DE_DIRTY      = 26;
+  localparam int DE_PARITY     = 27;
+
+  // TAG-LINE DIRECTORY ENTRY
+  localparam int TENTRY_W      = 46;
+  localparam int TENTRY_DATA_W = 32;   // tag-line number, valid, word-dirty
+  localparam int TENTRY_USED_W = 37;   // with parity; the rest is written zero
+  localparam int TE_VALID      = 27;
+  localparam int TE_WDIRTY     = 28;
+  localparam int TE_PARITY     = 32;
+
+  // PIPELINE OPERATION KINDS
+  localparam logic [2:0] PK_REQUEST = 3'd0;
+  localparam logic [2:0] PK_FILL    = 3'd1;   // tag-store write of one fill beat
+  localparam logic [2:0] PK_EVICT   = 3'd2;   // tag-store read of one evict beat
+  localparam logic [2:0] PK_INSTALL = 3'd3;
+  localparam logic [2:0] PK_FINISH  = 3'd4;   // last step of a tag-line clean
+
+  // REPLAY WAIT REASONS
+  localparam logic [2:0] WAIT_NONE     = 3'd0;
+  localparam logic [2:0] WAIT_SLOT     = 3'd1;
+  localparam logic [2:0] WAIT_ANY_SLOT = 3'd2;
+  localparam logic [2:0] WAIT_CLEAN    = 3'd3;
+  localparam logic [2:0] WAIT_ENGINE   = 3'd4;
+  localparam logic [2:0] WAIT_WAY      = 3'd5;
+
+  // FILL SLOT STATES
+  localparam logic [2:0] SLOT_FREE       = 3'd0;
+  localparam logic [2:0] SLOT_EVICT_WAIT = 3'd1;
+  localparam logic [2:0] SLOT_EVICTING   = 3'd2;
+  localparam logic [2:0] SLOT_REQUEST    = 3'd3;
+  localparam logic [2:0] SLOT_DATA       = 3'd4;
+  localparam logic [2:0] SLOT_INSTALL    = 3'd5;
+  localparam logic [2:0] SLOT_INSTALLING = 3'd6;
+  localparam logic [2:0] SLOT_DONE       = 3'd7;
+
+  // TOP SIZES
+  localparam int RSP_CREDITS   = 10;  // response FIFO entries per port
+  localparam int RSP_W         = ID_W + 1 + WAY_W + 2 + 1 + TAGS_W + 1;
+  localparam int WB_LINES      = 64;
+  localparam int WB_INDEX_W    = 6;
+
+  // CONFIGURATION CROSSING, HCLK TO CLK
+  localparam int CFG_TAG_BASE    = 0;     // A[39:6], 34 bits
+  localparam int CFG_SLICE_MASK  = 34;
+  localparam int CFG_SLICE_MATCH = 61;
+  localparam int CFG_WALK_START  = 88;    // A[39:6]
+  localparam int CFG_WALK_END    = 122;   // A[39:6], exclusive
+  localparam int CFG_COMMAND     = 156;   // 2 bits, 0 when none
+  localparam int CFG_SEQUENCE    = 158;   // flips with every command
+  localparam int CFG_CLEAR       = 159;   // ERR_STATUS bits to clear
+  localparam int CONFIG_W        = 191;
+
+  // STATUS CROSSING, CLK TO HCLK
+  localparam int STS_BUSY        = 0;
+  localparam int STS_DONE        = 1;
+  localparam int STS_SEQUENCE    = 2;
+  localparam int STS_ERRORS      = 3;     // ERR_STATUS image, 32 bits
+  localparam int STATUS_W        = 35;
 
 endpackage
