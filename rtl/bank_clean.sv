@@ -6,17 +6,22 @@ module bank_clean
   input  logic                          rst_n,
 
   // QUERIES FOR THE DECISION
-  input  logic [BANK_LINE_W-1:0]        s2_line,
-  input  logic [SET_W-1:0]              s2_set,
+  input  logic [ADDR_TAG_W-1:0]         s1_tag,
+  input  logic [SET_W-1:0]              s1_set,
+  input  logic                          ahead_same_line,
+  input  logic                          ahead_same_set,
+  input  logic [WAYS-1:0]               hit_before,     // directory hits without the write of the operation ahead
   output logic                          line_pending,
   output logic [BANK_CLEAN_W-1:0]       line_tag,
   output logic [WAYS-1:0]               way_pending,
 
   // NEW CLEAN FROM THE DECISION
   input  logic                          push_valid,
-  input  logic [BANK_LINE_W-1:0]        push_line,
+  input  logic [ADDR_TAG_W-1:0]         push_addr,  // line A[39:16]; the set is the decision stage's
+  input  logic [SET_W-1:0]              push_set,
   input  logic [WAY_W-1:0]              push_way,
   input  logic [1:0]                    push_op,
+  input  logic                          push_victim,    // the line is the victim of an allocation
   output logic [BANK_CLEAN_W-1:0]       push_tag,
 
   // CLEAN PORT
@@ -42,20 +47,25 @@ module bank_clean
 
   // PENDING TABLE
   logic [N-1:0]                    pend_valid;
-  logic [N-1:0][BANK_LINE_W-1:0]   pend_line;
+  logic [N-1:0][ADDR_TAG_W-1:0]    pend_tag;
+  logic [N-1:0][SET_W-1:0]         pend_set;
   logic [N-1:0][WAY_W-1:0]         pend_way;
   logic [N-1:0]                    live;
+  logic [N-1:0]                    line_same;
+  logic [N-1:0]                    set_same;
+  logic [N-1:0]                    set_same_now;
+  logic [N-1:0]                    by_victim;
   logic [N-1:0]                    line_hits;
 
   // COMMAND FIFO
-  logic [DEPTH-1:0][BANK_LINE_W-1:0]  fifo_line;
-  logic [DEPTH-1:0][WAY_W-1:0]        fifo_way;
+  // The line and way of a command are read from the table, which keeps them until the completion.
   logic [DEPTH-1:0][1:0]              fifo_op;
   logic [DEPTH-1:0][BANK_CLEAN_W-1:0] fifo_tag;
   logic [1:0]                         fifo_head;
   logic [1:0]                         fifo_tail;
   logic [1:0]                         fifo_count;
   logic                               fifo_pop;
+  logic [BANK_CLEAN_W-1:0]            head_tag;
   logic                               cpl_seen;
   logic [BANK_CLEAN_W-1:0]            cpl_seen_tag;
 
@@ -77,11 +87,32 @@ module bank_clean
   assign done_tag   = cpl_seen_tag;
 
   // QUERIES
+  // Lines and sets are compared with the read stage. An entry pushed at the same edge holds the line
+  // of the operation ahead, or its allocation victim, which is in the way the victim had in the
+  // operation's own directory read.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (push_valid && (push_tag == i[BANK_CLEAN_W-1:0])) begin
+        line_same[i] <= ahead_same_line;
+        set_same[i]  <= ahead_same_set;
+        by_victim[i] <= push_victim;
+      end else begin
+        line_same[i] <= set_same_now[i] && (pend_tag[i] == s1_tag);
+        set_same[i]  <= set_same_now[i];
+        by_victim[i] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_set
+    assign set_same_now[i] = pend_set[i] == s1_set;
+  end
+
   // The entry that completes this cycle no longer counts, so nothing parks on a finished clean.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       live[i]      = pend_valid[i] & ~(cpl_seen & (cpl_seen_tag == i[BANK_CLEAN_W-1:0]));
-      line_hits[i] = live[i] & (pend_line[i] == s2_line);
+      line_hits[i] = live[i] & (by_victim[i] ? (set_same[i] & hit_before[pend_way[i]]) : line_same[i]);
     end
   end
 
@@ -92,7 +123,7 @@ module bank_clean
       if (line_hits[i]) begin
         line_tag = i[BANK_CLEAN_W-1:0];
       end
-      if (live[i] && ((pend_line[i][7:0] ^ pend_line[i][15:8]) == s2_set)) begin
+      if (live[i] && set_same[i]) begin
         way_pending[pend_way[i]] = 1'b1;
       end
     end
@@ -127,7 +158,8 @@ module bank_clean
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       if (push_valid && (push_tag == i[BANK_CLEAN_W-1:0])) begin
-        pend_line[i] <= push_line;
+        pend_tag[i]  <= push_addr;
+        pend_set[i]  <= push_set;
         pend_way[i]  <= push_way;
       end
     end
@@ -135,6 +167,7 @@ module bank_clean
 
   // FIFO
   assign fifo_pop = !cln_valid && (fifo_count != 2'd0);
+  assign head_tag = fifo_tag[fifo_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,10 +187,8 @@ module bank_clean
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      fifo_line[fifo_tail] <= push_line;
-      fifo_way[fifo_tail]  <= push_way;
-      fifo_op[fifo_tail]   <= push_op;
-      fifo_tag[fifo_tail]  <= push_tag;
+      fifo_op[fifo_tail]  <= push_op;
+      fifo_tag[fifo_tail] <= push_tag;
     end
   end
 
@@ -172,10 +203,10 @@ module bank_clean
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      cln_line <= fifo_line[fifo_head];
-      cln_way  <= fifo_way[fifo_head];
+      cln_line <= {pend_tag[head_tag], pend_set[head_tag] ^ pend_tag[head_tag][7:0]};
+      cln_way  <= pend_way[head_tag];
       cln_op   <= fifo_op[fifo_head];
-      cln_tag  <= fifo_tag[fifo_head];
+      cln_tag  <= head_tag;
     end
   end
 

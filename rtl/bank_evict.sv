@@ -49,9 +49,13 @@ module bank_evict
   output logic [1:0]                    evict_beat,
   output logic [WORD_W-1:0]             evict_data,
 
+  // TAG-LINE MATCH FOR THE DECISION
+  input  logic [TLINE_W-1:0]            s1_tline,
+  input  logic                          ahead_same_tline,
+  output logic                          busy_same_tline,   // the job is on the decision stage's tag line
+
   // STATUS
   output logic                          busy,
-  output logic [TLINE_W-1:0]            busy_tline,
   output logic [TSET_W-1:0]             busy_tset,
   output logic [TWAY_W-1:0]             busy_tway
 );
@@ -169,9 +173,20 @@ module bank_evict
   assign finish_src   = src;
   assign finish_id    = id;
 
+  // TAG-LINE MATCH
+  // Compared with the read stage against the job that holds the engine at the next edge.
+  always_ff @(posedge clk) begin
+    if (!active && start_clean) begin
+      busy_same_tline <= ahead_same_tline;
+    end else if (slot_take) begin
+      busy_same_tline <= slot_tline == s1_tline;
+    end else begin
+      busy_same_tline <= tline == s1_tline;
+    end
+  end
+
   // STATUS
   assign busy       = active;
-  assign busy_tline = tline;
   assign busy_tset  = tset;
   assign busy_tway  = tway;
 

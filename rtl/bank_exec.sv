@@ -1,4 +1,4 @@
-// Decision stage of the bank pipeline: hit, park or complete, directory updates and the response register.
+// Decision stage of the bank pipeline: hit, park or complete, directory updates, tag-store result and the response register.
 module bank_exec
   import slc_pkg::*;
 (
@@ -10,6 +10,8 @@ module bank_exec
   input  logic [2:0]                        s2_kind,
   input  logic [3:0]                        s2_op,
   input  logic [BANK_LINE_W-1:0]            s2_line,
+  input  logic [TAGS_W-1:0]                 s2_tags,
+  input  logic [GMASK_W-1:0]                s2_gmask,
   input  logic [1:0]                        s2_src,
   input  logic [ID_W-1:0]                   s2_id,
   input  logic                              s2_replay,
@@ -19,7 +21,6 @@ module bank_exec
   input  logic                              s2_ts_read,
   input  logic [TWAY_W-1:0]                 s2_ts_way,
   input  logic                              s2_ts_half,
-  input  logic [SET_W-1:0]                  s2_set,
   input  logic [TSET_W-1:0]                 s2_tset,
 
   // DATA-LINE DIRECTORY
@@ -40,7 +41,7 @@ module bank_exec
   input  logic [TWAYS-1:0]                  tdir_hit,
   input  logic [TWAYS-1:0]                  tdir_parity_bad,
   input  logic [TWAYS-1:0]                  tdir_valid,
-  input  logic [TWAYS-1:0][TLINE_W-1:0]     tdir_tline,
+  input  logic [TWAYS-1:0][TLINE_W-1:TSET_W] tdir_tline,
   input  logic [TWAYS-1:0][3:0]             tdir_wdirty,
   input  logic [TWAYS-2:0]                  tplru_bits,
   input  logic [1:0][WORD_W-1:0]            ts_word,
@@ -51,7 +52,10 @@ module bank_exec
   output logic [3:0]                        tdir_wr_wdirty,
   output logic                              tplru_wr_valid,
   output logic [TWAYS-2:0]                  tplru_wr_bits,
-  output logic [1:0]                        merge_valid,
+  output logic [1:0]                        merge_valid,      // registered: the tag store reads the word now
+  output logic [2:0]                        merge_field,
+  output logic [TAGS_W-1:0]                 merge_tags,
+  output logic [GMASK_W-1:0]                merge_gmask,
 
   // REPLAY QUEUE
   input  logic [REPLAY_ENTRIES-1:0]         replay_line_match,
@@ -70,9 +74,10 @@ module bank_exec
   input  logic [WAYS-1:0]                   clean_way_pending,
   input  logic [BANK_CLEAN_W-1:0]           clean_push_tag,
   output logic                              clean_push,
-  output logic [BANK_LINE_W-1:0]            clean_push_line,
+  output logic [ADDR_TAG_W-1:0]             clean_push_addr,
   output logic [WAY_W-1:0]                  clean_push_way,
   output logic [1:0]                        clean_push_op,
+  output logic                              clean_push_victim,
 
   // FILL SLOTS
   input  logic                              fill_line_busy,
@@ -85,17 +90,15 @@ module bank_exec
   output logic                              fill_alloc,
   output logic [TWAY_W-1:0]                 fill_alloc_tway,
   output logic                              fill_alloc_dirty,
-  output logic [TLINE_W-1:0]                fill_alloc_victim,
+  output logic [TLINE_W-1:TSET_W]           fill_alloc_victim,   // above the set bits
   output logic                              install_done,
 
   // EVICTION ENGINE
   input  logic                              engine_busy,
-  input  logic [TLINE_W-1:0]                engine_tline,
+  input  logic                              engine_same_tline,
   input  logic [TSET_W-1:0]                 engine_tset,
   input  logic [TWAY_W-1:0]                 engine_tway,
   output logic                              engine_start,
-  output logic                              engine_load,
-  output logic [WORD_W-1:0]                 engine_data,
   output logic                              finish_done,
 
   // RESPONSE PINS
@@ -108,7 +111,8 @@ module bank_exec
   output logic                              rsp_dirty,
   output logic [TAGS_W-1:0]                 rsp_tags,
   output logic                              rsp_err,
-  output logic                              parity_err
+  output logic                              parity_err,
+  output logic                              result_busy     // a response waits for its tags
 );
 
   // OPERATION CLASS
@@ -140,8 +144,6 @@ module bank_exec
   logic                       thit;
   logic [TWAY_W-1:0]          thit_way;
   logic                       tags_ready;
-  logic [WORD_W-1:0]          word;
-  logic [TAGS_W-1:0]          line_tags;
   logic                       tdir_bad;
   logic                       engine_on_line;
   logic [TWAYS-1:0]           engine_way;
@@ -156,6 +158,7 @@ module bank_exec
   logic                       tag_alloc;
 
   // RESPONSE
+  logic [1:0]                 merge;
   logic                       respond;
   logic                       rsp_full;
   logic                       rsp_tags_on;
@@ -170,6 +173,20 @@ module bank_exec
   logic [WAY_W-1:0]           plru_way;
   logic                       tplru_touch;
   logic [TWAY_W-1:0]          tplru_way;
+
+  // TAG-STORE RESULT STAGE
+  logic                       s3_respond;
+  logic [1:0]                 s3_src;
+  logic [ID_W-1:0]            s3_id;
+  logic                       s3_hit;
+  logic [WAY_W-1:0]           s3_way;
+  logic [1:0]                 s3_state;
+  logic                       s3_dirty;
+  logic                       s3_err;
+  logic                       s3_tags_on;
+  logic                       s3_half;
+  logic [2:0]                 s3_field;
+  logic [WORD_W-1:0]          s3_word;
 
   // TREE PLRU
   // A node bit of 0 points the victim to the lower half; a touch points every node on its path away.
@@ -277,9 +294,7 @@ module bank_exec
   assign thit           = |tdir_hit;
   assign tags_ready     = s2_ts_read && tdir_hit[s2_ts_way];
   assign tdir_bad       = |tdir_parity_bad;
-  assign engine_on_line = engine_busy && (engine_tline == s2_tline);
-  assign word           = ts_word[s2_ts_half];
-  assign line_tags      = tags_ready ? word[{s2_line[2:0], 4'b0000} +: TAGS_W] : '0;
+  assign engine_on_line = engine_busy && engine_same_tline;
 
   always_comb begin
     engine_way = '0;
@@ -363,15 +378,15 @@ module bank_exec
     tdir_wr_wdirty     = tdir_wdirty[thit_way];
     tplru_touch        = 1'b0;
     tplru_way          = thit_way;
-    merge_valid        = '0;
+    merge              = '0;
     fill_alloc         = 1'b0;
     install_done       = 1'b0;
     clean_push         = 1'b0;
-    clean_push_line    = s2_line;
+    clean_push_addr    = s2_line[BANK_LINE_W-1:8];
     clean_push_way     = hit_way;
     clean_push_op      = CLN_CLEAN;
+    clean_push_victim  = 1'b0;
     engine_start       = 1'b0;
-    engine_load        = 1'b0;
     finish_done        = 1'b0;
 
     if (s2_valid) begin
@@ -395,10 +410,6 @@ module bank_exec
           tdir_wr_wdirty     = '0;
           finish_done        = 1'b1;
           respond            = 1'b1;
-        end
-
-        PK_EVICT: begin
-          engine_load = 1'b1;
         end
 
         PK_REQUEST: begin
@@ -451,7 +462,7 @@ module bank_exec
                   rsp_err_d   = 1'b0;
                   plru_touch  = 1'b0;
                   if (!s2_fill_err) begin
-                    merge_valid[s2_ts_half] = 1'b1;
+                    merge[s2_ts_half] = 1'b1;
                     if (!tdir_wdirty[thit_way][word_index]) begin
                       tdir_wr_valid              = 1'b1;
                       tdir_wr_wdirty[word_index] = 1'b1;
@@ -487,16 +498,17 @@ module bank_exec
                     plru_way     = victim;
                     rsp_way_d    = victim;
                     if (victim_dirty) begin
-                      dir_wr_state    = ST_PENDING;
-                      clean_push      = 1'b1;
-                      clean_push_line = {dir_tag[victim], s2_set ^ dir_tag[victim][7:0]};
-                      clean_push_way  = victim;
-                      clean_push_op   = CLN_CLEAN_INV;
-                      respond         = 1'b0;
-                      park            = 1'b1;
-                      park_owner      = 1'b1;
-                      park_wait       = WAIT_CLEAN;
-                      park_wait_index = clean_push_tag;
+                      dir_wr_state      = ST_PENDING;
+                      clean_push        = 1'b1;
+                      clean_push_addr   = dir_tag[victim];
+                      clean_push_way    = victim;
+                      clean_push_op     = CLN_CLEAN_INV;
+                      clean_push_victim = 1'b1;
+                      respond           = 1'b0;
+                      park              = 1'b1;
+                      park_owner        = 1'b1;
+                      park_wait         = WAIT_CLEAN;
+                      park_wait_index   = clean_push_tag;
                     end else begin
                       dir_wr_state = alloc_state;
                       rsp_state_d  = alloc_state;
@@ -598,33 +610,63 @@ module bank_exec
   assign tplru_wr_valid = tplru_touch;
   assign tplru_wr_bits  = plru4_touch(tplru_bits, tplru_way);
 
-  // FILL SLOT AND ENGINE
+  // FILL SLOT
   assign fill_alloc_tway   = tvictim;
   assign fill_alloc_dirty  = tdir_valid[tvictim] && (tdir_wdirty[tvictim] != 4'b0000);
   assign fill_alloc_victim = tdir_tline[tvictim];
-  assign engine_data       = word;
 
-  // RESPONSE REGISTER
+  // TAG-STORE RESULT REGISTER
+  // The tag store reads the operation's word at this edge; the response waits for it one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid  <= 1'b0;
-      parity_err <= 1'b0;
+      s3_respond  <= 1'b0;
+      merge_valid <= '0;
+      parity_err  <= 1'b0;
     end else begin
-      rsp_valid  <= respond;
-      parity_err <= bad_seen;
+      s3_respond  <= respond;
+      merge_valid <= merge;
+      parity_err  <= bad_seen;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (respond) begin
-      rsp_src   <= s2_src;
-      rsp_id    <= s2_id;
-      rsp_hit   <= rsp_full & rsp_hit_d;
-      rsp_way   <= rsp_full ? rsp_way_d : '0;
-      rsp_state <= rsp_full ? rsp_state_d : ST_INVALID;
-      rsp_dirty <= rsp_full & rsp_dirty_d;
-      rsp_tags  <= rsp_tags_on ? line_tags : '0;
-      rsp_err   <= rsp_err_d;
+    s3_src      <= s2_src;
+    s3_id       <= s2_id;
+    s3_hit      <= rsp_full & rsp_hit_d;
+    s3_way      <= rsp_full ? rsp_way_d : '0;
+    s3_state    <= rsp_full ? rsp_state_d : ST_INVALID;
+    s3_dirty    <= rsp_full & rsp_dirty_d;
+    s3_err      <= rsp_err_d;
+    s3_tags_on  <= rsp_tags_on & tags_ready;
+    s3_half     <= s2_ts_half;
+    s3_field    <= s2_line[2:0];
+    merge_tags  <= s2_tags;
+    merge_gmask <= s2_gmask;
+  end
+
+  assign merge_field = s3_field;
+  assign result_busy = s3_respond;
+  assign s3_word     = ts_word[s3_half];
+
+  // RESPONSE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= s3_respond;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_respond) begin
+      rsp_src   <= s3_src;
+      rsp_id    <= s3_id;
+      rsp_hit   <= s3_hit;
+      rsp_way   <= s3_way;
+      rsp_state <= s3_state;
+      rsp_dirty <= s3_dirty;
+      rsp_tags  <= s3_tags_on ? s3_word[{s3_field, 4'b0000} +: TAGS_W] : '0;
+      rsp_err   <= s3_err;
     end
   end
 

@@ -7,8 +7,11 @@ module bank_fill
   input  logic                          init_done,
 
   // QUERIES FOR THE DECISION
+  input  logic [TLINE_W-1:TSET_W]       s1_tline,        // above the set bits
+  input  logic [TSET_W-1:0]             s1_tset,
+  input  logic                          ahead_same_tline,
+  input  logic                          ahead_same_tset,
   input  logic [TLINE_W-1:0]            s2_tline,
-  input  logic [TSET_W-1:0]             s2_tset,
   output logic                          line_busy,       // a slot is fetching this tag line
   output logic [1:0]                    line_slot,
   output logic [TWAYS-1:0]              way_taken,       // a slot holds this way of the set
@@ -21,7 +24,7 @@ module bank_fill
   input  logic                          alloc_valid,
   input  logic [TWAY_W-1:0]             alloc_tway,
   input  logic                          alloc_dirty,
-  input  logic [TLINE_W-1:0]            alloc_victim,
+  input  logic [TLINE_W-1:TSET_W]       alloc_victim,    // above the set bits, which are the slot's
   input  logic                          install_done,
   input  logic [1:0]                    install_done_slot,
 
@@ -79,9 +82,11 @@ module bank_fill
   logic [N-1:0][2:0]              state;
   logic [N-1:0][TLINE_W-1:0]      tline;
   logic [N-1:0][TWAY_W-1:0]       tway;
-  logic [N-1:0][TLINE_W-1:0]      victim;
+  logic [N-1:0][TLINE_W-1:TSET_W] victim;
   logic [N-1:0]                   err;
   logic [N-1:0][TSET_W-1:0]       tset;
+  logic [N-1:0]                   tline_same;
+  logic [N-1:0]                   tset_same;
 
   logic                           beat_valid;      // fill data register
   logic                           beat_taken;
@@ -99,6 +104,20 @@ module bank_fill
   end
 
   // QUERIES
+  // Tag lines and sets are compared with the read stage; a slot claimed at the same edge holds the
+  // tag line of the operation ahead.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < N; s++) begin
+      if (alloc_valid && (state[s] == SLOT_FREE) && (free_slot == s[1:0])) begin
+        tline_same[s] <= ahead_same_tline;
+        tset_same[s]  <= ahead_same_tset;
+      end else begin
+        tline_same[s] <= (tset[s] == s1_tset) && (tline[s][TLINE_W-1:TSET_W] == s1_tline);
+        tset_same[s]  <= tset[s] == s1_tset;
+      end
+    end
+  end
+
   always_comb begin
     line_busy = 1'b0;
     line_slot = '0;
@@ -108,11 +127,11 @@ module bank_fill
     any_free  = 1'b0;
     free_slot = '0;
     for (int s = N - 1; s >= 0; s--) begin
-      if ((state[s] != SLOT_FREE) && (state[s] != SLOT_DONE) && (tline[s] == s2_tline)) begin
+      if ((state[s] != SLOT_FREE) && (state[s] != SLOT_DONE) && tline_same[s]) begin
         line_busy = 1'b1;
         line_slot = s[1:0];
       end
-      if ((state[s] != SLOT_FREE) && (tset[s] == s2_tset)) begin
+      if ((state[s] != SLOT_FREE) && tset_same[s]) begin
         way_taken[tway[s]] = 1'b1;
         if (state[s] != SLOT_DONE) begin
           way_busy[tway[s]] = 1'b1;
@@ -150,7 +169,7 @@ module bank_fill
     end
   end
 
-  assign evict_tline = victim[evict_slot];
+  assign evict_tline = {victim[evict_slot], victim[evict_slot][9:5] ^ tset[evict_slot]};
   assign evict_tset  = tset[evict_slot];
   assign evict_tway  = tway[evict_slot];
 

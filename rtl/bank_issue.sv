@@ -1,4 +1,4 @@
-// Front of the bank pipeline: directory clear, input queue, reservations, issue choice and read stages.
+// Front of the bank pipeline: directory clear, input queue, issue register, reservations, read stages and tag-store port.
 module bank_issue
   import slc_pkg::*;
 (
@@ -34,14 +34,6 @@ module bank_issue
   output logic                          replay_take,
 
   // INTERNAL OPERATIONS
-  input  logic                          fill_write_req,
-  input  logic [TS_ADDR_W-1:0]          fill_write_addr,
-  input  logic                          fill_write_half,
-  output logic                          fill_write_take,
-  input  logic                          evict_read_req,
-  input  logic [TS_ADDR_W-1:0]          evict_read_addr,
-  input  logic                          evict_read_half,
-  output logic                          evict_read_take,
   input  logic                          install_req,
   input  logic [1:0]                    install_slot,
   input  logic [TLINE_W-1:0]            install_tline,
@@ -56,9 +48,20 @@ module bank_issue
   input  logic [ID_W-1:0]               finish_id,
   output logic                          finish_take,
 
+  // FILL BEATS AND EVICT READS
+  input  logic                          fill_write_req,
+  output logic                          fill_write_take,
+  input  logic                          evict_read_req,
+  input  logic [TS_ADDR_W-1:0]          evict_read_addr,
+  input  logic                          evict_read_half,
+  output logic                          evict_read_take,
+  output logic                          evict_load,        // evict read data on the tag-store outputs
+  output logic                          evict_load_half,
+
   // SLOTS TAKEN BY WRITES
   input  logic                          dir_write_pending,
-  input  logic [1:0]                    ts_write_soon,
+  input  logic [1:0]                    ts_write_soon,     // merged word written two edges on
+  input  logic [1:0]                    ts_write_later,    // three edges on
 
   // RESERVATIONS
   input  logic [REPLAY_W:0]             replay_used,
@@ -73,16 +76,18 @@ module bank_issue
   output logic [TSET_W-1:0]             rd_tset,
 
   // READ STAGE
-  output logic                          s1_read,
-  output logic [ADDR_TAG_W-1:0]         s1_tag,
-  output logic [TLINE_W-1:0]            s1_tline,
+  output logic [BANK_LINE_W-1:0]        s1_line,
   output logic [SET_W-1:0]              s1_set,
   output logic [TSET_W-1:0]             s1_tset,
   input  logic [TWAYS-1:0]              s1_thit,
+  output logic                          ahead_same_line,   // read stage against the decision stage
+  output logic                          ahead_same_tline,
+  output logic                          ahead_same_tag,
+  output logic                          ahead_same_set,
+  output logic                          ahead_same_tset,
 
   // TAG-STORE ACCESS
   output logic [1:0]                    ts_valid,
-  output logic                          ts_write,
   output logic [TS_ADDR_W-1:0]          ts_addr,
 
   // DECISION STAGE
@@ -120,16 +125,48 @@ module bank_issue
   logic                           iq_wr;
   logic                           iq_rd;
   logic                           head_valid;
-  logic [3:0]                     head_op;
-  logic [BANK_LINE_W-1:0]         head_line;
   logic                           accept;
   logic                           pop;
+  logic                           bypass;
+
+  // ISSUE REGISTER
+  logic                           ir_valid;
+  logic [2:0]                     ir_kind;
+  logic [3:0]                     ir_op;
+  logic [BANK_LINE_W-1:0]         ir_line;
+  logic [TAGS_W-1:0]              ir_tags;
+  logic [GMASK_W-1:0]             ir_gmask;
+  logic [1:0]                     ir_src;
+  logic [ID_W-1:0]                ir_id;
+  logic                           ir_replay;
+  logic [REPLAY_W-1:0]            ir_index;
+  logic                           ir_owner;
+  logic                           ir_fill_err;
+  logic [1:0]                     ir_slot;
+  logic [TWAY_W-1:0]              ir_tway;
+  logic                           ir_tag_reader;
+  logic                           ir_hold;
+  logic                           ir_free;
+  logic                           issue;
+  logic                           load;
+
+  // NEXT ISSUE REGISTER
+  logic                           take_install;
+  logic                           take_finish;
+  logic                           take_replay;
+  logic                           take_queue;
+  logic [2:0]                     next_kind;
+  logic [3:0]                     next_op;
+  logic [BANK_LINE_W-1:0]         next_line;
+  logic [TAGS_W-1:0]              next_tags;
+  logic [GMASK_W-1:0]             next_gmask;
+  logic [1:0]                     next_src;
+  logic [ID_W-1:0]                next_id;
 
   // READ STAGE REGISTERS
   logic                           s1_valid;
   logic [2:0]                     s1_kind;
   logic [3:0]                     s1_op;
-  logic [BANK_LINE_W-1:0]         s1_line;
   logic [TAGS_W-1:0]              s1_tags;
   logic [GMASK_W-1:0]             s1_gmask;
   logic [1:0]                     s1_src;
@@ -140,45 +177,53 @@ module bank_issue
   logic                           s1_fill_err;
   logic [1:0]                     s1_slot;
   logic [TWAY_W-1:0]              s1_tway;
-  logic [TS_ADDR_W-1:0]           s1_ts_addr;
-  logic                           s1_ts_half;
-  logic                           s1_tags_needed;
+  logic                           s1_tag_reader;
+  logic                           s1_tag_write;
   logic                           s1_ts_read;
   logic [TWAY_W-1:0]              s1_ts_way;
 
-  // ISSUE CHOICE
-  logic                           dir_free;
-  logic                           s1_tag_write;
-  logic [TSET_W+1:0]              s1_word_key;
-  logic                           fill_ok;
-  logic                           evict_ok;
-  logic                           replay_ok;
-  logic                           input_ok;
-  logic                           take_fill;
-  logic                           take_evict;
-  logic                           take_install;
-  logic                           take_finish;
-  logic                           take_replay;
-  logic                           take_input;
-  logic                           issue;
-  logic [2:0]                     next_kind;
-  logic [3:0]                     next_op;
-  logic [BANK_LINE_W-1:0]         next_line;
+  // TAG-STORE PORT
+  logic                           fill_go;
+  logic                           evict_go;
+  logic                           evict_after_read;
+  logic                           ts_evict;
 
   // RESERVATIONS
   logic [2:0]                     clean_free;
   logic [2:0]                     iq_count;
   logic [2:0]                     iq_clean;
+  logic                           ir_ext;
+  logic                           ir_clean;
+  logic                           s1_ext;
+  logic                           s1_clean;
+  logic                           s2_clean;
   logic [2:0]                     inflight_clean;
   logic [3:0]                     clean_slack;
+  logic                           replay_clean_ok;
   logic [2:0]                     iq_count_next;
-  logic [2:0]                     iq_clean_next;
   logic [3:0]                     ext_next;
   logic [3:0]                     clean_next;
   logic [4:0]                     replay_free_next;
   logic [4:0]                     replay_slack_next;
   logic [4:0]                     clean_slack_next;
   logic                           ready_next;
+
+  function automatic logic [TSET_W-1:0] tset_of(input logic [14:5] line);
+    return line[9:5] ^ line[14:10];
+  endfunction
+
+  function automatic logic [SET_W-1:0] set_of(input logic [15:0] line);
+    return line[7:0] ^ line[15:8];
+  endfunction
+
+  function automatic logic reads_tags(input logic [3:0] op);
+    return (op[3] == 1'b0) && (op[2:0] != OP_RESERVED);
+  endfunction
+
+  function automatic logic needs_clean(input logic [3:0] op);
+    return (op == {1'b0, OP_ALLOC_SHARED}) || (op == {1'b0, OP_ALLOC_UNIQUE}) ||
+           (op == BOP_WALK_CLEAN) || (op == BOP_WALK_CLEAN_INV);
+  endfunction
 
   // INIT CLEAR
   always_ff @(posedge clk) begin
@@ -196,10 +241,9 @@ module bank_issue
   end
 
   // INPUT QUEUE
+  // A request goes straight to the issue register when nothing waits ahead of it.
   assign accept     = req_valid & req_ready;
   assign head_valid = iq_valid[iq_rd];
-  assign head_op    = iq_op[iq_rd];
-  assign head_line  = iq_line[iq_rd];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,14 +251,14 @@ module bank_issue
       iq_wr    <= 1'b0;
       iq_rd    <= 1'b0;
     end else begin
-      if (accept) begin
+      if (accept && !bypass) begin
         iq_wr <= ~iq_wr;
       end
       if (pop) begin
         iq_rd <= ~iq_rd;
       end
       for (int i = 0; i < 2; i++) begin
-        if (accept && (iq_wr == i[0])) begin
+        if (accept && !bypass && (iq_wr == i[0])) begin
           iq_valid[i] <= 1'b1;
         end else if (pop && (iq_rd == i[0])) begin
           iq_valid[i] <= 1'b0;
@@ -237,91 +281,101 @@ module bank_issue
   end
 
   // ISSUE RULES
-  // Every operation reads all directory ways, so a directory write takes the whole slot. A tag-store
-  // read is kept off the edge on which a merged word is written, and a read one slot behind a
-  // partial write of the same word waits one cycle so that it can take the merged word.
-  assign dir_free     = !dir_write_pending && !init_active;
-  assign s1_tag_write = s1_valid && (s1_kind == PK_REQUEST) && (s1_op == {1'b0, OP_TAG_WRITE}) && !s1_fill_err;
-  assign s1_word_key  = {s1_tset, s1_line[4:3]};
+  // The issue register drives the directory addresses, so every rule below looks only at registers.
+  // A directory write takes the whole slot. An operation that reads the tag store two edges after
+  // issue waits while a merged word will be written at that edge, while a partial write of the same
+  // word is one slot ahead (it could take neither the SRAM's word nor the write register), and while
+  // a fill beat or an evict read waits for a tag-store slot.
+  assign ir_tag_reader = (ir_kind == PK_REQUEST) && reads_tags(ir_op) && !ir_fill_err;
+  assign s1_tag_reader = s1_valid && (s1_kind == PK_REQUEST) && reads_tags(s1_op) && !s1_fill_err;
+  assign s1_tag_write  = s1_tag_reader && (s1_op == {1'b0, OP_TAG_WRITE});
 
-  function automatic logic [TSET_W-1:0] tset_of(input logic [14:5] line);
-    return line[9:5] ^ line[14:10];
-  endfunction
+  assign ir_hold = init_active || dir_write_pending ||
+                   (ir_tag_reader && (ts_write_later[ir_line[4]] || fill_write_req || evict_read_req ||
+                                      (s1_tag_write && (s1_tset == rd_tset) && (s1_line[4:3] == ir_line[4:3]))));
+  assign issue   = ir_valid && !ir_hold;
+  assign ir_free = !ir_valid || issue;
 
-  function automatic logic [SET_W-1:0] set_of(input logic [15:0] line);
-    return line[7:0] ^ line[15:8];
-  endfunction
-
-  function automatic logic reads_tags(input logic [3:0] op);
-    return (op[3] == 1'b0) && (op[2:0] != OP_RESERVED);
-  endfunction
-
-  function automatic logic needs_clean(input logic [3:0] op);
-    return (op == {1'b0, OP_ALLOC_SHARED}) || (op == {1'b0, OP_ALLOC_UNIQUE}) ||
-           (op == BOP_WALK_CLEAN) || (op == BOP_WALK_CLEAN_INV);
-  endfunction
-
-  function automatic logic line_op_ok(input logic [3:0] op, input logic [14:3] line,
-                                      input logic [1:0] write_soon, input logic tag_write,
-                                      input logic [TSET_W+1:0] word_key);
-    logic blocked;
-    blocked = reads_tags(op) &&
-              (write_soon[line[4]] || (tag_write && ({tset_of(line[14:5]), line[4:3]} == word_key)));
-    return !blocked;
-  endfunction
-
-  assign fill_ok   = fill_write_req && !ts_write_soon[fill_write_half];
-  assign evict_ok  = evict_read_req && !ts_write_soon[evict_read_half] &&
-                     !(s1_tag_write && ({evict_read_addr[7:3], evict_read_half, evict_read_addr[0]} == s1_word_key));
-  assign replay_ok = replay_valid && dir_free &&
-                     line_op_ok(replay_op, replay_line[14:3], ts_write_soon, s1_tag_write, s1_word_key) &&
-                     (!needs_clean(replay_op) || ({1'b0, clean_slack} > {1'b0, 3'b000, req_ready}));
-  assign input_ok  = head_valid && dir_free &&
-                     line_op_ok(head_op, head_line[14:3], ts_write_soon, s1_tag_write, s1_word_key);
-
-  // ISSUE CHOICE
+  // ISSUE REGISTER CHOICE
   // Internal steps go first because they release waiting operations; replays are older than
   // anything in the input queue.
-  assign take_fill    = fill_ok;
-  assign take_evict   = !take_fill && evict_ok;
-  assign take_install = !take_fill && !take_evict && install_req && dir_free;
-  assign take_finish  = !take_fill && !take_evict && !take_install && finish_req && dir_free;
-  assign take_replay  = !take_fill && !take_evict && !take_install && !take_finish && replay_ok;
-  assign take_input   = !take_fill && !take_evict && !take_install && !take_finish && !take_replay && input_ok;
-  assign issue        = take_fill | take_evict | take_install | take_finish | take_replay | take_input;
-  assign pop          = take_input;
+  assign take_install = ir_free && install_req;
+  assign take_finish  = ir_free && !install_req && finish_req;
+  assign take_replay  = ir_free && !install_req && !finish_req && replay_valid && replay_clean_ok;
+  assign take_queue   = ir_free && !take_install && !take_finish && !take_replay && head_valid;
+  assign bypass       = ir_free && !take_install && !take_finish && !take_replay && !head_valid;
+  assign load         = take_install | take_finish | take_replay | take_queue | (bypass & accept);
+  assign pop          = take_queue;
 
-  assign fill_write_take = take_fill;
-  assign evict_read_take = take_evict;
-  assign install_take    = take_install;
-  assign finish_take     = take_finish;
-  assign replay_take     = take_replay;
+  assign install_take = take_install;
+  assign finish_take  = take_finish;
+  assign replay_take  = take_replay;
 
   always_comb begin
-    next_kind = PK_REQUEST;
-    next_op   = head_op;
-    next_line = head_line;
-    if (take_fill) begin
-      next_kind = PK_FILL;
-    end else if (take_evict) begin
-      next_kind = PK_EVICT;
-    end else if (take_install) begin
+    next_kind  = PK_REQUEST;
+    next_op    = req_op;
+    next_line  = req_line;
+    next_tags  = req_tags;
+    next_gmask = req_gmask;
+    next_src   = req_src;
+    next_id    = req_id;
+    if (take_install) begin
       next_kind = PK_INSTALL;
       next_line = {install_tline, 5'b00000};
     end else if (take_finish) begin
       next_kind = PK_FINISH;
       next_op   = finish_inv ? BOP_TLINE_CLEAN_INV : BOP_TLINE_CLEAN;
       next_line = {finish_tline, 5'b00000};
+      next_src  = finish_src;
+      next_id   = finish_id;
     end else if (take_replay) begin
-      next_op   = replay_op;
-      next_line = replay_line;
+      next_op    = replay_op;
+      next_line  = replay_line;
+      next_tags  = replay_tags;
+      next_gmask = replay_gmask;
+      next_src   = replay_src;
+      next_id    = replay_id;
+    end else if (head_valid) begin
+      next_op    = iq_op[iq_rd];
+      next_line  = iq_line[iq_rd];
+      next_tags  = iq_tags[iq_rd];
+      next_gmask = iq_gmask[iq_rd];
+      next_src   = iq_src[iq_rd];
+      next_id    = iq_id[iq_rd];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ir_valid <= 1'b0;
+    end else begin
+      ir_valid <= load | (ir_valid & ~issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ir_free) begin
+      ir_kind     <= next_kind;
+      ir_op       <= next_op;
+      ir_line     <= next_line;
+      ir_tags     <= next_tags;
+      ir_gmask    <= next_gmask;
+      ir_src      <= next_src;
+      ir_id       <= next_id;
+      ir_replay   <= take_replay;
+      ir_index    <= replay_index;
+      ir_owner    <= take_replay & replay_owner;
+      ir_fill_err <= take_install ? install_err : (take_replay & replay_fill_err);
+      ir_slot     <= install_slot;
+      ir_tway     <= take_install ? install_tway : finish_tway;
+      rd_set      <= set_of(next_line[15:0]);
+      rd_tset     <= tset_of(next_line[14:5]);
     end
   end
 
   // DIRECTORY READ
-  assign rd_valid = take_install | take_finish | take_replay | take_input;
-  assign rd_set   = set_of(next_line[15:0]);
-  assign rd_tset  = tset_of(next_line[14:5]);
+  // A held operation reads again at the next edge; the data are dropped.
+  assign rd_valid = ir_valid;
 
   // READ STAGE REGISTER
   always_ff @(posedge clk) begin
@@ -332,36 +386,41 @@ module bank_issue
     end
   end
 
+  // Stage registers load at every edge; their valid bits say whether they hold an operation.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_kind     <= next_kind;
-      s1_op       <= next_op;
-      s1_line     <= next_line;
-      s1_tags     <= take_replay ? replay_tags : iq_tags[iq_rd];
-      s1_gmask    <= take_replay ? replay_gmask : iq_gmask[iq_rd];
-      s1_src      <= take_finish ? finish_src : (take_replay ? replay_src : iq_src[iq_rd]);
-      s1_id       <= take_finish ? finish_id : (take_replay ? replay_id : iq_id[iq_rd]);
-      s1_replay   <= take_replay;
-      s1_index    <= replay_index;
-      s1_owner    <= take_replay & replay_owner;
-      s1_fill_err <= take_install ? install_err : (take_replay & replay_fill_err);
-      s1_slot     <= install_slot;
-      s1_tway     <= take_install ? install_tway : finish_tway;
-      s1_ts_addr  <= take_fill ? fill_write_addr : evict_read_addr;
-      s1_ts_half  <= take_fill ? fill_write_half : evict_read_half;
-    end
+    s1_kind     <= ir_kind;
+    s1_op       <= ir_op;
+    s1_line     <= ir_line;
+    s1_tags     <= ir_tags;
+    s1_gmask    <= ir_gmask;
+    s1_src      <= ir_src;
+    s1_id       <= ir_id;
+    s1_replay   <= ir_replay;
+    s1_index    <= ir_index;
+    s1_owner    <= ir_owner;
+    s1_fill_err <= ir_fill_err;
+    s1_slot     <= ir_slot;
+    s1_tway     <= ir_tway;
   end
 
-  assign s1_read  = s1_valid && ((s1_kind == PK_REQUEST) || (s1_kind == PK_INSTALL) || (s1_kind == PK_FINISH));
-  assign s1_tag   = s1_line[BANK_LINE_W-1:8];
-  assign s1_tline = s1_line[BANK_LINE_W-1:5];
-  assign s1_set   = set_of(s1_line[15:0]);
-  assign s1_tset  = tset_of(s1_line[14:5]);
+  assign s1_set  = set_of(s1_line[15:0]);
+  assign s1_tset = tset_of(s1_line[14:5]);
 
-  // TAG-STORE ACCESS
-  // The way comes straight from the tag-line compare, the one step allowed after the directory read.
-  assign s1_tags_needed = s1_valid && (s1_kind == PK_REQUEST) && reads_tags(s1_op) && !s1_fill_err;
-  assign s1_ts_read     = s1_tags_needed && (|s1_thit);
+  // SAME LINE AS THE DECISION STAGE
+  // Tables that the decision changes compare against the read stage one cycle early; these flags
+  // stand in for entries that the operation ahead writes at the same edge.
+  assign ahead_same_tline = s1_line[BANK_LINE_W-1:5] == s2_line[BANK_LINE_W-1:5];
+  assign ahead_same_line  = ahead_same_tline && (s1_line[4:0] == s2_line[4:0]);
+  assign ahead_same_tag   = s1_line[BANK_LINE_W-1:8] == s2_line[BANK_LINE_W-1:8];
+  assign ahead_same_set   = s1_set == s2_set;
+  assign ahead_same_tset  = s1_tset == s2_tset;
+
+  // TAG-STORE ACCESS REGISTER
+  // The tag store reads two edges after issue, from the registered tag-line compare. Fill beats and
+  // evict reads take an edge that no read of the read stage and no merged word needs; a fill beat
+  // goes through the write register, so it also waits while a merged word heads for that register.
+  // An evict read right behind a read of the same word waits, since that read may be a partial write.
+  assign s1_ts_read = s1_tag_reader && (|s1_thit);
 
   always_comb begin
     s1_ts_way = '0;
@@ -372,16 +431,40 @@ module bank_issue
     end
   end
 
-  always_comb begin
-    ts_valid = '0;
-    ts_write = 1'b0;
-    ts_addr  = {s1_tset, s1_ts_way, s1_line[3]};
-    if (s1_valid && ((s1_kind == PK_FILL) || (s1_kind == PK_EVICT))) begin
-      ts_valid[s1_ts_half] = 1'b1;
-      ts_write             = s1_kind == PK_FILL;
-      ts_addr              = s1_ts_addr;
-    end else if (s1_ts_read) begin
-      ts_valid[s1_line[4]] = 1'b1;
+  assign evict_after_read = ts_valid[evict_read_half] && (ts_addr == evict_read_addr);
+  assign fill_go          = fill_write_req && !s1_tag_reader && !(|ts_write_soon);
+  assign evict_go         = !fill_go && evict_read_req && !s1_tag_reader && !ts_write_soon[evict_read_half] &&
+                            !evict_after_read;
+
+  assign fill_write_take = fill_go;
+  assign evict_read_take = evict_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ts_valid   <= '0;
+      ts_evict   <= 1'b0;
+      evict_load <= 1'b0;
+    end else begin
+      ts_valid <= '0;
+      if (s1_ts_read) begin
+        ts_valid[s1_line[4]] <= 1'b1;
+      end else if (evict_go) begin
+        ts_valid[evict_read_half] <= 1'b1;
+      end
+      ts_evict   <= evict_go;
+      evict_load <= ts_evict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    evict_load_half <= ts_valid[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_tag_reader) begin
+      ts_addr <= {s1_tset, s1_ts_way, s1_line[3]};
+    end else if (evict_go) begin
+      ts_addr <= evict_read_addr;
     end
   end
 
@@ -395,27 +478,26 @@ module bank_issue
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_kind     <= s1_kind;
-      s2_op       <= s1_op;
-      s2_line     <= s1_line;
-      s2_tags     <= s1_tags;
-      s2_gmask    <= s1_gmask;
-      s2_src      <= s1_src;
-      s2_id       <= s1_id;
-      s2_replay   <= s1_replay;
-      s2_index    <= s1_index;
-      s2_owner    <= s1_owner;
-      s2_fill_err <= s1_fill_err;
-      s2_slot     <= s1_slot;
-      s2_tway     <= s1_tway;
-      s2_ts_read  <= s1_ts_read;
-      s2_ts_way   <= s1_ts_way;
-      s2_ts_half  <= ((s1_kind == PK_FILL) || (s1_kind == PK_EVICT)) ? s1_ts_half : s1_line[4];
-      s2_set      <= s1_set;
-      s2_tset     <= s1_tset;
-    end
+    s2_kind     <= s1_kind;
+    s2_op       <= s1_op;
+    s2_line     <= s1_line;
+    s2_tags     <= s1_tags;
+    s2_gmask    <= s1_gmask;
+    s2_src      <= s1_src;
+    s2_id       <= s1_id;
+    s2_replay   <= s1_replay;
+    s2_index    <= s1_index;
+    s2_owner    <= s1_owner;
+    s2_fill_err <= s1_fill_err;
+    s2_slot     <= s1_slot;
+    s2_tway     <= s1_tway;
+    s2_ts_read  <= s1_ts_read;
+    s2_ts_way   <= s1_ts_way;
   end
+
+  assign s2_ts_half = s2_line[4];
+  assign s2_set     = set_of(s2_line[15:0]);
+  assign s2_tset    = tset_of(s2_line[14:5]);
 
   // RESERVATIONS
   // Every operation between the input queue and the decision may still need a replay entry (if it
@@ -432,19 +514,20 @@ module bank_issue
     end
   end
 
-  assign inflight_clean = iq_clean +
-                          {2'b00, s1_valid & (s1_kind == PK_REQUEST) & needs_clean(s1_op)} +
-                          {2'b00, s2_valid & (s2_kind == PK_REQUEST) & needs_clean(s2_op)};
-  assign clean_slack    = {1'b0, clean_free} - {1'b0, inflight_clean};
+  assign ir_ext   = ir_valid & (ir_kind == PK_REQUEST) & ~ir_replay;
+  assign ir_clean = ir_valid & (ir_kind == PK_REQUEST) & needs_clean(ir_op);
+  assign s1_ext   = s1_valid & (s1_kind == PK_REQUEST) & ~s1_replay;
+  assign s1_clean = s1_valid & (s1_kind == PK_REQUEST) & needs_clean(s1_op);
+  assign s2_clean = s2_valid & (s2_kind == PK_REQUEST) & needs_clean(s2_op);
+
+  assign inflight_clean  = iq_clean + {2'b00, ir_clean} + {2'b00, s1_clean} + {2'b00, s2_clean};
+  assign clean_slack     = {1'b0, clean_free} - {1'b0, inflight_clean};
+  assign replay_clean_ok = !needs_clean(replay_op) || (clean_slack > {3'b000, req_ready});
 
   assign iq_count_next = iq_count - {2'b00, pop} + {2'b00, req_ready};
-  assign iq_clean_next = iq_clean - {2'b00, pop & needs_clean(head_op)} + {2'b00, req_ready};
-  assign ext_next      = {1'b0, iq_count_next} +
-                         {3'b000, take_input} +
-                         {3'b000, s1_valid & (s1_kind == PK_REQUEST) & ~s1_replay};
-  assign clean_next    = {1'b0, iq_clean_next} +
-                         {3'b000, (take_input | take_replay) & needs_clean(next_op)} +
-                         {3'b000, s1_valid & (s1_kind == PK_REQUEST) & needs_clean(s1_op)};
+  assign ext_next      = {1'b0, iq_count} + {3'b000, req_ready} + {3'b000, ir_ext} + {3'b000, s1_ext};
+  assign clean_next    = {1'b0, iq_clean} + {3'b000, req_ready} + {3'b000, ir_clean} + {3'b000, s1_clean} +
+                         {3'b000, take_replay & needs_clean(replay_op)};
 
   assign replay_free_next  = 5'(REPLAY_ENTRIES) - {1'b0, replay_used};
   assign replay_slack_next = replay_free_next - {1'b0, ext_next};
@@ -465,6 +548,6 @@ module bank_issue
     end
   end
 
-  assign front_busy = (|iq_valid) | s1_valid | s2_valid;
+  assign front_busy = (|iq_valid) | ir_valid | s1_valid | s2_valid | (|ts_valid);
 
 endmodule

@@ -6,7 +6,9 @@ module bank_replay
   input  logic                          rst_n,
 
   // LINE MATCH FOR THE DECISION
-  input  logic [BANK_LINE_W-1:0]        s2_line,
+  input  logic [BANK_LINE_W-1:0]        s1_line,
+  input  logic                          ahead_same_line,
+  input  logic                          ahead_same_tline,
   output logic [REPLAY_ENTRIES-1:0]     line_match,
   output logic [REPLAY_ENTRIES-1:0]     tline_match,
 
@@ -37,6 +39,7 @@ module bank_replay
   input  logic                          engine_idle,
 
   // REISSUE
+  // The candidate is registered; its fields are read from the entry, which cannot change before it is taken.
   output logic                          cand_valid,
   output logic [REPLAY_W-1:0]           cand_index,
   output logic [3:0]                    cand_op,
@@ -72,17 +75,38 @@ module bank_replay
   logic [N-1:0][N-1:0]            older;          // older[i][j]: entry j arrived before entry i
   logic [N-1:0][N-1:0]            after;          // after[i][j]: entry i waits for entry j to leave
 
+  logic [N-1:0]                   line_same;
+  logic [N-1:0]                   tline_same;
+  logic [N-1:0]                   tline_same_now;
   logic [N-1:0]                   ready;
+  logic [N-1:0]                   ready_left;
   logic [N-1:0]                   pick;
+  logic [REPLAY_W-1:0]            pick_index;
   logic [REPLAY_W-1:0]            new_index;
   logic [REPLAY_W-1:0]            write_index;
   logic                           way_wake;
 
   // MATCHES
-  for (genvar i = 0; i < N; i++) begin : g_match
-    assign line_match[i]  = valid[i] & (line[i] == s2_line);
-    assign tline_match[i] = valid[i] & (line[i][BANK_LINE_W-1:5] == s2_line[BANK_LINE_W-1:5]);
+  for (genvar i = 0; i < N; i++) begin : g_tline
+    assign tline_same_now[i] = line[i][BANK_LINE_W-1:5] == s1_line[BANK_LINE_W-1:5];
   end
+
+  // Lines are compared with the read stage; an entry parked at the same edge holds the line of
+  // the operation ahead.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (park_valid && !park_again && (new_index == i[REPLAY_W-1:0])) begin
+        line_same[i]  <= ahead_same_line;
+        tline_same[i] <= ahead_same_tline;
+      end else begin
+        line_same[i]  <= tline_same_now[i] && (line[i][4:0] == s1_line[4:0]);
+        tline_same[i] <= tline_same_now[i];
+      end
+    end
+  end
+
+  assign line_match  = valid & line_same;
+  assign tline_match = valid & tline_same;
 
   // FREE ENTRY FOR A NEW PARK
   always_comb begin
@@ -113,22 +137,37 @@ module bank_replay
   end
 
   // OLDEST READY ENTRY
+  // The entry taken at this edge is left out, since it is marked in flight only at the edge.
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      pick[i] = ready[i] & ~|(ready & older[i]);
+      ready_left[i] = ready[i] & ~(take & (cand_index == i[REPLAY_W-1:0]));
+    end
+    for (int i = 0; i < N; i++) begin
+      pick[i] = ready_left[i] & ~|(ready_left & older[i]);
     end
   end
 
   always_comb begin
-    cand_index = '0;
+    pick_index = '0;
     for (int i = 0; i < N; i++) begin
       if (pick[i]) begin
-        cand_index = i[REPLAY_W-1:0];
+        pick_index = i[REPLAY_W-1:0];
       end
     end
   end
 
-  assign cand_valid    = |ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+    end else begin
+      cand_valid <= |ready_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_index <= pick_index;
+  end
+
   assign cand_op       = op[cand_index];
   assign cand_line     = line[cand_index];
   assign cand_tags     = tags[cand_index];

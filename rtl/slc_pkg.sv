@@ -120,7 +120,7 @@ package slc_pkg;
   localparam logic [2:0] SLOT_DONE       = 3'd7;
 
   // TOP SIZES
-  localparam int RSP_CREDITS   = 10;  // response FIFO entries per port
+  localparam int RSP_CREDITS   = 11;  // response FIFO entries per port, one over the credit loop
   localparam int RSP_W         = ID_W + 1 + WAY_W + 2 + 1 + TAGS_W + 1;
   localparam int WB_LINES      = 64;
   localparam int WB_INDEX_W    = 6;

@@ -73,14 +73,16 @@ module tag_bank
   logic                              rd_valid;
   logic [SET_W-1:0]                  rd_set;
   logic [TSET_W-1:0]                 rd_tset;
-  logic                              s1_read;
-  logic [ADDR_TAG_W-1:0]             s1_tag;
-  logic [TLINE_W-1:0]                s1_tline;
+  logic [BANK_LINE_W-1:0]            s1_line;
   logic [SET_W-1:0]                  s1_set;
   logic [TSET_W-1:0]                 s1_tset;
   logic [TWAYS-1:0]                  s1_thit;
+  logic                              ahead_same_line;
+  logic                              ahead_same_tline;
+  logic                              ahead_same_tag;
+  logic                              ahead_same_set;
+  logic                              ahead_same_tset;
   logic [1:0]                        ts_valid;
-  logic                              ts_write;
   logic [TS_ADDR_W-1:0]              ts_addr;
   logic                              s2_valid;
   logic [2:0]                        s2_kind;
@@ -102,9 +104,11 @@ module tag_bank
   logic [SET_W-1:0]                  s2_set;
   logic [TSET_W-1:0]                 s2_tset;
   logic                              front_busy;
+  logic                              result_busy;
 
   // DIRECTORIES
   logic [WAYS-1:0]                   dir_hit;
+  logic [WAYS-1:0]                   dir_hit_before;
   logic [WAYS-1:0]                   dir_parity_bad;
   logic [WAYS-1:0][ADDR_TAG_W-1:0]   dir_tag;
   logic [WAYS-1:0][1:0]              dir_state;
@@ -117,7 +121,7 @@ module tag_bank
   logic [TWAYS-1:0]                  tdir_hit;
   logic [TWAYS-1:0]                  tdir_parity_bad;
   logic [TWAYS-1:0]                  tdir_valid;
-  logic [TWAYS-1:0][TLINE_W-1:0]     tdir_tline;
+  logic [TWAYS-1:0][TLINE_W-1:TSET_W] tdir_tline;
   logic [TWAYS-1:0][3:0]             tdir_wdirty;
   logic                              tdir_wr_valid;
   logic [TWAY_W-1:0]                 tdir_wr_way;
@@ -137,6 +141,9 @@ module tag_bank
   // TAG STORE
   logic [1:0][WORD_W-1:0]            ts_word;
   logic [1:0]                        merge_valid;
+  logic [2:0]                        merge_field;
+  logic [TAGS_W-1:0]                 merge_tags;
+  logic [GMASK_W-1:0]                merge_gmask;
   logic [1:0]                        ts_write_soon;
 
   // REPLAY QUEUE
@@ -170,9 +177,10 @@ module tag_bank
   logic [WAYS-1:0]                   clean_way_pending;
   logic [BANK_CLEAN_W-1:0]           clean_push_tag;
   logic                              clean_push;
-  logic [BANK_LINE_W-1:0]            clean_push_line;
+  logic [ADDR_TAG_W-1:0]             clean_push_addr;
   logic [WAY_W-1:0]                  clean_push_way;
   logic [1:0]                        clean_push_op;
+  logic                              clean_push_victim;
   logic                              clean_done;
   logic [BANK_CLEAN_W-1:0]           clean_done_tag;
   logic [2:0]                        clean_fifo_free;
@@ -190,7 +198,7 @@ module tag_bank
   logic                              fill_alloc;
   logic [TWAY_W-1:0]                 fill_alloc_tway;
   logic                              fill_alloc_dirty;
-  logic [TLINE_W-1:0]                fill_alloc_victim;
+  logic [TLINE_W-1:TSET_W]           fill_alloc_victim;
   logic                              install_done;
   logic                              fill_write_req;
   logic [TS_ADDR_W-1:0]              fill_write_addr;
@@ -219,6 +227,7 @@ module tag_bank
   logic [1:0]                        slot_evict_done_index;
   logic                              engine_start;
   logic                              engine_load;
+  logic                              engine_load_half;
   logic [WORD_W-1:0]                 engine_data;
   logic                              evict_read_req;
   logic [TS_ADDR_W-1:0]              evict_read_addr;
@@ -233,7 +242,7 @@ module tag_bank
   logic                              finish_take;
   logic                              finish_done;
   logic                              engine_busy;
-  logic [TLINE_W-1:0]                engine_tline;
+  logic                              engine_same_tline;
   logic [TSET_W-1:0]                 engine_tset;
   logic [TWAY_W-1:0]                 engine_tway;
 
@@ -268,13 +277,13 @@ module tag_bank
     .replay_fill_err   (replay_fill_err),
     .replay_take       (replay_take),
     .fill_write_req    (fill_write_req),
-    .fill_write_addr   (fill_write_addr),
-    .fill_write_half   (fill_write_half),
     .fill_write_take   (fill_write_take),
     .evict_read_req    (evict_read_req),
     .evict_read_addr   (evict_read_addr),
     .evict_read_half   (evict_read_half),
     .evict_read_take   (evict_read_take),
+    .evict_load        (engine_load),
+    .evict_load_half   (engine_load_half),
     .install_req       (install_req),
     .install_slot      (install_slot),
     .install_tline     (install_tline),
@@ -290,6 +299,7 @@ module tag_bank
     .finish_take       (finish_take),
     .dir_write_pending (dir_wr_pending | tdir_wr_pending),
     .ts_write_soon     (ts_write_soon),
+    .ts_write_later    (merge_valid),
     .replay_used       (replay_used),
     .replay_park_new   (park_new),
     .clean_fifo_free   (clean_fifo_free),
@@ -298,14 +308,16 @@ module tag_bank
     .rd_valid          (rd_valid),
     .rd_set            (rd_set),
     .rd_tset           (rd_tset),
-    .s1_read           (s1_read),
-    .s1_tag            (s1_tag),
-    .s1_tline          (s1_tline),
+    .s1_line           (s1_line),
     .s1_set            (s1_set),
     .s1_tset           (s1_tset),
     .s1_thit           (s1_thit),
+    .ahead_same_line   (ahead_same_line),
+    .ahead_same_tline  (ahead_same_tline),
+    .ahead_same_tag    (ahead_same_tag),
+    .ahead_same_set    (ahead_same_set),
+    .ahead_same_tset   (ahead_same_tset),
     .ts_valid          (ts_valid),
-    .ts_write          (ts_write),
     .ts_addr           (ts_addr),
     .s2_valid          (s2_valid),
     .s2_kind           (s2_kind),
@@ -331,63 +343,67 @@ module tag_bank
 
   // DATA-LINE DIRECTORY
   bank_dir u_dir (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .init_active (init_active),
-    .init_set    (init_set),
-    .rd_valid    (rd_valid),
-    .rd_set      (rd_set),
-    .s1_read     (s1_read),
-    .s1_tag      (s1_tag),
-    .s2_set      (s2_set),
-    .s2_tag      (s2_line[BANK_LINE_W-1:8]),
-    .hit         (dir_hit),
-    .parity_bad  (dir_parity_bad),
-    .way_tag     (dir_tag),
-    .way_state   (dir_state),
-    .way_dirty   (dir_dirty),
-    .wr_valid    (dir_wr_valid),
-    .wr_way      (dir_wr_way),
-    .wr_tag      (s2_line[BANK_LINE_W-1:8]),
-    .wr_state    (dir_wr_state),
-    .wr_dirty    (dir_wr_dirty),
-    .wr_pending  (dir_wr_pending)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .init_active    (init_active),
+    .init_set       (init_set),
+    .rd_valid       (rd_valid),
+    .rd_set         (rd_set),
+    .s1_set         (s1_set),
+    .s1_tag         (s1_line[BANK_LINE_W-1:8]),
+    .ahead_same_set (ahead_same_set),
+    .ahead_same_tag (ahead_same_tag),
+    .s2_set         (s2_set),
+    .hit            (dir_hit),
+    .hit_before     (dir_hit_before),
+    .parity_bad     (dir_parity_bad),
+    .way_tag        (dir_tag),
+    .way_state      (dir_state),
+    .way_dirty      (dir_dirty),
+    .wr_valid       (dir_wr_valid),
+    .wr_way         (dir_wr_way),
+    .wr_tag         (s2_line[BANK_LINE_W-1:8]),
+    .wr_state       (dir_wr_state),
+    .wr_dirty       (dir_wr_dirty),
+    .wr_pending     (dir_wr_pending)
   );
 
   // TAG-LINE DIRECTORY
   bank_tdir u_tdir (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .init_active   (init_active),
-    .init_set      (init_set),
-    .rd_valid      (rd_valid),
-    .rd_tset       (rd_tset),
-    .s1_read       (s1_read),
-    .s1_tline      (s1_tline),
-    .s1_hit        (s1_thit),
-    .s2_tset       (s2_tset),
-    .s2_tline      (s2_line[BANK_LINE_W-1:5]),
-    .hit           (tdir_hit),
-    .parity_bad    (tdir_parity_bad),
-    .way_valid     (tdir_valid),
-    .way_tline     (tdir_tline),
-    .way_wdirty    (tdir_wdirty),
-    .wr_valid      (tdir_wr_valid),
-    .wr_way        (tdir_wr_way),
-    .wr_tline      (tdir_wr_tline),
-    .wr_line_valid (tdir_wr_line_valid),
-    .wr_wdirty     (tdir_wr_wdirty),
-    .wr_pending    (tdir_wr_pending)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .init_active      (init_active),
+    .init_set         (init_set),
+    .rd_valid         (rd_valid),
+    .rd_tset          (rd_tset),
+    .s1_tset          (s1_tset),
+    .s1_tline         (s1_line[BANK_LINE_W-1:5+TSET_W]),
+    .ahead_same_tset  (ahead_same_tset),
+    .ahead_same_tline (ahead_same_tline),
+    .s1_hit           (s1_thit),
+    .s2_tset          (s2_tset),
+    .hit              (tdir_hit),
+    .parity_bad       (tdir_parity_bad),
+    .way_valid        (tdir_valid),
+    .way_tline        (tdir_tline),
+    .way_wdirty       (tdir_wdirty),
+    .wr_valid         (tdir_wr_valid),
+    .wr_way           (tdir_wr_way),
+    .wr_tline         (tdir_wr_tline),
+    .wr_line_valid    (tdir_wr_line_valid),
+    .wr_wdirty        (tdir_wr_wdirty),
+    .wr_pending       (tdir_wr_pending)
   );
 
   // REPLACEMENT STATE
-  bank_plru #(.NUM_SETS(SETS), .BITS(WAYS - 1)) u_plru (
+  bank_plru #(.NUM_SETS(SETS), .BITS(WAYS - 1), .GROUP_SETS(PLRU_GROUP)) u_plru (
     .clk         (clk),
     .scan_en     (scan_en),
     .rst_n       (rst_n),
     .init_active (init_active),
-    .s1_read     (s1_read),
+    .init_set    (init_set),
     .s1_set      (s1_set),
+    .s2_set      (s2_set),
     .bits        (plru_bits),
     .wr_valid    (plru_wr_valid),
     .wr_bits     (plru_wr_bits)
@@ -398,30 +414,34 @@ module tag_bank
     .scan_en     (scan_en),
     .rst_n       (rst_n),
     .init_active (init_active),
-    .s1_read     (s1_read),
+    .init_set    (init_set[TSET_W-1:0]),
     .s1_set      (s1_tset),
+    .s2_set      (s2_tset),
     .bits        (tplru_bits),
     .wr_valid    (tplru_wr_valid),
     .wr_bits     (tplru_wr_bits)
   );
 
   // TAG-LINE STORE
-  for (genvar h = 0; h < 2; h++) begin : g_store
-    bank_tagstore u_store (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .acc_valid   (ts_valid[h]),
-      .acc_write   (ts_write),
-      .acc_addr    (ts_addr),
-      .acc_wdata   (fill_write_data),
-      .word        (ts_word[h]),
-      .merge_valid (merge_valid[h]),
-      .merge_field (s2_line[2:0]),
-      .merge_tags  (s2_tags),
-      .merge_gmask (s2_gmask),
-      .write_soon  (ts_write_soon[h])
-    );
-  end
+  bank_tagstore u_store (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .acc_valid   (ts_valid),
+    .acc_addr    (ts_addr),
+    .fill_valid  (fill_write_take),
+    .fill_half   (fill_write_half),
+    .fill_addr   (fill_write_addr),
+    .fill_data   (fill_write_data),
+    .word        (ts_word),
+    .merge_valid (merge_valid),
+    .merge_field (merge_field),
+    .merge_tags  (merge_tags),
+    .merge_gmask (merge_gmask),
+    .write_soon  (ts_write_soon)
+  );
+
+  // EVICT READ DATA
+  assign engine_data = ts_word[engine_load_half];
 
   // DECISION
   bank_exec u_exec (
@@ -431,6 +451,8 @@ module tag_bank
     .s2_kind            (s2_kind),
     .s2_op              (s2_op),
     .s2_line            (s2_line),
+    .s2_tags            (s2_tags),
+    .s2_gmask           (s2_gmask),
     .s2_src             (s2_src),
     .s2_id              (s2_id),
     .s2_replay          (s2_replay),
@@ -440,7 +462,6 @@ module tag_bank
     .s2_ts_read         (s2_ts_read),
     .s2_ts_way          (s2_ts_way),
     .s2_ts_half         (s2_ts_half),
-    .s2_set             (s2_set),
     .s2_tset            (s2_tset),
     .dir_hit            (dir_hit),
     .dir_parity_bad     (dir_parity_bad),
@@ -469,6 +490,9 @@ module tag_bank
     .tplru_wr_valid     (tplru_wr_valid),
     .tplru_wr_bits      (tplru_wr_bits),
     .merge_valid        (merge_valid),
+    .merge_field        (merge_field),
+    .merge_tags         (merge_tags),
+    .merge_gmask        (merge_gmask),
     .replay_line_match  (replay_line_match),
     .replay_tline_match (replay_tline_match),
     .park_valid         (park_valid),
@@ -483,9 +507,10 @@ module tag_bank
     .clean_way_pending  (clean_way_pending),
     .clean_push_tag     (clean_push_tag),
     .clean_push         (clean_push),
-    .clean_push_line    (clean_push_line),
+    .clean_push_addr    (clean_push_addr),
     .clean_push_way     (clean_push_way),
     .clean_push_op      (clean_push_op),
+    .clean_push_victim  (clean_push_victim),
     .fill_line_busy     (fill_line_busy),
     .fill_line_slot     (fill_line_slot),
     .fill_way_taken     (fill_way_taken),
@@ -499,12 +524,10 @@ module tag_bank
     .fill_alloc_victim  (fill_alloc_victim),
     .install_done       (install_done),
     .engine_busy        (engine_busy),
-    .engine_tline       (engine_tline),
+    .engine_same_tline  (engine_same_tline),
     .engine_tset        (engine_tset),
     .engine_tway        (engine_tway),
     .engine_start       (engine_start),
-    .engine_load        (engine_load),
-    .engine_data        (engine_data),
     .finish_done        (finish_done),
     .rsp_valid          (rsp_valid),
     .rsp_src            (rsp_src),
@@ -515,81 +538,89 @@ module tag_bank
     .rsp_dirty          (rsp_dirty),
     .rsp_tags           (rsp_tags),
     .rsp_err            (rsp_err),
-    .parity_err         (parity_err)
+    .parity_err         (parity_err),
+    .result_busy        (result_busy)
   );
 
   // REPLAY QUEUE
   bank_replay u_replay (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .s2_line         (s2_line),
-    .line_match      (replay_line_match),
-    .tline_match     (replay_tline_match),
-    .park_valid      (park_valid),
-    .park_again      (s2_replay),
-    .park_index      (s2_index),
-    .park_op         (s2_op),
-    .park_line       (s2_line),
-    .park_tags       (s2_tags),
-    .park_gmask      (s2_gmask),
-    .park_src        (s2_src),
-    .park_id         (s2_id),
-    .park_owner      (park_owner),
-    .park_fill_err   (s2_fill_err),
-    .park_wait       (park_wait),
-    .park_wait_index (park_wait_index),
-    .park_after      (park_after),
-    .free_valid      (free_valid),
-    .free_index      (s2_index),
-    .clean_done      (clean_done),
-    .clean_done_tag  (clean_done_tag),
-    .slot_done       (slot_done),
-    .slot_free       (slot_free),
-    .slot_err        (slot_err),
-    .engine_idle     (!engine_busy),
-    .cand_valid      (replay_valid),
-    .cand_index      (replay_index),
-    .cand_op         (replay_op),
-    .cand_line       (replay_line),
-    .cand_tags       (replay_tags),
-    .cand_gmask      (replay_gmask),
-    .cand_src        (replay_src),
-    .cand_id         (replay_id),
-    .cand_owner      (replay_owner),
-    .cand_fill_err   (replay_fill_err),
-    .take            (replay_take),
-    .used            (replay_used),
-    .slot_ref        (slot_ref),
-    .any_valid       (replay_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .s1_line          (s1_line),
+    .ahead_same_line  (ahead_same_line),
+    .ahead_same_tline (ahead_same_tline),
+    .line_match       (replay_line_match),
+    .tline_match      (replay_tline_match),
+    .park_valid       (park_valid),
+    .park_again       (s2_replay),
+    .park_index       (s2_index),
+    .park_op          (s2_op),
+    .park_line        (s2_line),
+    .park_tags        (s2_tags),
+    .park_gmask       (s2_gmask),
+    .park_src         (s2_src),
+    .park_id          (s2_id),
+    .park_owner       (park_owner),
+    .park_fill_err    (s2_fill_err),
+    .park_wait        (park_wait),
+    .park_wait_index  (park_wait_index),
+    .park_after       (park_after),
+    .free_valid       (free_valid),
+    .free_index       (s2_index),
+    .clean_done       (clean_done),
+    .clean_done_tag   (clean_done_tag),
+    .slot_done        (slot_done),
+    .slot_free        (slot_free),
+    .slot_err         (slot_err),
+    .engine_idle      (!engine_busy),
+    .cand_valid       (replay_valid),
+    .cand_index       (replay_index),
+    .cand_op          (replay_op),
+    .cand_line        (replay_line),
+    .cand_tags        (replay_tags),
+    .cand_gmask       (replay_gmask),
+    .cand_src         (replay_src),
+    .cand_id          (replay_id),
+    .cand_owner       (replay_owner),
+    .cand_fill_err    (replay_fill_err),
+    .take             (replay_take),
+    .used             (replay_used),
+    .slot_ref         (slot_ref),
+    .any_valid        (replay_busy)
   );
 
   // CLEAN COMMANDS
   bank_clean u_clean (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .s2_line      (s2_line),
-    .s2_set       (s2_set),
-    .line_pending (clean_line_pending),
-    .line_tag     (clean_line_tag),
-    .way_pending  (clean_way_pending),
-    .push_valid   (clean_push),
-    .push_line    (clean_push_line),
-    .push_way     (clean_push_way),
-    .push_op      (clean_push_op),
-    .push_tag     (clean_push_tag),
-    .cln_valid    (cln_valid),
-    .cln_ready    (cln_ready),
-    .cln_line     (cln_line),
-    .cln_way      (cln_way),
-    .cln_op       (cln_op),
-    .cln_tag      (cln_tag),
-    .cpl_valid    (cpl_valid),
-    .cpl_tag      (cpl_tag),
-    .done_valid   (clean_done),
-    .done_tag     (clean_done_tag),
-    .fifo_free    (clean_fifo_free),
-    .table_free   (clean_table_free),
-    .any_pending  (clean_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .s1_tag          (s1_line[BANK_LINE_W-1:8]),
+    .s1_set          (s1_set),
+    .ahead_same_line (ahead_same_line),
+    .ahead_same_set  (ahead_same_set),
+    .hit_before      (dir_hit_before),
+    .line_pending    (clean_line_pending),
+    .line_tag        (clean_line_tag),
+    .way_pending     (clean_way_pending),
+    .push_valid      (clean_push),
+    .push_addr       (clean_push_addr),
+    .push_set        (s2_set),
+    .push_way        (clean_push_way),
+    .push_op         (clean_push_op),
+    .push_victim     (clean_push_victim),
+    .push_tag        (clean_push_tag),
+    .cln_valid       (cln_valid),
+    .cln_ready       (cln_ready),
+    .cln_line        (cln_line),
+    .cln_way         (cln_way),
+    .cln_op          (cln_op),
+    .cln_tag         (cln_tag),
+    .cpl_valid       (cpl_valid),
+    .cpl_tag         (cpl_tag),
+    .done_valid      (clean_done),
+    .done_tag        (clean_done_tag),
+    .fifo_free       (clean_fifo_free),
+    .table_free      (clean_table_free),
+    .any_pending     (clean_busy)
   );
 
   // FILL SLOTS
@@ -597,8 +628,11 @@ module tag_bank
     .clk               (clk),
     .rst_n             (rst_n),
     .init_done         (init_done),
+    .s1_tline          (s1_line[BANK_LINE_W-1:5+TSET_W]),
+    .s1_tset           (s1_tset),
+    .ahead_same_tline  (ahead_same_tline),
+    .ahead_same_tset   (ahead_same_tset),
     .s2_tline          (s2_line[BANK_LINE_W-1:5]),
-    .s2_tset           (s2_tset),
     .line_busy         (fill_line_busy),
     .line_slot         (fill_line_slot),
     .way_taken         (fill_way_taken),
@@ -650,46 +684,48 @@ module tag_bank
 
   // EVICTION ENGINE
   bank_evict u_evict (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .start_clean     (engine_start),
-    .start_tline     (s2_line[BANK_LINE_W-1:5]),
-    .start_tset      (s2_tset),
-    .start_tway      (s2_ts_way),
-    .start_inv       (s2_op == BOP_TLINE_CLEAN_INV),
-    .start_src       (s2_src),
-    .start_id        (s2_id),
-    .slot_wait       (slot_evict_wait),
-    .slot_index      (slot_evict_index),
-    .slot_tline      (slot_evict_tline),
-    .slot_tset       (slot_evict_tset),
-    .slot_tway       (slot_evict_tway),
-    .slot_take       (slot_evict_take),
-    .slot_done       (slot_evict_done),
-    .slot_done_index (slot_evict_done_index),
-    .read_req        (evict_read_req),
-    .read_addr       (evict_read_addr),
-    .read_half       (evict_read_half),
-    .read_take       (evict_read_take),
-    .load_valid      (engine_load),
-    .load_data       (engine_data),
-    .finish_req      (finish_req),
-    .finish_tline    (finish_tline),
-    .finish_tway     (finish_tway),
-    .finish_inv      (finish_inv),
-    .finish_src      (finish_src),
-    .finish_id       (finish_id),
-    .finish_take     (finish_take),
-    .finish_done     (finish_done),
-    .evict_valid     (evict_valid),
-    .evict_ready     (evict_ready),
-    .evict_tline     (evict_tline),
-    .evict_beat      (evict_beat),
-    .evict_data      (evict_data),
-    .busy            (engine_busy),
-    .busy_tline      (engine_tline),
-    .busy_tset       (engine_tset),
-    .busy_tway       (engine_tway)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_clean      (engine_start),
+    .start_tline      (s2_line[BANK_LINE_W-1:5]),
+    .start_tset       (s2_tset),
+    .start_tway       (s2_ts_way),
+    .start_inv        (s2_op == BOP_TLINE_CLEAN_INV),
+    .start_src        (s2_src),
+    .start_id         (s2_id),
+    .slot_wait        (slot_evict_wait),
+    .slot_index       (slot_evict_index),
+    .slot_tline       (slot_evict_tline),
+    .slot_tset        (slot_evict_tset),
+    .slot_tway        (slot_evict_tway),
+    .slot_take        (slot_evict_take),
+    .slot_done        (slot_evict_done),
+    .slot_done_index  (slot_evict_done_index),
+    .read_req         (evict_read_req),
+    .read_addr        (evict_read_addr),
+    .read_half        (evict_read_half),
+    .read_take        (evict_read_take),
+    .load_valid       (engine_load),
+    .load_data        (engine_data),
+    .finish_req       (finish_req),
+    .finish_tline     (finish_tline),
+    .finish_tway      (finish_tway),
+    .finish_inv       (finish_inv),
+    .finish_src       (finish_src),
+    .finish_id        (finish_id),
+    .finish_take      (finish_take),
+    .finish_done      (finish_done),
+    .evict_valid      (evict_valid),
+    .evict_ready      (evict_ready),
+    .evict_tline      (evict_tline),
+    .evict_beat       (evict_beat),
+    .evict_data       (evict_data),
+    .s1_tline         (s1_line[BANK_LINE_W-1:5]),
+    .ahead_same_tline (ahead_same_tline),
+    .busy_same_tline  (engine_same_tline),
+    .busy             (engine_busy),
+    .busy_tset        (engine_tset),
+    .busy_tway        (engine_tway)
   );
 
   // BUSY
@@ -697,7 +733,7 @@ module tag_bank
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= front_busy | replay_busy | clean_busy | fill_busy | engine_busy | rsp_valid;
+      busy <= front_busy | result_busy | replay_busy | clean_busy | fill_busy | engine_busy | rsp_valid;
     end
   end
 
