@@ -1,18 +1,120 @@
 {
   "top": "slc_tag_engine",
-  "files": ["rtl/slc_pkg.sv", "rtl/slc_tag_engine.sv"],
+  "files": [
+    "rtl/slc_pkg.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/axi_manager.sv",
+    "rtl/bank_clean.sv",
+    "rtl/bank_dir.sv",
+    "rtl/bank_evict.sv",
+    "rtl/bank_exec.sv",
+    "rtl/bank_fill.sv",
+    "rtl/bank_issue.sv",
+    "rtl/bank_parity.sv",
+    "rtl/bank_plru.sv",
+    "rtl/bank_replay.sv",
+    "rtl/bank_tagstore.sv",
+    "rtl/bank_tdir.sv",
+    "rtl/cdc_handshake.sv",
+    "rtl/clean_queue.sv",
+    "rtl/clock_gate.sv",
+    "rtl/core_regs.sv",
+    "rtl/east_merge.sv",
+    "rtl/merge_buffer.sv",
+    "rtl/range_walker.sv",
+    "rtl/req_port.sv",
+    "rtl/reset_sync.sv",
+    "rtl/router.sv",
+    "rtl/rsp_fifo.sv",
+    "rtl/rsp_xbar.sv",
+    "rtl/slc_tag_engine.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_32x46.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/tag_bank.sv",
+    "rtl/wb_buffer.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-             {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
-  "bench": {"top": "slc_tb", "files": [], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "slc_tb",
+    "files": [
+      "model/slc_ref_model.sv",
+      "tb/req_driver.sv",
+      "tb/rsp_monitor.sv",
+      "tb/clean_responder.sv",
+      "tb/axi_memory.sv",
+      "tb/ahb_manager.sv",
+      "tb/slc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=forwarding",
+      "+test=eviction",
+      "+test=errors",
+      "+test=ordering",
+      "+test=walker",
+      "+test=reservation",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=boundary",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/slc_ref_model.sv",
-  "macros": ["tag_bank", "fakeram7_64x256", "fakeram_256x128", "fakeram_32x46"],
+  "macros": [
+    "tag_bank",
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slc_tag_engine/config.mk", "sdc": ["constraints/slc_tag_engine.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Untethered lowRISC, Memory Mapped IO and TileLink/AXI"]}
+  "flow": {
+    "config": "flow/slc_tag_engine/config.mk",
+    "sdc": [
+      "constraints/slc_tag_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Untethered lowRISC, Memory Mapped IO and TileLink/AXI"
+    ]
+  }
 }

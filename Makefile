@@ -1,0 +1,104 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+THREADS ?= 8
+export THREADS
+
+BANK := tag_bank
+TOP := slc_tag_engine
+ORFS_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+
+BANK_RTL := rtl/slc_pkg.sv rtl/sram_256x128.sv rtl/sram_32x46.sv rtl/clock_gate.sv rtl/sync_2ff.sv \
+            $(sort $(wildcard rtl/bank_*.sv)) rtl/tag_bank.sv
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+STAGE_SCRIPTS := flow/scripts/setup.tcl
+
+.PHONY: all test function early ci-place floorplan-check model bank top place views \
+        scan-sim reset-check clean-build
+
+all: place
+
+# TESTS RUN BY CI
+test: function early ci-place floorplan-check
+	@echo "test: function, early, ci-place and floorplan-check passed"
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/$(TOP)_function
+	signoff run signoff/$(BANK).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/$(BANK)_function
+
+ci-place: build/$(BANK)/4_place.odb
+
+early: ci-place build/$(TOP)/1_synth.v
+	signoff run signoff/$(BANK).toml --early build/$(BANK)/4_place.odb -j $(THREADS) --out build/ci/$(BANK)_early
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v -j $(THREADS) --out build/ci/$(TOP)_early
+
+floorplan-check: build/$(BANK)/4_place.odb
+	LEVEL=$(BANK) openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+model:
+	$(MAKE) -C formal
+
+# PARTITION
+bank: build/$(BANK)/4_place.odb
+
+build/$(BANK)/1_synth.v: $(BANK_RTL) flow/$(BANK)/config.mk constraints/$(BANK).sdc
+	STAGE_INPUTS="$^" scripts/stage.sh $(BANK) synth $@ -- bash -c '\
+	  make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(BANK)/config.mk NUM_CORES=$(THREADS) synth && \
+	  cp $(call ORFS_RESULTS,$(BANK))/1_2_yosys.v $@'
+
+build/$(BANK)/2_floorplan.odb: build/$(BANK)/1_synth.v $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+                               flow/$(BANK)/settings.tcl flow/$(BANK)/floorplan.tcl
+	STAGE_INPUTS="$^" scripts/stage.sh $(BANK) floorplan $@ -- env LEVEL=$(BANK) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/floorplan.log flow/scripts/floorplan.tcl
+
+build/$(BANK)/3_pdn.odb: build/$(BANK)/2_floorplan.odb flow/scripts/pdn.tcl flow/$(BANK)/pdn.tcl
+	STAGE_INPUTS="build/$(BANK)/stamps/floorplan.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) pdn $@ -- env LEVEL=$(BANK) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/pdn.log flow/scripts/pdn.tcl
+
+build/$(BANK)/4_place.odb: build/$(BANK)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/$(BANK)/pins.tcl \
+                           constraints/$(BANK)_budget.sdc
+	STAGE_INPUTS="build/$(BANK)/stamps/pdn.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) place $@ -- env LEVEL=$(BANK) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/place.log flow/scripts/place.tcl
+
+# Each corner's timing view is written in a session of its own.
+views: build/$(BANK)/views/$(BANK).lef
+
+build/$(BANK)/views/$(BANK).lef: build/$(BANK)/4_place.odb flow/scripts/abstract.tcl
+	STAGE_INPUTS="build/$(BANK)/stamps/place.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) views $@ -- bash -c '\
+	  for corner in SS TT FF; do \
+	    LEVEL=$(BANK) CORNER=$$corner openroad -no_splash -exit -threads $(THREADS) \
+	      -log build/$(BANK)/logs/abstract_$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	  done'
+
+# TOP LEVEL
+top: build/$(TOP)/4_place.odb
+
+build/$(TOP)/1_synth.v: $(TOP_RTL) flow/$(TOP)/config.mk constraints/$(TOP).sdc build/$(BANK)/views/$(BANK).lef
+	STAGE_INPUTS="build/$(BANK)/stamps/views.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) synth $@ -- bash -c '\
+	  make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk NUM_CORES=$(THREADS) synth && \
+	  cp $(call ORFS_RESULTS,$(TOP))/1_2_yosys.v $@'
+
+build/$(TOP)/2_floorplan.odb: build/$(TOP)/1_synth.v $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+                              flow/$(TOP)/settings.tcl flow/$(TOP)/floorplan.tcl
+	STAGE_INPUTS="build/$(TOP)/stamps/synth.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) floorplan $@ -- env LEVEL=$(TOP) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/floorplan.log flow/scripts/floorplan.tcl
+
+build/$(TOP)/3_pdn.odb: build/$(TOP)/2_floorplan.odb flow/scripts/pdn.tcl flow/$(TOP)/pdn.tcl
+	STAGE_INPUTS="build/$(TOP)/stamps/floorplan.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) pdn $@ -- env LEVEL=$(TOP) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/pdn.log flow/scripts/pdn.tcl
+
+build/$(TOP)/4_place.odb: build/$(TOP)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/$(TOP)/pins.tcl
+	STAGE_INPUTS="build/$(TOP)/stamps/pdn.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) place $@ -- env LEVEL=$(TOP) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/place.log flow/scripts/place.tcl
+
+place: build/$(BANK)/4_place.odb build/$(TOP)/4_place.odb
+
+# OWN CHECKS
+scan-sim: place
+	scripts/scan_shift_sim.sh $(BANK)
+	scripts/scan_shift_sim.sh $(TOP)
+
+reset-check:
+	scripts/reset_xcheck.sh
+
+clean-build:
+	rm -rf build/$(BANK) build/$(TOP) build/ci

@@ -1,0 +1,129 @@
+module ahb_manager (
+  input  logic              hclk,
+  input  logic              hresetn,
+  output logic              hsel,
+  output logic [11:0]       haddr,
+  output logic [1:0]        htrans,
+  output logic              hwrite,
+  output logic [2:0]        hsize,
+  output logic [31:0]       hwdata,
+  input  logic [31:0]       hrdata,
+  input  logic              hreadyout,
+  input  logic              hresp
+);
+
+  int     transfers;
+  bit     trace;
+  int     wait_states;      // of the last transfer
+  longint hcycle;
+
+  initial begin
+    hsel = 0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hsize = 3'd2;
+    hwdata = '0;
+    transfers = 0;
+    trace = $test$plusargs("trace_ahb");
+    wait_states = 0;
+    hcycle = 0;
+  end
+
+  always @(posedge hclk)
+    hcycle <= hcycle + 1;
+
+  // One NONSEQ transfer with an idle bus behind it. A two-cycle ERROR
+  // response must show HRESP high with HREADYOUT low first.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          input logic [2:0] size, output logic [31:0] rdata, output logic resp,
+                          input bit at_once = 0);
+    bit error_first;
+    if (!at_once)
+      @(posedge hclk);
+    hsel <= 1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= write;
+    hsize <= size;
+    @(posedge hclk);
+    hsel <= 0;
+    htrans <= 2'b00;
+    hwdata <= write ? wdata : 32'd0;
+    wait_states = 0;
+    error_first = 0;
+    do begin
+      @(posedge hclk);
+      if (hresp && !hreadyout)
+        error_first = 1;
+      if (!hreadyout)
+        wait_states++;
+      if (wait_states > 64) begin
+        $error("AHB transfer to %h never completed", address);
+        break;
+      end
+    end while (!hreadyout);
+    rdata = hrdata;
+    resp = hresp;
+    if (resp && !error_first)
+      $error("AHB ERROR response to %h at hclk %0d without its first cycle (HRESP high, HREADYOUT low)", address, hcycle);
+    transfers++;
+  endtask
+
+  // Reads one register every hclk cycle, address phases overlapping data
+  // phases, until it shows done (bit 2) without busy (bit 1).
+  task automatic poll_walk(input logic [11:0] address, input int max_polls, input int min_polls,
+                           output real busy_time, output real done_time, output bit both);
+    bit          seen_busy;
+    bit          in_data;
+    logic [31:0] d;
+    seen_busy = 0;
+    both = 0;
+    busy_time = -1.0;
+    done_time = -1.0;
+    in_data = 0;
+    @(posedge hclk);
+    hsel <= 1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= 0;
+    hsize <= 3'd2;
+    for (int i = 0; i < max_polls; i++) begin
+      @(posedge hclk);
+      if (in_data) begin
+        if (!hreadyout || hresp)
+          $error("AHB poll of %h: wait state or ERROR at hclk %0d", address, hcycle);
+        d = hrdata;
+        if (trace)
+          $display("poll %0t: STATUS %h", $realtime, d);
+        if (d[1] && d[2])
+          both = 1;
+        if (d[1] && !seen_busy) begin
+          seen_busy = 1;
+          busy_time = $realtime;
+        end
+        if (!d[1] && d[2] && (seen_busy || i > min_polls)) begin
+          done_time = $realtime;
+          if (!seen_busy)
+            busy_time = done_time;
+          break;
+        end
+      end
+      in_data = 1;
+    end
+    hsel <= 0;
+    htrans <= 2'b00;
+    @(posedge hclk);
+    transfers++;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, output logic resp);
+    logic [31:0] unused;
+    transfer(1, address, data, 3'd2, unused, resp);
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic resp);
+    transfer(0, address, 32'd0, 3'd2, data, resp);
+  endtask
+
+endmodule

@@ -1,0 +1,748 @@
+`timescale 1ns/1ps
+
+module slc_tb;
+  import slc_pkg::*;
+  import slc_ref_pkg::*;
+
+  // CLOCKS AND RESETS
+  real    period_ns = 1.0;
+  logic   clk = 0;
+  logic   hclk = 0;
+  logic   rst_n = 0;
+  logic   hresetn = 0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+  always #1.25 hclk = ~hclk;
+
+  // DUT SIGNALS
+  logic                   req0_valid, req0_ready, req1_valid, req1_ready;
+  logic [39:0]            req0_addr, req1_addr;
+  logic [2:0]             req0_op, req1_op;
+  logic [15:0]            req0_tags, req1_tags;
+  logic [3:0]             req0_gmask, req1_gmask;
+  logic [7:0]             req0_id, req1_id;
+  logic                   rsp0_valid, rsp0_ready, rsp1_valid, rsp1_ready;
+  logic [7:0]             rsp0_id, rsp1_id;
+  logic                   rsp0_hit, rsp1_hit;
+  logic [2:0]             rsp0_way, rsp1_way;
+  logic [1:0]             rsp0_state, rsp1_state;
+  logic                   rsp0_dirty, rsp1_dirty;
+  logic [15:0]            rsp0_tags, rsp1_tags;
+  logic                   rsp0_err, rsp1_err;
+  logic                   cln_cmd_valid, cln_cmd_ready;
+  logic [33:0]            cln_cmd_line;
+  logic [2:0]             cln_cmd_way;
+  logic [1:0]             cln_cmd_op;
+  logic [3:0]             cln_cmd_id;
+  logic                   cln_cpl_valid, cln_cpl_ready;
+  logic [3:0]             cln_cpl_id;
+  logic                   axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rlast;
+  logic [3:0]             axi_arid, axi_rid, axi_awid, axi_bid;
+  logic [39:0]            axi_araddr, axi_awaddr;
+  logic [7:0]             axi_arlen, axi_awlen;
+  logic [2:0]             axi_arsize, axi_awsize;
+  logic [1:0]             axi_arburst, axi_awburst, axi_rresp, axi_bresp;
+  logic [127:0]           axi_rdata, axi_wdata;
+  logic                   axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_wlast;
+  logic [15:0]            axi_wstrb;
+  logic                   axi_bvalid, axi_bready;
+  logic                   ahb_hsel, ahb_hwrite, ahb_hreadyout, ahb_hresp;
+  logic [11:0]            ahb_haddr;
+  logic [1:0]             ahb_htrans;
+  logic [2:0]             ahb_hsize;
+  logic [31:0]            ahb_hwdata, ahb_hrdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  slc_tag_engine dut (
+    .clk            (clk),
+    .hclk           (hclk),
+    .rst_n          (rst_n),
+    .hresetn        (hresetn),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out),
+    .req0_valid     (req0_valid),
+    .req0_ready     (req0_ready),
+    .req0_addr      (req0_addr),
+    .req0_op        (req0_op),
+    .req0_tags      (req0_tags),
+    .req0_gmask     (req0_gmask),
+    .req0_id        (req0_id),
+    .req1_valid     (req1_valid),
+    .req1_ready     (req1_ready),
+    .req1_addr      (req1_addr),
+    .req1_op        (req1_op),
+    .req1_tags      (req1_tags),
+    .req1_gmask     (req1_gmask),
+    .req1_id        (req1_id),
+    .rsp0_valid     (rsp0_valid),
+    .rsp0_ready     (rsp0_ready),
+    .rsp0_id        (rsp0_id),
+    .rsp0_hit       (rsp0_hit),
+    .rsp0_way       (rsp0_way),
+    .rsp0_state     (rsp0_state),
+    .rsp0_dirty     (rsp0_dirty),
+    .rsp0_tags      (rsp0_tags),
+    .rsp0_err       (rsp0_err),
+    .rsp1_valid     (rsp1_valid),
+    .rsp1_ready     (rsp1_ready),
+    .rsp1_id        (rsp1_id),
+    .rsp1_hit       (rsp1_hit),
+    .rsp1_way       (rsp1_way),
+    .rsp1_state     (rsp1_state),
+    .rsp1_dirty     (rsp1_dirty),
+    .rsp1_tags      (rsp1_tags),
+    .rsp1_err       (rsp1_err),
+    .cln_cmd_valid  (cln_cmd_valid),
+    .cln_cmd_ready  (cln_cmd_ready),
+    .cln_cmd_line   (cln_cmd_line),
+    .cln_cmd_way    (cln_cmd_way),
+    .cln_cmd_op     (cln_cmd_op),
+    .cln_cmd_id     (cln_cmd_id),
+    .cln_cpl_valid  (cln_cpl_valid),
+    .cln_cpl_ready  (cln_cpl_ready),
+    .cln_cpl_id     (cln_cpl_id),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp)
+  );
+
+  // AGENTS
+  req_driver u_req0 (
+    .port_index(1'b0), .clk(clk), .rst_n(rst_n), .valid(req0_valid), .ready(req0_ready), .addr(req0_addr),
+    .op(req0_op), .tags(req0_tags), .gmask(req0_gmask), .id(req0_id));
+  req_driver u_req1 (
+    .port_index(1'b1), .clk(clk), .rst_n(rst_n), .valid(req1_valid), .ready(req1_ready), .addr(req1_addr),
+    .op(req1_op), .tags(req1_tags), .gmask(req1_gmask), .id(req1_id));
+  rsp_monitor u_rsp0 (
+    .port_index(1'b0), .clk(clk), .rst_n(rst_n), .valid(rsp0_valid), .ready(rsp0_ready), .id(rsp0_id), .hit(rsp0_hit),
+    .way(rsp0_way), .state(rsp0_state), .dirty(rsp0_dirty), .tags(rsp0_tags), .err(rsp0_err));
+  rsp_monitor u_rsp1 (
+    .port_index(1'b1), .clk(clk), .rst_n(rst_n), .valid(rsp1_valid), .ready(rsp1_ready), .id(rsp1_id), .hit(rsp1_hit),
+    .way(rsp1_way), .state(rsp1_state), .dirty(rsp1_dirty), .tags(rsp1_tags), .err(rsp1_err));
+  clean_responder u_cln (
+    .clk(clk), .rst_n(rst_n), .cmd_valid(cln_cmd_valid), .cmd_ready(cln_cmd_ready), .cmd_line(cln_cmd_line),
+    .cmd_way(cln_cmd_way), .cmd_op(cln_cmd_op), .cmd_id(cln_cmd_id), .cpl_valid(cln_cpl_valid),
+    .cpl_ready(cln_cpl_ready), .cpl_id(cln_cpl_id));
+  axi_memory u_axi (
+    .clk(clk), .rst_n(rst_n),
+    .arvalid(axi_arvalid), .arready(axi_arready), .arid(axi_arid), .araddr(axi_araddr), .arlen(axi_arlen),
+    .arsize(axi_arsize), .arburst(axi_arburst), .rvalid(axi_rvalid), .rready(axi_rready), .rid(axi_rid),
+    .rdata(axi_rdata), .rresp(axi_rresp), .rlast(axi_rlast), .awvalid(axi_awvalid), .awready(axi_awready),
+    .awid(axi_awid), .awaddr(axi_awaddr), .awlen(axi_awlen), .awsize(axi_awsize), .awburst(axi_awburst),
+    .wvalid(axi_wvalid), .wready(axi_wready), .wdata(axi_wdata), .wstrb(axi_wstrb), .wlast(axi_wlast),
+    .bvalid(axi_bvalid), .bready(axi_bready), .bid(axi_bid), .bresp(axi_bresp));
+  ahb_manager u_ahb (
+    .hclk(hclk), .hresetn(hresetn), .hsel(ahb_hsel), .haddr(ahb_haddr), .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite), .hsize(ahb_hsize), .hwdata(ahb_hwdata), .hrdata(ahb_hrdata),
+    .hreadyout(ahb_hreadyout), .hresp(ahb_hresp));
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] R_ID          = 12'h000;
+  localparam logic [11:0] R_STATUS      = 12'h004;
+  localparam logic [11:0] R_TAG_BASE_LO = 12'h008;
+  localparam logic [11:0] R_TAG_BASE_HI = 12'h00C;
+  localparam logic [11:0] R_SLICE_MASK  = 12'h010;
+  localparam logic [11:0] R_SLICE_MATCH = 12'h014;
+  localparam logic [11:0] R_START_LO    = 12'h018;
+  localparam logic [11:0] R_START_HI    = 12'h01C;
+  localparam logic [11:0] R_END_LO      = 12'h020;
+  localparam logic [11:0] R_END_HI      = 12'h024;
+  localparam logic [11:0] R_WALK_CMD    = 12'h028;
+  localparam logic [11:0] R_ERR_STATUS  = 12'h02C;
+
+  // Traffic lives in one 2 MB window, with A[23:16] = {3'b010, k}.
+  localparam logic [39:0] REGION        = 40'h00_1240_0000;
+  localparam logic [39:0] REGION_END    = REGION + 40'h20_0000;
+  localparam logic [39:0] BASE_A        = 40'h40_0000_0000;
+  localparam logic [39:0] BASE_B        = 40'h60_0000_0000;
+
+  // BENCH STATE
+  slc_ref_model model;
+  string        test_name;
+  int           seed;
+  int           errors;
+  longint       cycle;
+  bit           walk_active;
+  request_t     expect_map [2][256];
+  bit           expect_valid [2][256];
+  int           cmd_seen;
+  int           cpl_seen;
+  int           responses;
+  int           latency_max;
+  bit           latency_on;
+  bit           checks_on;
+  int           background;
+  bit           pair_mode;
+  bit           trace;
+  request_t     pair_requests [$];
+  response_t    pair_responses [$];
+  longint       pair_cycles [$];
+  bit           pair_errors [$];
+  logic [31:0]  hregs [logic [11:0]];
+
+  function automatic void fail(string msg);
+    errors++;
+    $error("cycle %0d: %s", cycle, msg);
+    if (errors == 20) begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endfunction
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // RESET BEHAVIOUR AT THE PORTS
+  // Nothing may be accepted or offered while rst_n is low and for the 256
+  // directory-clear cycles after it, judged only once reset has acted.
+  logic   rst_sampled;
+  bit     reset_acted;
+  int     high_edges;
+  bit     ready_seen;
+
+  always @(posedge clk) begin
+    if (reset_acted && (!rst_sampled || high_edges < 256)) begin
+      if (req0_ready || req1_ready || cln_cpl_ready || axi_rready || axi_bready)
+        fail($sformatf("a ready is high in reset or initialization (req %b%b cpl %b r %b b %b)",
+                       req0_ready, req1_ready, cln_cpl_ready, axi_rready, axi_bready));
+      if (rsp0_valid || rsp1_valid || cln_cmd_valid || axi_arvalid || axi_awvalid || axi_wvalid)
+        fail($sformatf("a valid is high in reset or initialization (rsp %b%b cln %b ar %b aw %b w %b)",
+                       rsp0_valid, rsp1_valid, cln_cmd_valid, axi_arvalid, axi_awvalid, axi_wvalid));
+    end
+    // Ready must come up within 300 cycles of the release.
+    if (reset_acted && rst_sampled && !ready_seen && high_edges >= 300)
+      fail($sformatf("no request port ready %0d cycles after rst_n rose", high_edges));
+    if (!rst_n || !rst_sampled)
+      ready_seen <= 0;
+    else if (req0_ready || req1_ready || high_edges >= 300)
+      ready_seen <= 1;
+    if (!rst_n)
+      reset_acted <= 1;
+    rst_sampled <= rst_n;
+    high_edges <= rst_n ? ((high_edges < 100000) ? high_edges + 1 : high_edges) : 0;
+  end
+
+  // SCOREBOARD
+  // Runs on the falling edge, after every agent has logged the rising edge.
+  always @(negedge clk) begin
+    if (checks_on)
+      score();
+  end
+
+  function automatic void score();
+    // clean commands and completions
+    while (cmd_seen < u_cln.commands.size()) begin
+      clean_t c;
+      string msg;
+      c = u_cln.commands[cmd_seen];
+      cmd_seen++;
+      msg = "";
+      if (walk_active)
+        msg = model.walk_command(c);
+      else
+        model.victim_command(c, msg);
+      if (msg != "")
+        fail(msg);
+    end
+    while (cpl_seen < u_cln.completions.size()) begin
+      model.clean_completed(u_cln.completions[cpl_seen], u_cln.completion_cycle[cpl_seen]);
+      cpl_seen++;
+    end
+
+    // accepted requests, oldest first across the two ports
+    while (u_req0.accepted.size() > 0 || u_req1.accepted.size() > 0) begin
+      request_t r;
+      if (u_req1.accepted.size() == 0 ||
+          (u_req0.accepted.size() > 0 && u_req0.accepted[0].accept_cycle <= u_req1.accepted[0].accept_cycle))
+        r = u_req0.accepted.pop_front();
+      else
+        r = u_req1.accepted.pop_front();
+      r.expected_tags = model.tags(r.addr[39:6]);
+      if (r.op == OP_TAG_WRITE)
+        model.tag_write(r.addr[39:6], r.tags, r.gmask);
+      expect_map[r.port][r.id] = r;
+      expect_valid[r.port][r.id] = 1;
+      if (trace)
+        $display("accept %0d: port %0d id %0d op %0d addr %h tags %h mask %b -> expect tags %h",
+                 r.accept_cycle, r.port, r.id, r.op, r.addr, r.tags, r.gmask, r.expected_tags);
+    end
+
+    // responses
+    for (int p = 0; p < 2; p++) begin
+      while ((p == 0 ? u_rsp0.received.size() : u_rsp1.received.size()) > 0) begin
+        response_t got;
+        longint    at;
+        request_t  r;
+        bit        fill_error;
+        string     msg;
+        if (p == 0) begin
+          got = u_rsp0.received.pop_front();
+          at = u_rsp0.received_cycle.pop_front();
+        end else begin
+          got = u_rsp1.received.pop_front();
+          at = u_rsp1.received_cycle.pop_front();
+        end
+        if (!expect_valid[p][got.id]) begin
+          fail($sformatf("port %0d: response with ID %0d at cycle %0d, no such request outstanding", p, got.id, at));
+          continue;
+        end
+        r = expect_map[p][got.id];
+        expect_valid[p][got.id] = 0;
+        if (p == 0)
+          u_req0.release_id(got.id);
+        else
+          u_req1.release_id(got.id);
+        responses++;
+        fill_error = 0;
+        if (r.op != OP_RESERVED && r.op != OP_TAG_WRITE) begin
+          logic [39:0] taddr;
+          taddr = model.tag_base + ({13'd0, r.addr[39:13], r.addr[7:6]} << 6);
+          if (u_axi.r_error_cycle.exists(taddr) && u_axi.r_error_cycle[taddr] >= r.accept_cycle)
+            fill_error = 1;
+        end
+        if (trace)
+          $display("respond %0d: port %0d id %0d hit %0d way %0d state %0d dirty %0d tags %h err %0d", at, p,
+                   got.id, got.hit, got.way, got.state, got.dirty, got.tags, got.err);
+        if (pair_mode) begin
+          pair_requests.push_back(r);
+          pair_responses.push_back(got);
+          pair_cycles.push_back(at);
+          pair_errors.push_back(fill_error);
+          continue;
+        end
+        msg = model.check_response(r, got, at, fill_error);
+        if (msg != "")
+          fail(msg);
+        // The response register loads one edge before the monitor first
+        // samples valid high, and the figure counts to that load.
+        if (latency_on && r.op == OP_LOOKUP) begin
+          int l;
+          l = int'(at - r.accept_cycle) - 1;
+          if (l > latency_max)
+            latency_max = l;
+        end
+      end
+    end
+  endfunction
+
+  // Two requests that met on one line in the same cycle may take effect in
+  // either order. The pair and a lookup behind it pass when one order
+  // explains every response.
+  function automatic void check_pair();
+    string first;
+    string second;
+    if (pair_requests.size() < 2) begin
+      fail($sformatf("order check expected at least 2 responses, got %0d", pair_requests.size()));
+    end else begin
+      model.save();
+      first = "";
+      foreach (pair_requests[i])
+        first = {first, model.check_response(pair_requests[i], pair_responses[i], pair_cycles[i], pair_errors[i])};
+      if (first != "") begin
+        model.restore();
+        second = {model.check_response(pair_requests[1], pair_responses[1], pair_cycles[1], pair_errors[1]),
+                  model.check_response(pair_requests[0], pair_responses[0], pair_cycles[0], pair_errors[0])};
+        for (int i = 2; i < pair_requests.size(); i++)
+          second = {second, model.check_response(pair_requests[i], pair_responses[i], pair_cycles[i], pair_errors[i])};
+        if (second != "")
+          fail($sformatf("no order explains the pair: %s / %s", first, second));
+      end
+    end
+    pair_requests.delete();
+    pair_responses.delete();
+    pair_cycles.delete();
+    pair_errors.delete();
+  endfunction
+
+  // HELPERS
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic logic [39:0] line_addr(int bank, int set, int k);
+    logic [39:0] a;
+    a = REGION;
+    a[23:16] = {REGION[23:21], 5'(k)};
+    a[15:8] = 8'(set) ^ a[23:16];
+    a[7:6] = 2'(bank);
+    a[5:0] = 6'($urandom);
+    return a;
+  endfunction
+
+  function automatic void issue(int port, logic [2:0] op, logic [39:0] addr, logic [15:0] tags = 16'($urandom),
+                                logic [3:0] gmask = 4'($urandom), int gap = 0);
+    if (port == 0)
+      u_req0.push(op, addr, tags, gmask, gap);
+    else
+      u_req1.push(op, addr, tags, gmask, gap);
+  endfunction
+
+  function automatic bit idle_ports();
+    return u_req0.pending.size() == 0 && u_req1.pending.size() == 0 &&
+           u_req0.outstanding_count() == 0 && u_req1.outstanding_count() == 0 &&
+           !req0_valid && !req1_valid;
+  endfunction
+
+  task automatic quiesce(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(idle_ports() && u_cln.open_count() == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no quiescence after %0d cycles: pending %0d/%0d outstanding %0d/%0d open cleans %0d",
+                       limit, u_req0.pending.size(), u_req1.pending.size(), u_req0.outstanding_count(),
+                       u_req1.outstanding_count(), u_cln.open_count()));
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic reg_write(logic [11:0] a, logic [31:0] d, bit expect_error = 0);
+    logic resp;
+    u_ahb.write(a, d, resp);
+    if (resp != expect_error)
+      fail($sformatf("AHB write %h = %h: response %s, expected %s", a, d, resp ? "ERROR" : "OKAY",
+                     expect_error ? "ERROR" : "OKAY"));
+    if (!resp && u_ahb.wait_states != 0)
+      fail($sformatf("AHB write %h took %0d wait states", a, u_ahb.wait_states));
+    if (!resp && a >= R_TAG_BASE_LO && a <= R_END_HI)
+      hregs[a] = d;
+  endtask
+
+  task automatic reg_read(logic [11:0] a, output logic [31:0] d);
+    logic resp;
+    u_ahb.read(a, d, resp);
+    if (resp)
+      fail($sformatf("AHB read %h answered ERROR", a));
+    if (u_ahb.wait_states != 0)
+      fail($sformatf("AHB read %h took %0d wait states", a, u_ahb.wait_states));
+  endtask
+
+  task automatic reg_expect(logic [11:0] a, logic [31:0] expected);
+    logic [31:0] d;
+    reg_read(a, d);
+    if (d !== expected)
+      fail($sformatf("AHB read %h = %h, expected %h", a, d, expected));
+  endtask
+
+  function automatic logic [31:0] register_mask(logic [11:0] a);
+    case (a)
+      R_TAG_BASE_LO, R_START_LO, R_END_LO: return 32'hffff_ffc0;
+      R_TAG_BASE_HI, R_START_HI, R_END_HI: return 32'h0000_00ff;
+      R_SLICE_MASK, R_SLICE_MATCH:         return 32'h07ff_ffff;
+      default:                             return 32'h0;
+    endcase
+  endfunction
+
+  task automatic wait_core_ready(int limit_hclk = 2000);
+    logic [31:0] d;
+    for (int i = 0; i < limit_hclk; i++) begin
+      reg_read(R_STATUS, d);
+      if (d[0])
+        return;
+    end
+    fail("STATUS.core_ready never rose");
+  endtask
+
+  // The clk side takes configuration through the posted crossing, so the
+  // model follows once the write has had time to arrive.
+  task automatic configure(logic [39:0] tag_base, logic [26:0] mask, logic [26:0] match);
+    reg_write(R_TAG_BASE_LO, {tag_base[31:6], 6'd0});
+    reg_write(R_TAG_BASE_HI, {24'd0, tag_base[39:32]});
+    reg_write(R_SLICE_MASK, {5'd0, mask});
+    reg_write(R_SLICE_MATCH, {5'd0, match});
+    cycles(40);
+    model.tag_base = tag_base;
+    model.slice_mask = mask;
+    model.slice_match = match;
+    u_axi.tag_base = tag_base;
+  endtask
+
+  // WALKS
+  // Returns the clk cycles between the first STATUS read that shows busy and
+  // the first that shows done, or -1 when the walk misses its bound.
+  task automatic walk(logic [1:0] command, logic [39:0] first, logic [39:0] last_excl, int bound,
+                      output int length);
+    real         busy_time;
+    real         done_time;
+    bit          both;
+    reg_write(R_START_LO, {first[31:6], 6'd0});
+    reg_write(R_START_HI, {24'd0, first[39:32]});
+    reg_write(R_END_LO, {last_excl[31:6], 6'd0});
+    reg_write(R_END_HI, {24'd0, last_excl[39:32]});
+    cycles(20);
+    model.start_walk(first[39:6], last_excl[39:6], command);
+    walk_active = 1;
+    reg_write(R_WALK_CMD, {30'd0, command});
+    u_ahb.poll_walk(R_STATUS, int'(real'(bound) * period_ns / 2.5) + 20, 12, busy_time, done_time, both);
+    if (both)
+      fail("STATUS shows busy and done together");
+    if (done_time < 0.0) begin
+      fail($sformatf("walk %0d over [%h, %h) not done within %0d cycles", command, first, last_excl, bound));
+      length = -1;
+    end else begin
+      length = int'((done_time - busy_time) / period_ns + 0.5);
+      if (u_cln.open_count() != 0)
+        fail($sformatf("walk done with %0d clean commands not completed", u_cln.open_count()));
+      if (u_axi.outstanding_writes != 0)
+        fail($sformatf("walk done with %0d write-backs without B response", u_axi.outstanding_writes));
+      if (model.walk_expected.size() != 0)
+        fail($sformatf("walk done, %0d expected clean commands missing (first line %h way %0d)",
+                       model.walk_expected.size(), model.walk_expected[0].line, model.walk_expected[0].way));
+    end
+    cycles(4);
+    walk_active = 0;
+    model.retire_cleans(cycle);
+  endtask
+
+  // FINAL DRAM IMAGE
+  // Flushes the window with a clean walk and compares every tag of the window
+  // that the memory holds or that the model has seen with the model.
+  task automatic final_check();
+    int length;
+    int checked;
+    quiesce();
+    foreach (model.victims[i])
+      fail($sformatf("victim clean of line %h way %0d answered by no allocation", model.victims[i].line, model.victims[i].way));
+    walk(WALK_CLEAN, REGION, REGION_END, 40000, length);
+    checked = 0;
+    foreach (model.line_tags[line]) begin
+      logic [39:0] a;
+      logic [127:0] w;
+      a = {line, 6'd0};
+      if (a < REGION || a >= REGION_END)
+        continue;
+      w = u_axi.word(tag_word_of(model.tag_base, line));
+      if (w[16*field_of(line) +: 16] !== model.line_tags[line])
+        fail($sformatf("DRAM tags of line %h: %h, expected %h", line, w[16*field_of(line) +: 16], model.line_tags[line]));
+      checked++;
+    end
+    foreach (u_axi.mem[word_addr]) begin
+      logic [39:0] offset;
+      offset = {word_addr, 4'd0} - model.tag_base;
+      if (offset[39:35] != 0)
+        continue;
+      for (int f = 0; f < 8; f++) begin
+        logic [33:0] line;
+        logic [39:0] a;
+        line = {offset[34:8], offset[5:4], 3'(f), offset[7:6]};
+        a = {line, 6'd0};
+        if (a < REGION || a >= REGION_END)
+          continue;
+        if (u_axi.mem[word_addr][16*f +: 16] !== model.tags(line))
+          fail($sformatf("DRAM word %h field %0d (line %h): %h, expected %h", {word_addr, 4'd0}, f, line,
+                         u_axi.mem[word_addr][16*f +: 16], model.tags(line)));
+      end
+    end
+    $display("final DRAM check: %0d lines compared, %0d words written, %0d fills, %0d responses",
+             checked, u_axi.mem.size(), u_axi.reads, responses);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int hold_cycles, bit take_hclk_config = 0);
+    @(negedge clk);
+    #(period_ns * 0.1 * $urandom_range(4));
+    rst_n = 0;
+    $display("rst_n asserted at cycle %0d", cycle);
+    u_req0.flush();
+    u_req1.flush();
+    foreach (expect_valid[p, i])
+      expect_valid[p][i] = 0;
+    u_req0.accepted.delete();
+    u_req1.accepted.delete();
+    u_rsp0.received.delete();
+    u_rsp0.received_cycle.delete();
+    u_rsp1.received.delete();
+    u_rsp1.received_cycle.delete();
+    model.clear_directory();
+    if (take_hclk_config) begin
+      model.tag_base = {hregs.exists(R_TAG_BASE_HI) ? hregs[R_TAG_BASE_HI][7:0] : 8'd0,
+                        hregs.exists(R_TAG_BASE_LO) ? hregs[R_TAG_BASE_LO][31:6] : 26'd0, 6'd0};
+      u_axi.tag_base = model.tag_base;
+    end
+    cycles(hold_cycles);
+    #(period_ns * 0.1 * $urandom_range(8));
+    rst_n = 1;
+    $display("rst_n released at cycle %0d", cycle);
+    cycles(2);
+    // Tags the cache held are lost, so the memory is now the reference.
+    foreach (model.line_tags[line]) begin
+      logic [127:0] w;
+      w = u_axi.word(tag_word_of(model.tag_base, line));
+      model.set_tags(line, w[16*field_of(line) +: 16]);
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n = 0;
+    hresetn = 0;
+    cycles(6);
+    #0.3;
+    hresetn = 1;
+    cycles(3);
+    #0.2;
+    rst_n = 1;
+    checks_on = 1;
+    wait_core_ready();
+    configure(BASE_A, 27'd0, 27'd0);
+  endtask
+
+  // RANDOM TRAFFIC
+  // Each port owns the sets of one parity in every bank, so the order in which
+  // the two ports reach a set never matters.
+  task automatic random_traffic(int count, int set_pool, int k_span, int op_mix);
+    int sets [2][4][];
+    for (int p = 0; p < 2; p++)
+      for (int b = 0; b < 4; b++) begin
+        sets[p][b] = new[set_pool];
+        foreach (sets[p][b][i])
+          sets[p][b][i] = ($urandom_range(127) * 2) + p;
+      end
+    for (int n = 0; n < count; n++) begin
+      int p;
+      int b;
+      int k;
+      int r;
+      logic [2:0] op;
+      p = $urandom_range(1);
+      b = $urandom_range(3);
+      k = $urandom_range(k_span - 1);
+      r = $urandom_range(99);
+      if (op_mix == 1)
+        op = (r < 50) ? OP_LOOKUP : (r < 80) ? OP_TAG_WRITE : OP_ALLOC_SHARED;
+      else
+        op = (r < 28) ? OP_LOOKUP : (r < 48) ? OP_TAG_WRITE : (r < 60) ? OP_ALLOC_SHARED :
+             (r < 68) ? OP_ALLOC_UNIQUE : (r < 80) ? OP_SET_DIRTY : (r < 87) ? OP_SET_SHARED :
+             (r < 96) ? OP_INVALIDATE : OP_RESERVED;
+      issue(p, op, line_addr(b, sets[p][b][$urandom_range(set_pool - 1)], k));
+      while (u_req0.pending.size() > 16 || u_req1.pending.size() > 16)
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic randomize_agents(bit calm);
+    u_rsp0.ready_percent = calm ? 100 : $urandom_range(100, 40);
+    u_rsp1.ready_percent = calm ? 100 : $urandom_range(100, 40);
+    u_req0.idle_percent = calm ? 0 : $urandom_range(50);
+    u_req1.idle_percent = calm ? 0 : $urandom_range(50);
+    u_axi.ar_ready_percent = calm ? 100 : $urandom_range(100, 30);
+    u_axi.aw_ready_percent = calm ? 100 : $urandom_range(100, 30);
+    u_axi.w_ready_percent = calm ? 100 : $urandom_range(100, 30);
+    u_axi.r_delay_min = calm ? 20 : $urandom_range(40, 5);
+    u_axi.r_delay_max = u_axi.r_delay_min + (calm ? 10 : $urandom_range(80));
+    u_axi.b_delay_min = calm ? 10 : $urandom_range(40, 2);
+    u_axi.b_delay_max = u_axi.b_delay_min + (calm ? 10 : $urandom_range(80));
+    u_cln.ready_percent = calm ? 100 : $urandom_range(100, 30);
+    u_cln.delay_min = calm ? 2 : $urandom_range(20, 1);
+    u_cln.delay_max = u_cln.delay_min + (calm ? 20 : $urandom_range(100));
+  endtask
+
+  `include "slc_tb_tests.svh"
+
+  // RUN SELECTION
+  initial begin
+    int run_limit;
+    errors = 0;
+    cycle = 0;
+    walk_active = 0;
+    cmd_seen = 0;
+    cpl_seen = 0;
+    responses = 0;
+    latency_max = 0;
+    latency_on = 0;
+    checks_on = 0;
+    pair_mode = 0;
+    background = 0;
+    reset_acted = 0;
+    ready_seen = 0;
+    rst_sampled = 0;
+    high_edges = 0;
+    foreach (expect_valid[p, i])
+      expect_valid[p][i] = 0;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    model = new(32'(seed) * 32'h2545_f491 + 32'd7);
+    u_axi.seed = model.seed;
+    run_limit = 400000;
+
+    fork
+      begin
+        #(period_ns * run_limit);
+        $display("watchdog: run %s passed %0d cycles", test_name, run_limit);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "forwarding":   test_forwarding();
+      "eviction":     test_eviction();
+      "errors":       test_errors();
+      "ordering":     test_ordering();
+      "walker":       test_walker();
+      "reservation":  test_reservation();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "boundary":     test_boundary();
+      "stress":       test_stress();
+      "ids":          test_ids();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(20);
+    if (errors == 0 && u_req0.outstanding_count() == 0 && u_req1.outstanding_count() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,889 @@
+  // ADDRESS HELPERS FOR DIRECTED CASES
+  // Tag line j of tag-line set ts in one bank, inside the window.
+  function automatic logic [39:0] tline_addr(int bank, int ts, int j, int line_in_tline);
+    logic [39:0] a;
+    a = REGION;
+    a[22:18] = {REGION[22:21], 3'(j)};
+    a[17:13] = 5'(ts) ^ a[22:18];
+    a[12:8] = 5'(line_in_tline);
+    a[7:6] = 2'(bank);
+    a[5:0] = 6'($urandom);
+    return a;
+  endfunction
+
+  function automatic logic [39:0] tline_base(logic [39:0] a);
+    return model.tag_base + ({13'd0, a[39:13], a[7:6]} << 6);
+  endfunction
+
+  function automatic logic [3:0] some_mask();
+    logic [3:0] m;
+    m = 4'($urandom);
+    return (m == 0) ? 4'b0101 : m;
+  endfunction
+
+  task automatic check_figure(string name, real value, real bound);
+    if (value > bound)
+      fail($sformatf("%s is %0.3f, above the bound %0.3f", name, value, bound));
+  endtask
+
+  // WORKLOAD: THROUGHPUT FIGURES AND SUSTAINED TRAFFIC
+  task automatic test_workload();
+    int           length;
+    longint       accepts [$];
+    real          interval;
+
+    // latency of isolated hitting lookups
+    randomize_agents(1);
+    for (int i = 0; i < 16; i++)
+      issue(i % 2, OP_ALLOC_SHARED, line_addr(i % 4, 2 * i + (i % 2), 5));
+    quiesce();
+    latency_max = 0;
+    latency_on = 1;
+    for (int i = 0; i < 16; i++) begin
+      issue(i % 2, OP_LOOKUP, line_addr(i % 4, 2 * i + (i % 2), 5));
+      quiesce();
+    end
+    latency_on = 0;
+    $display("FIGURE lookup_latency_cycles %0d", latency_max);
+    check_figure("lookup_latency_cycles", latency_max, 8);
+
+    // one port streams 256 hitting lookups to bank 0
+    for (int s = 0; s < 256; s++)
+      issue(0, OP_ALLOC_SHARED, line_addr(0, s, 3));
+    quiesce();
+    u_req0.accept_log.delete();
+    for (int s = 0; s < 256; s++)
+      issue(0, OP_LOOKUP, line_addr(0, s, 3));
+    quiesce();
+    interval = real'(u_req0.accept_log[255] - u_req0.accept_log[0]) / 255.0;
+    $display("FIGURE lookup_interval_cycles %0.3f", interval);
+    check_figure("lookup_interval_cycles", interval, 1.0);
+
+    // both ports stream 2,048 partial tag writes over resident tag lines
+    for (int b = 0; b < 4; b++)
+      for (int t = 0; t < 16; t++)
+        issue(b % 2, OP_LOOKUP, REGION | (40'(t * 32) << 8) | (40'(b) << 6));
+    quiesce();
+    u_req0.accept_log.delete();
+    u_req1.accept_log.delete();
+    for (int i = 0; i < 1024; i++)
+      for (int p = 0; p < 2; p++)
+        issue(p, OP_TAG_WRITE, REGION | (40'((i / 4) * 2 + p) << 8) | (40'(i % 4) << 6), 16'($urandom), some_mask());
+    quiesce();
+    accepts = {u_req0.accept_log, u_req1.accept_log};
+    accepts.sort();
+    interval = 4.0 * real'(accepts[2047] - accepts[1023]) / 1024.0;
+    $display("FIGURE tag_write_interval_cycles %0.3f", interval);
+    check_figure("tag_write_interval_cycles", interval, 2.0);
+
+    // clean of 1 MB of this slice's lines, all clean
+    configure(BASE_A, 27'h7, 27'h5);
+    walk(WALK_CLEAN, 40'h00_2000_0000, 40'h00_2080_0000, 20000, length);
+    $display("FIGURE clean_1mb_cycles %0d", length);
+    check_figure("clean_1mb_cycles", length, 4400);
+    configure(BASE_A, 27'd0, 27'd0);
+
+    // sustained mixed traffic
+    randomize_agents(0);
+    u_rsp0.ready_percent = 95;
+    u_rsp1.ready_percent = 95;
+    u_req0.idle_percent = 0;
+    u_req1.idle_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(2000, 12, 32, 0);
+      quiesce();
+      walk(2'(round + 1), REGION + (40'(round) << 19), REGION + (40'(round + 1) << 19), 30000, length);
+    end
+    final_check();
+  endtask
+
+  // FORWARDING: A WRITE AND A LATER OPERATION AT EVERY DISTANCE FROM 1 TO 4
+  task automatic test_forwarding();
+    logic [39:0] a;
+    logic [39:0] b;
+    randomize_agents(1);
+    for (int pass = 0; pass < 2; pass++)
+      for (int d = 0; d < 4; d++) begin
+        int ts;
+        ts = 4 * pass + d;
+
+        // tag write then lookup of the same line
+        a = tline_addr(d, ts, pass, 2 * d);
+        issue(0, OP_TAG_WRITE, a, 16'($urandom), some_mask());
+        issue(0, OP_LOOKUP, a, 0, 0, d);
+
+        // two writes into one tag word, then both read back
+        a = tline_addr(d, ts, pass, 8 + 2 * d);
+        b = a ^ 40'h100;
+        issue(0, OP_TAG_WRITE, a, 16'($urandom), some_mask());
+        issue(0, OP_TAG_WRITE, b, 16'($urandom), some_mask(), d);
+        issue(0, OP_LOOKUP, a, 0, 0, d);
+        issue(0, OP_LOOKUP, b, 0, 0, d);
+
+        // a write on one port, a read of the same word on the other
+        a = tline_addr((d + 1) % 4, ts, pass, 16 + 2 * d);
+        b = a ^ 40'h100;
+        issue(a[8] ^ a[16], OP_TAG_WRITE, a, 16'($urandom), some_mask());
+        issue(b[8] ^ b[16], OP_LOOKUP, b, 0, 0, d);
+
+        // directory: allocations into one set, dirty then lookup, invalidate then allocate
+        issue(0, OP_ALLOC_UNIQUE, line_addr(d, 100 + ts, 1));
+        issue(0, OP_ALLOC_SHARED, line_addr(d, 100 + ts, 2), 0, 0, d);
+        issue(0, OP_SET_DIRTY, line_addr(d, 100 + ts, 1), 0, 0, d);
+        issue(0, OP_LOOKUP, line_addr(d, 100 + ts, 1), 0, 0, d);
+        issue(0, OP_INVALIDATE, line_addr(d, 100 + ts, 2), 0, 0, d);
+        issue(0, OP_ALLOC_SHARED, line_addr(d, 100 + ts, 2), 0, 0, d);
+        issue(0, OP_LOOKUP, line_addr(d, 100 + ts, 2), 0, 0, d);
+        quiesce();
+      end
+
+    // back-to-back writes and reads over a whole tag line, from both ports
+    for (int f = 0; f < 32; f++) begin
+      a = tline_addr(1, 3, 0, f);
+      issue(a[8] ^ a[16], OP_TAG_WRITE, a, 16'($urandom), some_mask());
+      issue(a[8] ^ a[16], OP_LOOKUP, a);
+    end
+    quiesce();
+
+    // evictions right behind writes: six tag lines in one tag-line set
+    for (int round = 0; round < 8; round++)
+      for (int j = 0; j < 6; j++) begin
+        issue(0, OP_TAG_WRITE, tline_addr(2, 9, j, 2 * round), 16'($urandom), some_mask());
+        issue(0, OP_LOOKUP, tline_addr(2, 9, (j + 4) % 6, 2 * round + 1), 0, 0, round % 4);
+      end
+    quiesce();
+    for (int j = 0; j < 6; j++)
+      for (int round = 0; round < 8; round++)
+        issue(1, OP_LOOKUP, tline_addr(2, 9, j, 2 * round));
+    quiesce();
+
+    // tag-line cleans of the walker right behind writes into the same words
+    for (int round = 0; round < 4; round++) begin
+      int length;
+      background = 1;
+      fork
+        begin
+          cycles(20 + 7 * round);
+          for (int i = 0; i < 160; i++)
+            issue(0, OP_TAG_WRITE, REGION + 40'h0E_0000 + (40'(i % 4) << 11) + (40'(i % 8) << 8) + (40'(i % 4) << 6),
+                  16'($urandom), some_mask());
+          background--;
+        end
+      join_none
+      walk(WALK_CLEAN, REGION + 40'h0E_0000, REGION + 40'h0E_2000, 20000, length);
+      wait (background == 0);
+      quiesce();
+    end
+
+    randomize_agents(0);
+    random_traffic(1500, 4, 8, 1);
+    quiesce();
+    final_check();
+  endtask
+
+  // EVICTION: DIRTY VICTIMS AND TAG-LINE WRITE-BACKS
+  task automatic test_eviction();
+    logic [39:0] a;
+    logic [39:0] x;
+    logic [39:0] v;
+    logic [39:0] t0;
+    int          w;
+    longint      mark;
+
+    randomize_agents(1);
+
+    // R2: dirty eviction with the clean channel stalled
+    for (int k = 0; k < 8; k++)
+      issue(0, OP_ALLOC_UNIQUE, line_addr(0, 40, k));
+    for (int k = 0; k < 8; k++)
+      issue(0, OP_SET_DIRTY, line_addr(0, 40, k));
+    quiesce();
+    u_cln.cmd_hold = 1;
+    cycles(4);
+    x = line_addr(0, 40, 8);
+    issue(0, OP_ALLOC_SHARED, x);
+    mark = cycle;
+    while (!cln_cmd_valid && cycle - mark < 1000)
+      @(posedge clk);
+    if (!cln_cmd_valid)
+      fail("R2: no clean command for the dirty victim");
+    v = {cln_cmd_line, 6'd0};
+    w = int'(cln_cmd_way);
+    issue(1, OP_LOOKUP, v);
+    issue(1, OP_LOOKUP, x);
+    cycles(60);
+    if (u_req0.outstanding_count() != 1 || u_req1.outstanding_count() != 2)
+      fail($sformatf("R2: with the victim clean stalled, %0d/%0d requests still open, expected 1/2",
+                     u_req0.outstanding_count(), u_req1.outstanding_count()));
+    u_cln.cmd_hold = 0;
+    quiesce();
+    $display("R2: victim %h way %0d", v, w);
+
+    // several dirty victims in flight, clean channel slow
+    for (int s = 0; s < 6; s++)
+      for (int k = 0; k < 8; k++) begin
+        issue(0, OP_ALLOC_UNIQUE, line_addr(s % 4, 2 * (50 + s), k));
+        issue(0, OP_SET_DIRTY, line_addr(s % 4, 2 * (50 + s), k));
+      end
+    quiesce();
+    u_cln.delay_min = 100;
+    u_cln.delay_max = 300;
+    u_cln.ready_percent = 40;
+    for (int s = 0; s < 6; s++)
+      for (int k = 8; k < 12; k++) begin
+        issue(0, OP_ALLOC_SHARED, line_addr(s % 4, 2 * (50 + s), k));
+        issue(0, OP_LOOKUP, line_addr(s % 4, 2 * (50 + s), k - 8));
+      end
+    quiesce();
+    randomize_agents(1);
+
+    // refill of a tag line behind its own write-back
+    for (int f = 0; f < 32; f += 3)
+      issue(0, OP_TAG_WRITE, tline_addr(1, 17, 0, f), 16'($urandom), some_mask());
+    quiesce();
+    cycles(100);
+    t0 = tline_base(tline_addr(1, 17, 0, 0));
+    u_axi.aw_hold = 1;
+    for (int j = 1; j < 7; j++)
+      issue(0, OP_LOOKUP, tline_addr(1, 17, j, 1));
+    cycles(300);
+    mark = cycle;
+    issue(1, OP_LOOKUP, tline_addr(1, 17, 0, 3));
+    issue(1, OP_LOOKUP, tline_addr(1, 17, 0, 6));
+    cycles(200);
+    if (u_axi.ar_cycle.exists(t0) && u_axi.ar_cycle[t0] >= mark)
+      fail("refill of a tag line issued while its write-back has no B response");
+    u_axi.aw_hold = 0;
+    quiesce();
+    if (!u_axi.b_cycle.exists(t0))
+      fail("the dirty tag line was never written back");
+    else if (!u_axi.ar_cycle.exists(t0) || u_axi.ar_cycle[t0] <= u_axi.b_cycle[t0])
+      fail("the refill of the written-back tag line did not follow its B response");
+
+    // write-back buffer full: many dirty tag lines evicted with the write channel held
+    u_axi.aw_hold = 1;
+    for (int ts = 0; ts < 32; ts++)
+      for (int j = 0; j < 4; j++)
+        issue(ts % 2, OP_TAG_WRITE, tline_addr(ts % 4, ts, j, ts % 32), 16'($urandom), some_mask());
+    cycles(400);
+    for (int ts = 0; ts < 32; ts++)
+      for (int j = 4; j < 8; j++)
+        issue(ts % 2, OP_LOOKUP, tline_addr(ts % 4, ts, j, 1));
+    cycles(800);
+    u_axi.aw_hold = 0;
+    quiesce(40000);
+    for (int ts = 0; ts < 32; ts++)
+      for (int j = 0; j < 4; j++)
+        issue(1 - ts % 2, OP_LOOKUP, tline_addr(ts % 4, ts, j, ts % 32));
+    quiesce(40000);
+
+    randomize_agents(0);
+    random_traffic(1500, 3, 32, 0);
+    quiesce();
+    final_check();
+  endtask
+
+  // ERRORS: AXI, RESERVED OPERATION, STRAY COMPLETIONS, AHB
+  task automatic test_errors();
+    logic [39:0] a;
+    logic [31:0] d;
+    longint      mark;
+
+    randomize_agents(1);
+
+    // reserved op and acknowledgement fields
+    issue(0, OP_RESERVED, line_addr(0, 10, 1));
+    issue(1, OP_RESERVED, line_addr(1, 11, 1));
+    issue(0, OP_TAG_WRITE, line_addr(2, 12, 1), 16'hbeef, 4'hf);
+    quiesce();
+
+    // fill read error
+    a = tline_addr(2, 25, 3, 9);
+    u_axi.r_error_once[tline_base(a)] = 1;
+    issue(0, OP_ALLOC_SHARED, a);
+    quiesce();
+    if (!u_axi.r_error_cycle.exists(tline_base(a)))
+      fail("the fill with the injected read error was never issued");
+    issue(0, OP_LOOKUP, a);
+    quiesce();
+    cycles(40);
+    reg_read(R_ERR_STATUS, d);
+    if (d[7:0] != 8'd1)
+      fail($sformatf("ERR_STATUS read errors %0d, expected 1", d[7:0]));
+    reg_write(R_ERR_STATUS, 32'h0000_00ff);
+    cycles(60);
+    reg_read(R_ERR_STATUS, d);
+    if (d[7:0] != 8'd0)
+      fail($sformatf("ERR_STATUS read errors %0d after clearing", d[7:0]));
+
+    // write-back error loses the tag line
+    a = tline_addr(0, 27, 0, 4);
+    issue(0, OP_TAG_WRITE, a, 16'h1234, 4'b1111);
+    quiesce();
+    cycles(50);
+    u_axi.b_error_once[tline_base(a)] = 1;
+    for (int j = 1; j < 7; j++)
+      issue(0, OP_LOOKUP, tline_addr(0, 27, j, 1));
+    quiesce();
+    mark = cycle;
+    while (u_axi.write_errors == 0 && cycle - mark < 2000)
+      @(posedge clk);
+    if (u_axi.write_errors == 0)
+      fail("the write-back with the injected error was never sent");
+    foreach (model.line_tags[line])
+      if ({line[33:7], line[1:0]} == {a[39:13], a[7:6]}) begin
+        logic [127:0] wd;
+        wd = u_axi.word(tag_word_of(model.tag_base, line));
+        model.set_tags(line, wd[16*field_of(line) +: 16]);
+      end
+    issue(1, OP_LOOKUP, a);
+    quiesce();
+    cycles(40);
+    reg_read(R_ERR_STATUS, d);
+    if (d[15:8] != 8'd1)
+      fail($sformatf("ERR_STATUS write errors %0d, expected 1", d[15:8]));
+
+    // stray completion
+    u_cln.stray_request = 1;
+    cycles(60);
+    reg_read(R_ERR_STATUS, d);
+    if (d[31:24] != 8'd1)
+      fail($sformatf("ERR_STATUS stray completions %0d, expected 1", d[31:24]));
+    reg_write(R_ERR_STATUS, 32'hffff_ffff);
+    cycles(60);
+    reg_expect(R_ERR_STATUS, 32'd0);
+
+    // registers
+    reg_expect(R_ID, 32'h534C_4301);
+    for (logic [11:0] r = R_SLICE_MASK; r <= R_END_HI; r += 4) begin
+      logic [31:0] value;
+      value = $urandom;
+      reg_write(r, value);
+      reg_expect(r, value & register_mask(r));
+    end
+    reg_expect(R_TAG_BASE_LO, {BASE_A[31:6], 6'd0});
+    reg_expect(R_TAG_BASE_HI, {24'd0, BASE_A[39:32]});
+    reg_expect(12'h100, 32'd0);
+    reg_write(12'h100, 32'hdead_beef);
+    reg_expect(12'h100, 32'd0);
+    begin
+      logic [31:0] unused;
+      logic resp;
+      u_ahb.transfer(1, R_SLICE_MATCH, 32'h1, 3'd0, unused, resp);
+      if (!resp)
+        fail("byte write answered OKAY, expected ERROR");
+      u_ahb.transfer(0, R_ID, 32'h0, 3'd1, unused, resp);
+      if (!resp)
+        fail("halfword read answered OKAY, expected ERROR");
+    end
+    configure(BASE_A, 27'd0, 27'd0);
+    reg_write(R_WALK_CMD, 32'd0);
+    cycles(40);
+    reg_read(R_STATUS, d);
+    if (d[1])
+      fail("WALK_CMD 0 started a walk");
+
+    // a command while busy is refused
+    reg_write(R_START_LO, 32'h2000_0000);
+    reg_write(R_START_HI, 32'd0);
+    reg_write(R_END_LO, 32'h2010_0000);
+    reg_write(R_END_HI, 32'd0);
+    cycles(20);
+    walk_active = 1;
+    model.walk_expected.delete();
+    reg_write(R_WALK_CMD, WALK_CLEAN);
+    cycles(100);
+    reg_write(R_WALK_CMD, WALK_INV, 1);
+    mark = cycle;
+    do begin
+      reg_read(R_STATUS, d);
+    end while (!d[2] && cycle - mark < 30000);
+    if (!d[2])
+      fail("walk over 1 MB never finished");
+    walk_active = 0;
+
+    randomize_agents(0);
+    random_traffic(800, 6, 16, 0);
+    quiesce();
+    final_check();
+  endtask
+
+  // ORDERING: REQUESTS THAT MEET ON ONE LINE, TAG LINE, BANK SLOT OR BUFFER ENTRY
+  task automatic test_ordering();
+    logic [39:0] a;
+    logic [3:0]  m;
+    randomize_agents(1);
+
+    // a lookup must not pass an acknowledged tag write waiting for its fill
+    u_axi.r_delay_min = 300;
+    u_axi.r_delay_max = 320;
+    for (int i = 0; i < 4; i++) begin
+      a = tline_addr(i, 21, 5, 7 + i);
+      issue(0, OP_TAG_WRITE, a, 16'($urandom), 4'b1111);
+      while (u_req0.pending.size() != 0 || req0_valid || u_req0.outstanding_count() != 0)
+        @(posedge clk);
+      cycles(10 * i);
+      issue(1, OP_LOOKUP, a);
+      issue(0, OP_LOOKUP, a);
+    end
+    quiesce();
+    u_axi.r_delay_min = 20;
+    u_axi.r_delay_max = 30;
+
+    // one line from both ports in the same cycle, either order
+    for (int i = 0; i < 24; i++) begin
+      logic [2:0] op0;
+      logic [2:0] op1;
+      a = line_addr(i % 4, 150 + i, 3);
+      issue(0, OP_ALLOC_UNIQUE, a);
+      quiesce();
+      op0 = 3'($urandom_range(6));
+      op1 = 3'($urandom_range(6));
+      if (op0 == OP_TAG_WRITE)
+        op0 = OP_SET_DIRTY;
+      if (op1 == OP_TAG_WRITE)
+        op1 = OP_INVALIDATE;
+      pair_mode = 1;
+      u_req0.push(op0, a, 16'($urandom), 4'($urandom));
+      u_req1.push(op1, a, 16'($urandom), 4'($urandom));
+      quiesce();
+      issue(0, OP_LOOKUP, a);
+      quiesce();
+      pair_mode = 0;
+      check_pair();
+    end
+
+    // one buffer entry: tag writes to one line from both ports, disjoint granules
+    for (int i = 0; i < 16; i++) begin
+      a = line_addr(i % 4, 180 + i, 4);
+      m = some_mask();
+      u_req0.push(OP_TAG_WRITE, a, 16'($urandom), m);
+      u_req1.push(OP_TAG_WRITE, a, 16'($urandom), ~m);
+    end
+    quiesce();
+    for (int i = 0; i < 16; i++)
+      issue(i % 2, OP_LOOKUP, line_addr(i % 4, 180 + i, 4));
+    quiesce();
+
+    // one tag line, both ports, all parking on one fill
+    for (int f = 0; f < 32; f++) begin
+      a = tline_addr(3, 28, 6, f);
+      issue(a[8] ^ a[16], f % 3 == 0 ? OP_TAG_WRITE : OP_LOOKUP, a, 16'($urandom), some_mask());
+    end
+    quiesce();
+
+    // one bank slot: both ports to one bank every cycle
+    for (int i = 0; i < 200; i++) begin
+      issue(0, OP_LOOKUP, line_addr(2, 2 * (i % 40), 3));
+      issue(1, OP_LOOKUP, line_addr(2, 2 * (i % 40) + 1, 3));
+    end
+    quiesce();
+
+    randomize_agents(0);
+    random_traffic(1500, 4, 8, 0);
+    quiesce();
+    final_check();
+  endtask
+
+  // WALKER CASES
+  task automatic test_walker();
+    logic [39:0] a;
+    int          length;
+    logic [31:0] d;
+
+    randomize_agents(1);
+
+    // range invalidate covering a tag line in part
+    for (int f = 0; f < 32; f++)
+      issue(f % 2, OP_TAG_WRITE, tline_addr(2, 6, 1, f), 16'($urandom), some_mask());
+    for (int f = 0; f < 32; f += 4) begin
+      issue(0, OP_ALLOC_UNIQUE, tline_addr(2, 6, 1, f));
+      issue(0, OP_SET_DIRTY, tline_addr(2, 6, 1, f));
+    end
+    quiesce();
+    a = tline_addr(2, 6, 1, 0);
+    walk(WALK_INV, {a[39:13], 5'd9, 8'd0}, {a[39:13], 5'd20, 8'd0}, 20000, length);
+    for (int f = 0; f < 32; f++)
+      issue(f % 2, OP_LOOKUP, tline_addr(2, 6, 1, f));
+    quiesce();
+
+    // done waits for completions and for buffered write-backs
+    for (int i = 0; i < 12; i++) begin
+      issue(0, OP_ALLOC_SHARED, line_addr(3, 2 * i, 12));
+      issue(0, OP_SET_DIRTY, line_addr(3, 2 * i, 12));
+    end
+    issue(1, OP_TAG_WRITE, tline_addr(0, 30, 0, 2), 16'h7777, 4'b1111);
+    quiesce();
+    cycles(40);
+    u_axi.b_hold = 1;
+    for (int j = 1; j < 7; j++)
+      issue(1, OP_LOOKUP, tline_addr(0, 30, j, 2));
+    quiesce();
+    cycles(100);
+    if (u_axi.outstanding_writes == 0)
+      fail("no write-back waiting for its B response before the walk");
+    u_cln.delay_min = 400;
+    u_cln.delay_max = 500;
+    fork
+      begin
+        cycles(900);
+        u_axi.b_hold = 0;
+      end
+    join_none
+    walk(WALK_CLEAN, REGION + 40'h0C_0000, REGION + 40'h0E_0000, 20000, length);
+    if (length < 0)
+      fail("walk with delayed completions did not finish");
+    u_cln.delay_min = 2;
+    u_cln.delay_max = 30;
+    u_axi.b_hold = 0;
+
+    // R3: allocation into walked sets while the clean channel is stalled
+    for (int pass = 0; pass < 2; pass++) begin
+      int s;
+      s = 60 + 2 * pass;
+      for (int k = 0; k < 8; k++)
+        issue(0, OP_ALLOC_SHARED, line_addr(1, s, k));
+      for (int k = 0; k < 8; k += 2)
+        issue(0, OP_SET_DIRTY, line_addr(1, s, k));
+      quiesce();
+      u_cln.cmd_hold = 1;
+      fork
+        begin
+          int l;
+          walk(pass == 0 ? WALK_CLEAN_INV : WALK_CLEAN, REGION, REGION + 40'h08_0000, 30000, l);
+        end
+      join_none
+      cycles(3200);
+      for (int k = 8; k < 13; k++)
+        issue(0, OP_ALLOC_SHARED, line_addr(1, s, k));
+      cycles(150);
+      u_cln.cmd_hold = 0;
+      wait (walk_active == 0);
+      quiesce();
+      for (int k = 0; k < 13; k++)
+        issue(0, OP_LOOKUP, line_addr(1, s, k));
+      quiesce();
+    end
+
+    // R4: walk while port 0 streams to its bank and port 1 writes into the walked tag lines.
+    // Round-robin gives the walker at least one slot in three of bank 0, so its
+    // 264 operations need at most about 800 cycles. The bound of 2,000 adds the
+    // tag-line drains and write-backs with margin, and port 0 streams far longer.
+    for (int s = 0; s < 64; s++)
+      issue(0, OP_ALLOC_SHARED, line_addr(0, 2 * s, 20));
+    quiesce();
+    background = 2;
+    fork
+      begin
+        for (int i = 0; i < 5000; i++) begin
+          issue(0, OP_LOOKUP, line_addr(0, 2 * (i % 64), 20));
+          while (u_req0.pending.size() > 8)
+            @(posedge clk);
+        end
+        background--;
+      end
+      begin
+        for (int i = 0; i < 1500; i++) begin
+          issue(1, OP_TAG_WRITE, REGION + 40'h10_0000 + (40'($urandom_range(255)) << 8), 16'($urandom), some_mask());
+          while (u_req1.pending.size() > 8)
+            @(posedge clk);
+        end
+        background--;
+      end
+    join_none
+    cycles(200);
+    walk(WALK_CLEAN, REGION + 40'h10_0000, REGION + 40'h11_0000, 2000, length);
+    $display("R4: walk of 64 KB under port traffic took %0d cycles", length);
+    wait (background == 0);
+    quiesce();
+
+    // slice selection skips other 8 KB regions
+    for (int i = 0; i < 16; i++) begin
+      a = REGION + 40'h14_0000 + (40'(i) << 13) + (40'(i % 4) << 6);
+      issue(0, OP_ALLOC_UNIQUE, a);
+      issue(0, OP_SET_DIRTY, a);
+    end
+    quiesce();
+    configure(BASE_A, 27'h3, 27'h1);
+    walk(WALK_CLEAN_INV, REGION + 40'h14_0000, REGION + 40'h16_0000, 20000, length);
+    configure(BASE_A, 27'd0, 27'd0);
+    for (int i = 0; i < 16; i++)
+      issue(1, OP_LOOKUP, REGION + 40'h14_0000 + (40'(i) << 13) + (40'(i % 4) << 6));
+    quiesce();
+
+    randomize_agents(0);
+    random_traffic(1000, 6, 16, 0);
+    quiesce();
+    final_check();
+  endtask
+
+  // QUEUES: REPLAY QUEUE, FILL SLOTS, CLEAN BACK-PRESSURE
+  task automatic test_reservation();
+    int length;
+
+    randomize_agents(1);
+    u_axi.r_delay_min = 400;
+    u_axi.r_delay_max = 420;
+    for (int j = 0; j < 24; j++) begin
+      issue(0, OP_LOOKUP, tline_addr(0, j % 32, j / 32 + 4 * (j % 2), 3));
+      if (j % 6 == 0)
+        issue(0, OP_TAG_WRITE, tline_addr(0, j % 32, j / 32 + 4 * (j % 2), 4), 16'($urandom), 4'b1111);
+    end
+    for (int j = 0; j < 6; j++)
+      issue(0, OP_LOOKUP, tline_addr(0, 0, 0, 10 + j));
+    for (int j = 0; j < 40; j++)
+      issue(1, OP_LOOKUP, tline_addr(1 + j % 3, j % 8, 6, j % 32));
+    quiesce(40000);
+    u_axi.r_delay_min = 20;
+    u_axi.r_delay_max = 40;
+    if (u_axi.most_reads != FILL_SLOTS)
+      fail($sformatf("fill slots never exhausted: at most %0d fills outstanding in a bank", u_axi.most_reads));
+
+    // read data held back altogether
+    u_axi.r_hold = 1;
+    for (int j = 0; j < 20; j++)
+      issue(j % 2, OP_ALLOC_SHARED, tline_addr(j % 4, 12 + j, 7, j));
+    cycles(600);
+    u_axi.r_hold = 0;
+    quiesce(40000);
+
+    // dirty walk with the clean channel held
+    for (int i = 0; i < 96; i++) begin
+      logic [39:0] a;
+      a = line_addr(i % 4, (i * 7) % 256, 24 + (i % 8));
+      issue(0, OP_ALLOC_UNIQUE, a);
+      issue(0, OP_SET_DIRTY, a);
+    end
+    quiesce();
+    u_cln.cmd_hold = 1;
+    fork
+      begin
+        cycles(3000);
+        u_cln.cmd_hold = 0;
+      end
+    join_none
+    walk(WALK_CLEAN, REGION + 40'h18_0000, REGION + 40'h20_0000, 40000, length);
+    for (int i = 0; i < 96; i++)
+      issue(1, OP_LOOKUP, line_addr(i % 4, (i * 7) % 256, 24 + (i % 8)));
+    quiesce();
+
+    randomize_agents(0);
+    random_traffic(1000, 4, 32, 0);
+    quiesce();
+    final_check();
+  endtask
+
+  // R6: TAG-WRITE STREAM ACROSS TAG-LINE BOUNDARIES
+  task automatic test_boundary();
+    longint accepts [$];
+    real    interval;
+    randomize_agents(1);
+    for (int b = 0; b < 4; b++)
+      issue(b % 2, OP_LOOKUP, REGION + 40'h08_0000 + (40'(b) << 6));
+    quiesce();
+    u_req0.accept_log.delete();
+    u_req1.accept_log.delete();
+    for (int s = 0; s < 2048; s++)
+      issue((s / 4) % 2, OP_TAG_WRITE, REGION + 40'h08_0000 + (40'(s) << 6), 16'($urandom), some_mask());
+    quiesce(60000);
+    accepts = {u_req0.accept_log, u_req1.accept_log};
+    accepts.sort();
+    interval = 4.0 * real'(accepts[2047] - accepts[1023]) / 1024.0;
+    $display("FIGURE tag_write_boundary_interval_cycles %0.3f", interval);
+    final_check();
+  endtask
+
+  // R7, R8: EACH RESET ALONE IN MID-TRAFFIC
+  task automatic poll_no_walk(int polls);
+    logic [31:0] d;
+    for (int i = 0; i < polls; i++) begin
+      reg_read(R_STATUS, d);
+      if (d[1] || d[2])
+        fail($sformatf("STATUS %h after a reset: a walk without a command, or done not cleared", d));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int          length;
+    logic [31:0] d;
+
+    randomize_agents(0);
+    for (int i = 0; i < 3; i++)
+      walk(WALK_CLEAN_INV, 40'h00_3000_0000, 40'h00_3000_4000, 5000, length);
+
+    // rst_n alone, with requests offered through reset and initialization
+    u_req0.hold_valid = 1;
+    u_req1.hold_valid = 1;
+    background = 1;
+    fork
+      begin
+        random_traffic(3000, 8, 32, 0);
+        background--;
+      end
+    join_none
+    cycles(900);
+    fork
+      begin
+        core_reset(40);
+      end
+      begin
+        cycles(10);
+        reg_read(R_STATUS, d);
+        if (d[0])
+          fail("STATUS.core_ready high during rst_n");
+        reg_write(R_SLICE_MATCH, 32'h0000_0055, 1);
+        reg_write(R_WALK_CMD, WALK_INV, 1);
+      end
+    join
+    @(posedge hclk);
+    reg_write(R_SLICE_MASK, 32'h0000_0011, 1);
+    wait_core_ready();
+    reg_expect(R_SLICE_MATCH, 32'd0);
+    reg_expect(R_SLICE_MASK, 32'd0);
+    reg_expect(R_TAG_BASE_LO, {BASE_A[31:6], 6'd0});
+    poll_no_walk(200);
+    wait (background == 0);
+    quiesce();
+    u_req0.hold_valid = 0;
+    u_req1.hold_valid = 0;
+    reg_expect(R_ERR_STATUS, 32'd0);
+
+    // a second rst_n, short, while a walk runs over an empty region
+    reg_write(R_START_LO, 32'h3000_0000);
+    reg_write(R_START_HI, 32'd0);
+    reg_write(R_END_LO, 32'h3010_0000);
+    reg_write(R_END_HI, 32'd0);
+    cycles(20);
+    reg_write(R_WALK_CMD, WALK_CLEAN_INV);
+    background = 1;
+    fork
+      begin
+        random_traffic(1500, 8, 32, 0);
+        background--;
+      end
+    join_none
+    cycles(300);
+    core_reset(3);
+    wait_core_ready();
+    poll_no_walk(50);
+    wait (background == 0);
+    quiesce();
+    final_check();
+  endtask
+
+  task automatic test_fabric_reset();
+    int          length;
+    logic [31:0] d;
+
+    randomize_agents(0);
+
+    // hresetn alone, after an odd number of commands
+    walk(WALK_CLEAN, 40'h00_3000_0000, 40'h00_3000_4000, 5000, length);
+    background = 1;
+    fork
+      begin
+        random_traffic(2000, 8, 32, 0);
+        background--;
+      end
+    join_none
+    cycles(700);
+    @(negedge hclk);
+    #0.4;
+    hresetn = 0;
+    repeat (5) @(posedge hclk);
+    #0.7;
+    hresetn = 1;
+    foreach (hregs[r])
+      hregs[r] = 0;
+
+    // The read's address phase falls in the first hclk cycle after the release.
+    begin
+      logic resp;
+      u_ahb.transfer(0, R_ID, 32'd0, 3'd2, d, resp, 1);
+      if (resp || d !== 32'h534C_4301)
+        fail($sformatf("ID read in the first cycle after hresetn: %h %s", d, resp ? "ERROR" : "OKAY"));
+    end
+    reg_expect(R_TAG_BASE_LO, 32'd0);
+    reg_expect(R_TAG_BASE_HI, 32'd0);
+    reg_expect(R_START_LO, 32'd0);
+    poll_no_walk(200);
+    wait (background == 0);
+    quiesce();
+
+    // hresetn during a walk: the walk runs on and its done shows afterwards
+    configure(BASE_A, 27'd0, 27'd0);
+    reg_write(R_START_LO, 32'h3000_0000);
+    reg_write(R_START_HI, 32'd0);
+    reg_write(R_END_LO, 32'h3008_0000);
+    reg_write(R_END_HI, 32'd0);
+    cycles(20);
+    reg_write(R_WALK_CMD, WALK_CLEAN);
+    cycles(400);
+    hresetn = 0;
+    repeat (4) @(posedge hclk);
+    #0.3;
+    hresetn = 1;
+    foreach (hregs[r])
+      hregs[r] = 0;
+    repeat (6) @(posedge hclk);
+    reg_read(R_STATUS, d);
+    if (d != 32'h3)
+      fail($sformatf("STATUS %h after hresetn during a walk, expected ready and busy", d));
+    begin
+      longint mark;
+      mark = cycle;
+      do
+        reg_read(R_STATUS, d);
+      while (d[1] && cycle - mark < 6000);
+      if (d[2:0] != 3'b101)
+        fail($sformatf("STATUS %h at the end of a walk that ran through hresetn", d));
+    end
+
+    // rst_n afterwards: the reset configuration of the AHB side reaches clk
+    background = 1;
+    fork
+      begin
+        random_traffic(1500, 8, 32, 0);
+        background--;
+      end
+    join_none
+    cycles(500);
+    core_reset(25, 1);
+    wait_core_ready();
+    poll_no_walk(100);
+    wait (background == 0);
+    quiesce();
+    final_check();
+  endtask
+
+  // RANDOM STRESS WITH WALKS BETWEEN BURSTS
+  task automatic test_stress();
+    int length;
+    for (int round = 0; round < 5; round++) begin
+      logic [39:0] first;
+      logic [39:0] last;
+      logic [1:0]  command;
+      randomize_agents(0);
+      random_traffic(2000, $urandom_range(12, 3), $urandom_range(32, 6), 0);
+      quiesce();
+      first = REGION + (40'($urandom_range(31)) << 16);
+      last = first + (40'($urandom_range(16, 1)) << 16);
+      if (last > REGION_END)
+        last = REGION_END;
+      command = 2'($urandom_range(3, 1));
+      walk(command, first, last, 30000, length);
+    end
+    quiesce();
+    final_check();
+  endtask
+
+  // R5: the requester check itself, on a duplicate ID (not a signoff run)
+  task automatic test_ids();
+    u_axi.r_delay_min = 200;
+    u_axi.r_delay_max = 220;
+    issue(0, OP_LOOKUP, tline_addr(0, 1, 7, 1));
+    cycles(20);
+    u_req0.force_duplicate = 1;
+    issue(0, OP_LOOKUP, tline_addr(0, 2, 7, 1));
+    quiesce();
+  endtask
