@@ -1,4 +1,3 @@
-# Run as: LEVEL=tag_bank openroad -no_splash -exit scripts/check_floorplan.tcl [ODB=path]
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 set faults {}
 set passed {}
@@ -209,7 +208,7 @@ if {$level eq "slc_tag_engine"} {
     expect {[$box_u_bank0 xMax] < [$box_u_bank1 xMin] && [$box_u_bank2 xMax] < [$box_u_bank3 xMin]} "u_bank0 and u_bank2 west"
     foreach pair {{u_bank0 u_bank1} {u_bank2 u_bank3}} {
       lassign $pair west east
-      set channel [um [expr {[set box_$east xMin] - [set box_$west xMax]}]]
+      set channel [um [expr {[[set box_$east] xMin] - [[set box_$west] xMax]}]]
       expect {$channel <= 12.0} [format "channel %s to %s %.2f um" $west $east $channel]
     }
     set west_column [um [expr {min([$box_u_bank0 xMin], [$box_u_bank2 xMin]) - [$die xMin]}]]
@@ -231,10 +230,12 @@ if {$level eq "slc_tag_engine"} {
     }
   }
   expect {![llength $intruders]} "keep-out empty of cells and macros ([lrange $intruders 0 4])"
+  # Blockages are drawn on the 1 nm grid, so they may miss the exact box by that much.
+  set grid 0.001
   set placement_blocked 0
   foreach blockage [$block getBlockages] {
     lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
-    if {![$blockage isSoft] && $x0 <= $keep_x0 && $y0 <= $keep_y0 && $x1 >= $keep_x1 && $y1 >= $keep_y1} {
+    if {![$blockage isSoft] && $x0 <= $keep_x0 + $grid && $y0 <= $keep_y0 + $grid && $x1 >= $keep_x1 - $grid && $y1 >= $keep_y1 - $grid} {
       set placement_blocked 1
     }
   }
@@ -243,7 +244,7 @@ if {$level eq "slc_tag_engine"} {
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     lassign [box_um $box] x0 y0 x1 y1
-    if {[$box getTechLayer] ne "NULL" && $x0 <= $keep_x0 && $y0 <= $keep_y0 && $x1 >= $keep_x1 && $y1 >= $keep_y1} {
+    if {[$box getTechLayer] ne "NULL" && $x0 <= $keep_x0 + $grid && $y0 <= $keep_y0 + $grid && $x1 >= $keep_x1 - $grid && $y1 >= $keep_y1 - $grid} {
       lappend blocked_layers [[$box getTechLayer] getName]
     }
   }
@@ -267,7 +268,28 @@ if {$level eq "slc_tag_engine"} {
       }
     }
   }
-  expect {$wired == 0} "no wire below M8 in the keep-out ($wired)"
+  expect {$wired == 0} "no signal wire below M8 in the keep-out ($wired)"
+  set straps 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layer [$via getBottomLayer]
+        }
+        if {$layer eq "NULL" || [$layer getRoutingLevel] >= 8} continue
+        lassign [box_um $box] x0 y0 x1 y1
+        if {$x1 > $keep_x0 && $x0 < $keep_x1 && $y1 > $keep_y0 && $y0 < $keep_y1} {
+          incr straps
+        }
+      }
+    }
+  }
+  expect {$straps == 0} "no supply wire or via below M8 in the keep-out ($straps)"
 
   # PORT SIDES
   if {[info exists west_column]} {
@@ -329,23 +351,25 @@ foreach inst [$block getInsts] {
 }
 expect {[llength $scan_flops] > 0 && $plain_flops == 0} \
   "every flop is a scan flop ([llength $scan_flops] scan, $plain_flops plain)"
-proc next_flop {net} {
+# The next flop reads the net at SI, directly or through repair buffers and inverters.
+proc next_flop {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth > 8} {
+    return ""
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
-      return $inst
-    }
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set out [$inst findITerm Y]
-      if {[$out getNet] ne "NULL"} {
-        return [next_flop [$out getNet]]
-      }
-    }
-    if {[$iterm isInputSignal] && [regexp {^INV} $master]} {
-      set out [$inst findITerm Y]
-      if {[$out getNet] ne "NULL"} {
-        return [next_flop [$out getNet]]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        set found [next_flop [$out getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
       }
     }
   }

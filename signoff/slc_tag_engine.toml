@@ -28,12 +28,10 @@ model = ["tb/macros/fakeram_32x46.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_tag_engine.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/slc_tag_engine.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -18,15 +18,23 @@ model = ["tb/macros/fakeram_32x46.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/tag_bank.sdc", "constraints/tag_bank_budget.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tag_bank.sdc", "constraints/tag_bank_budget.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# PARTITION BUDGETS
+# The first partition constraint set: 550 ps outside the bank for inputs and 600 ps for outputs,
+# counted from the mean clock arrival, with a top repeater as driver.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,30 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output and hide hold at the top.
+if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS TT FF}} {
+  error "CORNER must be SS, TT or FF"
+}
+set corner $::env(CORNER)
+set source_stage 4_place
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set source_stage $::env(ABSTRACT_SOURCE)
+}
+read_db [file join $build_dir $source_stage.odb]
+read_corner_liberty $corner
+
+# TIMING VIEW
+# The bank's constraints without drivers, so the top adds its own.
+set view_dir [file join $build_dir views]
+file mkdir $view_dir
+set role [dict get {SS slow TT typical FF fast} $corner]
+set ::env(BANK_ABSTRACT) 1
+read_constraints
+set_estimate_rc
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$role -cell_name $level [file join $view_dir ${level}_$role.lib]
+
+# PHYSICAL VIEW
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+}

@@ -1,0 +1,16 @@
+# CELL ROWS AND STRAPS
+# Rails on M1 and M2, straps on M5 and M6, and the bank's supply pins on M6.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMS
+# Their supply pins are M4 bars across the macro, reached from the M5 straps above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $row_macro $way_macro] \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
