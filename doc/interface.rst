@@ -355,7 +355,7 @@ Response fields that the table below does not name are 0.
      - ALLOC_SHARED
      - Hit: state becomes shared, dirty kept. Miss: a way is allocated (see allocation below) and written with state
        shared and dirty 0.
-     - ``hit`` = the line was present, ``way``, final ``state``, ``dirty``, tags
+     - ``hit`` = the line was present, ``way``, final ``state``, ``dirty``, tags. After a dirty victim ``hit`` is 0.
    * - 3
      - ALLOC_UNIQUE
      - As 2, with state unique
@@ -384,18 +384,20 @@ invalidation do not change them.
 Allocation
 ----------
 
-A miss allocates an invalid way first, lowest index first. With no invalid way it takes the PLRU way if that way can be
-chosen, else the lowest-index way that can be chosen. A way cannot be chosen while it has a clean pending or its entry is in
-the allocation-pending state. If no way can be chosen, the allocation waits until one can.
+A way cannot be chosen while it has a clean pending or its entry is in the allocation-pending state. A miss allocates the
+lowest-index invalid way that can be chosen. With none, it follows the PLRU tree from node 0, and where the subtree that a
+node points to has no way that can be chosen it takes the other one. If no way can be chosen, the allocation waits until the
+next clean completion or the next departure of a waiting request of that bank, and then tries again.
 
-A clean victim (valid, not dirty) is replaced silently. A dirty victim is sent on ``cln_cmd`` as a clean and invalidate of its
-line and way, and the allocation's response waits for that command's completion.
+A clean victim (valid, not dirty) is replaced silently. A dirty victim is removed from the directory at once and sent on
+``cln_cmd`` as a clean and invalidate of its line and way. The new line holds the way from then on, and the allocation's
+response waits for that command's completion. It is sent with ``hit`` = 0.
 
 The PLRU state of a set is a 7-bit tree. Node 0 chooses between ways 0 to 3 and 4 to 7, nodes 1 and 2 between the pairs of
 each half, and nodes 3 to 6 between the ways of pairs (0, 1), (2, 3), (4, 5) and (6, 7). A node of 0 points to the lower
-half. The PLRU way is found by following the nodes from node 0. Every port operation that hits and every allocation sets the
-nodes on its way's path to point away from that way. Walker operations leave the PLRU state alone. All nodes are 0 after
-reset.
+half. Every port operation that hits (INVALIDATE included) and every allocation sets the nodes on its way's path to point
+away from that way. TAG_WRITE and walker operations leave the PLRU state alone. All nodes are 0 after the initialization
+that follows ``rst_n``.
 
 Where requests meet
 ===================
@@ -438,8 +440,8 @@ Where requests meet
      - The fill's AR waits for the write response of every buffered write-back of that tag line. A tag line being written
        back is never read from DRAM before its write response.
    * - One clean-queue entry
-     - An ID is reused only after its completion. A completion for an ID that is not outstanding, including one in the
-       same cycle as its command's transfer, is ignored and counted.
+     - An ID is reused only after its completion. A completion for an ID that is not outstanding, including one whose
+       command has not been sent yet or is sent in the same cycle, is ignored and counted.
    * - A WALK_CMD and a walk in progress
      - The command gets an ERROR response and is ignored.
 
@@ -456,8 +458,9 @@ AXI transfers
 
 A fill reads one tag line with a four-beat INCR burst of 16 B beats, ``axi_arid`` = {bank, slot}. Up to 16 fills may be
 outstanding, four for each bank. A write-back writes one tag line with a four-beat INCR burst, ``axi_awid`` = 0, all strobes
-set. Write-backs are sent in buffer order and their write responses return in that order. At most one AW is sent ahead of its
-W beats, and no W beat is sent before its AW. Up to 64 write-backs may be outstanding.
+set. Write-backs are sent in buffer order and their write responses return in that order. An AW is sent only after the W
+beats of the previous write-back have left the buffer, so at most one AW runs ahead of its W beats, and no W beat is sent
+before its AW. Up to 64 write-backs may be outstanding. R beats of bursts with different IDs may interleave.
 
 Errors
 ------
@@ -469,17 +472,18 @@ Errors
    * - Error
      - Outcome
    * - R beat with ``axi_rresp`` SLVERR or DECERR
-     - The tag line is not installed. Every request that waited for that fill completes its directory part and responds
-       with ``err`` = 1 and tags 0. A TAG_WRITE that waited for it is lost. ERR_STATUS[7:0] counts one for the burst. The
-       next request to that tag line starts a new fill.
+     - The tag line is not installed, and the way it was fetched into is left invalid. Every request that waited for that
+       fill completes its directory part and responds with ``err`` = 1 and tags 0. A TAG_WRITE that waited for it is lost.
+       ERR_STATUS[7:0] counts one for the burst, however many of its beats failed. The next request to that tag line starts
+       a new fill.
    * - B with ``axi_bresp`` SLVERR or DECERR
      - The write-back entry is freed and those tags are lost. ERR_STATUS[15:8] counts one.
    * - Parity error in a directory entry read by a request
-     - The request has no effect and responds with ``err`` = 1. A TAG_WRITE that meets it is lost, and a walker operation
-       is skipped. ERR_STATUS[23:16] counts one. The entry is left as it is, so its set keeps failing until ``rst_n``
+     - The request has no effect and responds with ``err`` = 1 and every other field 0. A TAG_WRITE that meets it is lost,
+       and a walker operation is skipped. ERR_STATUS[23:16] counts one for the request, however many entries are bad. The entry is left as it is, so its set keeps failing until ``rst_n``
        clears the directories.
    * - Completion with an ID not outstanding
-     - Ignored. ERR_STATUS[31:24] counts one.
+     - Ignored, also when the command with that ID has not been sent yet. ERR_STATUS[31:24] counts one.
    * - Reserved operation code 7
      - ``err`` = 1 and no effect. Not counted.
 
@@ -506,8 +510,9 @@ The registers are 32 bits wide on ``hclk`` and are accessed with word transfers 
    * - 0x04
      - STATUS
      - RO
-     - [0] core ready: the ``clk`` domain is out of reset and the banks are initialized. [1] walker busy. [2] walk done,
-       set when a walk ends and cleared by the next accepted command.
+     - [0] core ready: the ``clk`` domain is out of reset, the banks are initialized and the configuration has arrived.
+       [1] walker busy. [2] walk done, set when a walk ends and cleared on the edge that accepts the next command, so
+       [1] and [2] never read 1 together. The three bits always come from one state of the ``clk`` side.
    * - 0x08
      - TAG_BASE_LO
      - RW
@@ -555,16 +560,20 @@ Unlisted bits read 0. Every register resets to 0, except ID.
 Access rules
 ------------
 
+- OKAY or ERROR is decided in the address phase, before the write data are seen.
 - Reads are answered OKAY with zero wait states.
 - Writes are answered OKAY with zero wait states. The crossing to ``clk`` is posted with held data.
-- A transfer with ``ahb_hsize`` other than 2 gets the two-cycle ERROR response and has no effect.
+- A transfer with ``ahb_hsize`` other than 2, read or write, gets the two-cycle ERROR response and has no effect.
+- A transfer whose address phase falls while the ``hclk`` domain is still held in reset, in the cycles after ``hresetn``
+  rises until its synchronizer releases, gets the two-cycle ERROR response and has no effect. ``ahb_hreadyout`` is high
+  while ``hresetn`` is low.
 - Configuration writes (0x08 to 0x24) and WALK_CMD writes need the ``clk`` domain. While STATUS[0] reads 0 they get the
   two-cycle ERROR response and change nothing.
-- A WALK_CMD write of 1, 2 or 3 while STATUS[1] reads 1 gets the two-cycle ERROR response and is ignored. The ``hclk`` side
+- A WALK_CMD write while STATUS[1] reads 1 gets the two-cycle ERROR response and is ignored, whatever its data. The ``hclk`` side
   holds STATUS[1] at 1 from an accepted command until the walk ends, so two commands can never overlap.
 - Writes to ID, STATUS and unlisted offsets are ignored and answered OKAY. Unlisted offsets read 0.
-- A configuration write sends the whole configuration to ``clk``, so the ``clk`` side always ends with the last value
-  written to every register.
+- Every command, clear or configuration write sends the whole configuration to ``clk`` as one snapshot, so the ``clk``
+  side always ends with the last value written to every register and never runs a command against a stale range.
 - ERR_STATUS counts in the ``clk`` domain and is sampled across. A read shows the counts as they were at most 8 ``hclk``
   cycles earlier, and a clear shows in reads within 8 ``hclk`` cycles. An error in the cycle in which a clear arrives is kept.
   A clear written while STATUS[0] reads 0 is answered OKAY and does nothing.
@@ -596,10 +605,14 @@ starts, so later configuration writes do not change a running walk.
 The tag-line rule holds also for a tag line that the range covers only in part, so tags of lines outside the range are
 never lost.
 
-A walk is done, STATUS[1] falls and STATUS[2] sets, only after every line and tag-line operation of the walk has left the
-banks, every clean command of the walk has completed, and the write-back buffer is empty with every write response received,
-including write-backs buffered before the walk started. When a walk is done, memory holds the current tags of every tag line
-the range touches. Port traffic that keeps evicting dirty tag lines during a walk delays done.
+A line operation of the walk that sends a clean command finishes when the command's completion arrives. A tag-line
+operation finishes when the last beat of its write-back has reached the write-back buffer. Once every operation of the walk
+has finished, the engine notes the write-backs then held in the buffer, those buffered before the walk included. The walk is
+done, STATUS[1] falls and STATUS[2] sets, when each of those has its write response. Write-backs buffered later do not count,
+so done comes within a bounded time whatever the port traffic.
+
+When a walk is done, every clean command of the walk has completed and memory holds the current tags of every tag line the
+range touches.
 
 Resets
 ======
@@ -610,11 +623,11 @@ both ends when either reset is asserted, so neither reset alone ever makes a com
 ``rst_n`` alone
 ---------------
 
-While ``rst_n`` is low and until the banks have cleared their directories and the configuration has been sent across again,
+While ``rst_n`` is low and until the banks have cleared their directories and the configuration has arrived again,
 ``reqN_ready``, ``cln_cpl_ready``, ``axi_rready`` and ``axi_bready`` are 0, and ``rspN_valid``, ``cln_cmd_valid``,
 ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are 0. The clear takes 256 cycles after the two-cycle synchronizer has
-released, so ``reqN_ready`` is first high at least 258 and at most 300 core cycles after ``rst_n`` rises, with ``hclk`` running. A
-request in the first cycle after ``rst_n`` rises is not taken.
+released, so ``reqN_ready`` is first high at least 258 and at most 300 core cycles after ``rst_n`` rises, with ``hclk``
+running and ``hresetn`` high. A request in the first cycle after ``rst_n`` rises is not taken.
 
 Everything in flight on the ``clk`` side is discarded:
 
@@ -625,22 +638,24 @@ Everything in flight on the ``clk`` side is discarded:
 - a running walk stops. STATUS[1] and STATUS[2] read 0.
 
 On the ``hclk`` side the registers keep their values and reads stay OKAY. STATUS[0] and ERR_STATUS read 0. Configuration and
-WALK_CMD writes get ERROR until STATUS[0] reads 1. A command that had not yet reached ``clk`` is dropped. After ``rst_n``
-releases, the ``clk`` side takes the whole configuration again from the AHB registers. If ``hresetn`` is asserted at that
-time, the ``clk`` side keeps the reset values, which are the registers' own.
+WALK_CMD writes get ERROR until STATUS[0] reads 1. A command that had not yet reached ``clk`` is dropped. After the banks have
+cleared their directories, the ``clk`` side asks for the configuration and takes it again, whole, from the AHB registers. The
+request ports, STATUS[0] and everything that uses the configuration stay closed until it has arrived, so with ``hresetn``
+held low they stay closed until ``hresetn`` has been released.
 
 ``hresetn`` alone
 -----------------
 
 The AHB registers return to their reset values and read so. The ``clk`` side keeps working with the last configuration until
-the next configuration write, which sends the whole configuration and so replaces every ``clk``-side value. Request,
-response, clean and AXI traffic go on unchanged, and so does a running walk.
+the next command, clear or configuration write, which sends the whole configuration and so replaces every ``clk``-side value.
+Request, response, clean and AXI traffic go on unchanged, and so does a running walk. ``hresetn`` clears the ``clk``-side
+error counts and the done flag.
 
 A command or a clear that had not yet reached ``clk`` when ``hresetn`` was asserted is dropped. One that had reached it takes
-effect. After ``hresetn`` releases, STATUS[0] reads 0 until the ``clk`` side's state has crossed over, at most 3 ``hclk``
-cycles, and writes that need the ``clk`` domain get ERROR until then. STATUS[1] then shows a walk still running, and
-STATUS[2] sets when it ends. ERR_STATUS reads 0 until the first sample after the reset arrives, and then the counts kept on
-the ``clk`` side.
+effect. After ``hresetn`` releases, transfers get ERROR until the synchronizer has released the ``hclk`` domain. STATUS then
+reads 0 until the first status word of the ``clk`` side has crossed over, at most 3 ``hclk`` cycles, and writes that need
+the ``clk`` domain get ERROR until then. That word brings STATUS[0] and STATUS[1] together, so a walk still running shows as
+ready and busy at once, and STATUS[2] sets when it ends. ERR_STATUS reads 0 and counts from there.
 
 Both resets
 -----------
@@ -652,9 +667,9 @@ Integration rules
 
 - The neighbours on the request, response, clean and AXI ports reset with ``rst_n``. A neighbour that kept an open burst,
   an outstanding read or an outstanding clean across ``rst_n`` would mix old transfers with new ones.
-- The AHB manager resets with ``hresetn``.
+- The AHB manager resets with ``hresetn`` and starts no transfer while ``hresetn`` is low.
 - Each requester keeps its IDs unique per port among its outstanding requests.
-- The memory side returns the four beats of each read burst without interleaving beats of another read burst.
+- The memory side returns the four beats of each read burst in order. Bursts of different IDs may interleave.
 - The data-array side answers every clean command exactly once.
 - ``TAG_BASE`` is written after ``rst_n`` and before the first request, and not changed while tag lines are held.
   ``SLICE_MASK`` and ``SLICE_MATCH`` describe this slice's 8 KB regions.

@@ -18,25 +18,30 @@ The design has two levels. Four instances of one tag-bank partition share one GD
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 22 14 22
+   :widths: 12 18 20 13 15 22
 
    * - Level
      - Module
      - Instances
      - Estimated cells
+     - Synthesized cells
      - SRAMs
    * - Partition
      - ``tag_bank``
      - ``u_bank0`` to ``u_bank3``
      - 24,000 each
+     - 28,725 each
      - 4 x 256x128, 4 x 32x46
    * - Top
      - ``slc_tag_engine``
      - 1
      - 16,000 of its own
+     - about 38,800 of its own
      - 2 x 64x256
 
-In all that is about 112,000 cells and 34 SRAMs. The SRAMs are the platform's ``fakeram_256x128``, ``fakeram_32x46`` and
+The synthesized counts include scan flops. In all that is about 153,700 cells, against the 112,000 estimated, and 34 SRAMs.
+The top's excess is mostly the write-back address table of 64 entries, the response FIFOs and the registers of the
+crossings. The SRAMs are the platform's ``fakeram_256x128``, ``fakeram_32x46`` and
 ``fakeram7_64x256``, each used only through its wrapper (``sram_256x128``, ``sram_32x46``, ``sram_64x256``). None has a
 write mask, so every partial update is a read-modify-write. Read data appear about 240 ps after the clock edge that latches
 the address and are not held into the next cycle. All three macros have a typical Liberty view only. They carry a 10% derate
@@ -192,8 +197,10 @@ An all-zero row is a valid encoding of "invalid" with correct parity, which is w
 Lookup pipeline
 ---------------
 
-Edges are counted from b, the edge at which the operation enters the bank's input register at the partition pins. An SRAM
-access at edge e latches its address at e and delivers data about 240 ps later, so little logic follows an SRAM read.
+Edges are counted from b, the edge at which the operation enters the bank's issue register. A request goes there straight
+from the partition pins when nothing waits ahead of it, else it waits in a 2-entry input queue. An SRAM access at edge e
+latches its address at e and delivers data about 240 ps later, so little logic follows an SRAM read. Every SRAM address is
+driven from a register.
 
 .. list-table::
    :header-rows: 1
@@ -202,79 +209,111 @@ access at edge e latches its address at e and delivers data about 240 ps later, 
    * - Edge
      - Work
    * - b
-     - Input register at the partition pins
+     - Issue register, loaded from the pins, the input queue, the replay queue or an internal step. The data-line and
+       tag-line set numbers are registered with it.
    * - b+1
-     - Both data-line directory halves and the four tag-line ways latch their address (the issue slot)
+     - Issue. Both data-line directory halves and the four tag-line ways latch their address. The read-stage register
+       takes the operation.
    * - b+2
-     - After way compare (8 x 24 bits and 4 x 27 bits), parity check, PLRU read and hit encode, the compare results are
-       registered and the tag-line store latches its address
+     - After the way compares (8 x 24 bits and 4 x 22 bits, the set fixing the other five bits of a tag-line number), the
+       parity check and the PLRU read, the compare results are registered. The tag-store address register is loaded
+       from the tag-line compare, and the decision-stage register takes the operation.
    * - b+3
-     - After field select and response assembly, the output register at the partition pins. The data-line directory write,
-       if any, latches here.
+     - The tag store latches its address. After the decision (hit, park, respond, victim, directory updates) its results
+       are registered in the result stage, and the directory write registers and the PLRU update register are loaded.
    * - b+4
-     - Tag-line directory write, if any
+     - After field select, the output register at the partition pins. Directory writes, if any, land here.
 
-We say an operation is issued at b+1, when it first reads an SRAM. The pipeline cannot stall after issue, because SRAM read
-data are not held. The input register has one skid entry behind it, so an operation can be held at the input stage for a
-cycle while ``req_ready``, a flop, catches up.
+An operation is issued at b+1, when it first reads an SRAM. The pipeline cannot stall after issue, because SRAM read data are
+not held, so every wait happens in the issue register. The tag-store read at b+3 uses the spare cycle of the lookup
+bound, and the bank latency from the issue register to the output register is 4 edges.
 
-Directory write slots and forwarding
-------------------------------------
+The issue register takes, in this order, a filled tag line's install step, the last step of a tag-line clean, the oldest
+ready replay, and the head of the input queue. An operation waits in the issue register while:
 
-An operation that changes a data-line entry (allocation, state change, invalidation, a dirty walker hit) writes the whole
-directory half at b+3 from its registered compare results. That write takes the read slot of the operation two behind it,
-which waits one cycle at the input stage. Because every operation reads both halves, it waits for a write to either half.
-Walks over clean lines and lookups write nothing, so they run at one operation a cycle.
+- a directory write (either directory) lands at the next edge, because the write takes the address of both,
+- it reads the tag store and a merged word will be written to its SRAM at its read edge,
+- it reads the tag store and a fill beat or an evict read waits for a tag-store slot,
+- it reads the tag store and a partial write of the same tag-line set and word is one slot ahead of it.
 
-The operation directly behind a writer read the set at b+2, before the write landed. If it is in the same set, it takes the
-writer's new entry in place of the one it read, by a bypass at its compare stage that is controlled from the writer's
-registered results. So no operation ever sees a stale entry.
+All four conditions come from registers, so the hold reaches the issue register within the cycle.
 
-The tag-line directory is written at b+4. A tag write that makes a word dirty, a fill that installs a tag line, and a tag-line
-clean or invalidation write it. The slot b+4 has the other parity from the directory reads of tag writes (see below), so a
-stream of tag writes to one tag-store SRAM runs without a bubble. Operations that read the tag-line entry before such a write
-landed, and then use its dirty bits or write it, take the older write's bits as well. Other operations that would read in
-the write slot wait one cycle.
+Directory writes and forwarding
+-------------------------------
+
+An operation that changes a data-line entry (allocation, state change, invalidation, a dirty walker hit) loads the data-line
+write register at b+3 and writes the whole directory half at b+4. A tag write that makes a word dirty, an install and the
+end of a tag-line clean or invalidation write the tag-line directory the same way. The write takes the issue slot at b+4,
+so the operation that would issue there waits one cycle. Walks over clean lines and lookups write nothing, so they run at one
+operation a cycle.
+
+The two operations directly behind a writer read the set before the write landed. The first of them takes the write
+register's entry at its decision, the second the entry of the write that landed at the edge before its decision. Both
+bypasses are selected by set and tag compares made one cycle earlier and registered, so the decision sees a registered
+select. No operation ever sees a stale entry.
 
 Tag-store read-modify-write
 ---------------------------
 
-A partial tag write reads its 128-bit word at edge e = b+2, registers the read data at e+1, registers the merged word in the
-write register at e+2 and writes it at e+3. Only the granules that the mask selects take the new tags.
+Both tag-store SRAMs share one read-modify-write pipe, since a bank starts at most one partial write a cycle. A partial write
+reads its 128-bit word at edge e = b+3, registers the read data at e+1, registers the merged word in the write register at
+e+2 and writes it at e+3. Only the granules that the mask selects take the new tags. Fill beats are written from the same
+write register.
 
-Each bank keeps a parity bit that toggles every cycle. A tag write issues only when its tag-store read falls on an even slot,
-so its write lands on an odd slot. Writes to one tag-store SRAM therefore run at most one every two cycles, and a read on an
-odd slot of an SRAM with a write landing there waits.
+A read whose word sits in the write register takes the write register in place of the SRAM data, by a mux at the SRAM
+output. That covers every read at e+2, lookups, tag-line cleans and evict reads as well as the next partial write of the
+word, which then merges into the forwarded word. The loop from the write register through this mux, the read data register
+and the merge back to the write register is the forwarding loop that the requirements name. The other distances need no
+mux:
 
-Consecutive writes to the same word are handled by forwarding:
+- A read at e+1 would see neither the SRAM's new word nor the write register. So an operation whose tag-line set and word
+  equal those of a partial write one slot ahead of it waits one cycle in the issue register, and then forwards. The check
+  uses addresses only.
+- A read at e+3 cannot happen, because e+3 is the write's slot and no other access of that SRAM issues into it.
+- From e+4 on the SRAM holds the new word.
 
-- The next write to the same word reads at e+2, before the earlier one lands. At its merge stage it takes the write register
-  in place of its read data. This mux is a single-cycle loop from the write register through the merge back to itself, placed
-  beside each tag-store SRAM, and it is the forwarding loop that the requirements name.
-- A lookup, a tag-line clean or an eviction read-out that reads a word at e+2 takes the write register at its output in place
-  of the SRAM data.
-- A read at e+1 would see neither the SRAM's new word nor the write register, because the merged word arrives at the edge at
-  which the read's field select is registered. So an operation whose tag word equals that of a tag write directly ahead of
-  it waits one cycle at the input stage, and then takes the write register. The check uses addresses only (bank-local line
-  bits A[39:11]), so it needs no compare result.
-- A read at e+3 cannot happen, because e+3 is the write's slot. From e+4 on the SRAM holds the new word.
+A partial write takes a read slot and a write slot of its SRAM, so one SRAM takes at most one partial write every two
+cycles.
+
+Fill beats and evict reads ask for a tag-store slot and get it through a registered grant, at an edge at which no operation
+of the read stage reads the tag store. A fill beat also waits while a merged word heads for the write register, and an
+evict read waits while a merged word will be written to its SRAM or a read of the same word is one edge ahead of it, since
+that read may belong to a partial write. While a beat or an evict read waits, operations that read the tag store wait in the
+issue register, so the grant comes within a few cycles.
+
+Replacement state
+-----------------
+
+The PLRU bits live in flops behind clock gates, one gate for every 16 sets. The decision's update is registered before it is
+written, so the gate enables come from registers. A read of the PLRU bits in the read stage misses the two latest updates,
+so it takes the update register when the decision stage ahead is in the same set, else the update written at the last edge
+when that one is in the same set. The flops have no reset: the initialization writes zeros through the update register, one
+set a cycle.
+
+A node bit of 0 points the victim to the lower half, and a touch sets every node on the way's path to point away from it.
+The data-line PLRU is touched by port operations that hit (INVALIDATE included, TAG_WRITE excepted) and by every allocation.
+The tag-line PLRU is touched by operations that read the tag line and by the choice of a fill victim. Walker operations touch
+neither.
 
 Reservation at issue
 --------------------
 
-Since the pipeline cannot stall, a bank issues an operation only when it holds what that operation might need for every
-operation between issue and the decision at b+2:
+Since the pipeline cannot stall, a bank takes an operation only when it holds what that operation might need for every
+operation between the pins and the decision:
 
-- a replay-queue entry, for every operation that can park,
+- a replay-queue entry, for every operation from the pins (a replay keeps its own),
 - a clean-FIFO entry and a clean tag, for every operation that can make a clean command (allocations, walker cleans).
 
-The operation releases both at b+2 when it neither parks nor makes a clean, so hits and all-clean walks release at once. At
-most four operations hold a reservation at a time (input stage to b+2), so the 4-entry clean FIFO and the 8-entry replay
-queue allow one operation a cycle while they are empty. An operation that cannot reserve waits at the router.
+Up to five operations can hold a reservation at a time: two in the input queue and one each in the issue register, the read
+stage and the decision stage. Since ``req_ready`` is a flop, it is raised only when one more accept would still be covered.
+An operation releases its reservation at the decision when it neither parks nor makes a clean, so hits and all-clean walks
+release at once. With the replay queue and the 4-entry clean FIFO empty, one operation a cycle goes through. A replay that
+can make a clean command issues only while a clean entry is free for it. An operation that cannot be covered waits at the
+router.
 
-A fill slot is not reserved at issue. A tag-line miss parks in the replay queue, which was reserved, and claims a fill slot
-when one is free, oldest miss first. So no operation is lost for want of a slot, and hits keep their full rate while fills
-are outstanding.
+Fill slots are not reserved for each operation. A tag-line miss parks in the replay queue, which was reserved, and claims a
+fill slot when one is free. A miss that finds none parks and retries when a slot frees. So no operation is lost for want of
+a slot, and hits keep their full rate while fills are outstanding.
 
 Replay queue
 ------------
@@ -284,49 +323,51 @@ The replay queue holds 8 parked operations in arrival order. An operation parks 
 - its tag line is absent (a tag-line miss) or being filled or evicted,
 - its line has a clean pending (a walker clean or a victim),
 - its data-line entry is in the allocation-pending state,
-- an older operation to the same line is parked. A line stays busy until its last parked operation has reissued.
+- an older operation to the same line is parked. A line stays busy until its last parked operation has been performed.
 
-An allocation whose victim is dirty also waits here, holding its response until the victim's clean completes.
+A tag-line operation (codes 12 and 13) parks behind every operation parked in its tag line, whatever that operation waits
+for. A replay entry is freed at the decision of its reissued operation, once it has passed the tag-line check again and does
+not park again. Freeing it at reissue would let a younger operation of the same line, issued one cycle behind, pass it.
 
-Parked operations reissue through the pipeline in arrival order once their reason clears, ahead of new operations from the
-router. An operation that must wait again keeps its place, and younger operations to its line stay parked behind it. So
-operations to one line take effect in the order in which the bank received them, whatever their source. Operations to other
-lines go on, so responses of one port can return out of order.
+Parked operations reissue ahead of new operations, the oldest entry whose reason has cleared first. An operation that must
+wait again keeps its entry, and younger operations to its line stay parked behind it. So operations to one line take effect
+in the order in which the bank received them, whatever their source. Operations to other lines go on, so responses of one
+port can return out of order.
 
 Fill slots, eviction and fills
 ------------------------------
 
-Each bank has four fill slots. A slot is claimed by the oldest parked miss whose tag line has none, serves every operation
-parked on that tag line, and is held until the fill is written.
-On claiming a slot the bank chooses the way: an invalid way first, else the tag-line PLRU way among ways that are not being
-filled or evicted and have no parked operations. A tag line with parked operations is never chosen, so a fill cannot be
-undone before the operations that waited for it have replayed. If no way can be chosen, the miss waits.
+Each bank has four fill slots. A slot is claimed by a parked miss whose tag line has none, serves every operation parked on
+that tag line, and is held until the operations that waited for it have replayed. On claiming a slot the bank chooses the
+way among those that no slot holds and the read-out engine is not using: the lowest invalid way, else the tag-line PLRU way.
+If no way is available, the miss waits for a free slot as above.
 
-A dirty victim is read out first. Its four words go to the evict port in beat order, each read through the same forwarding as
-a lookup, and only when the evict output has room, because read data are not held. While the read-out runs, the victim stays
-in the tag-line directory in the evicting state and operations to it park. The bank frees the entry after beat 3 has been
-accepted. By then the top has entered the tag line in the write-back table (see the write-back buffer below), so a later miss
-on the victim sends a fill that finds it there and waits for its write response.
+A dirty victim is read out first. Its four words go to the evict port in beat order, one read at a time and only when the
+evict register is free, because read data are not held. The victim's entry stays in the tag-line directory, and operations
+to the victim tag line park on the slot until the new line is installed. The bank sends the fill request only after the top
+has accepted beat 3. The top enters the victim in the write-back table at beat 0, so from the moment the victim can be
+fetched again the table holds it, and a later fill of it waits for its write response.
 
-The bank sends the fill request only once the way is free. Fill beats are then never held for a read-out and never block the
-read channel, which all banks share. Each beat is written to the tag store as it arrives, in its own write slot, and new
-operations are not issued into a slot that an accepted beat needs. After beat 3 the tag-line directory entry is written
-(valid, all words clean) and the parked operations replay.
+Fill beats are never held for a read-out and never block the read channel, which all banks share. Each beat is written to
+the tag store as it arrives, through the registered grant. After beat 3 the install step writes the tag-line directory
+entry (valid, all words clean), and the parked operations replay.
 
-A fill with an AXI error on any beat installs nothing. The slot frees and every operation parked on it replays once with an
+A fill with an AXI error on any beat installs the way as invalid. Every operation parked on the slot replays once with an
 error flag. It completes its directory part and answers with the error bit set and tags of zero. The next miss on that tag
 line sends a new fill.
 
 Allocation and pending cleans
 -----------------------------
 
-Allocation takes an invalid way first, lowest index first, else the PLRU way. Ways with a clean pending and ways in the
-allocation-pending state are never chosen. If no way can be chosen, the allocation parks until one can.
+A way is unavailable to an allocation while it has a clean pending or holds an entry in state 3 (allocation pending). The
+victim is the lowest available invalid way, else the PLRU way: the tree is followed from node 0, and where the preferred
+subtree has no available way the other one is taken. If every way is unavailable, the allocation parks until the next clean
+completion or the next release of a replay entry, and then tries again.
 
-A clean victim is replaced silently, and the new line is written with its final state at b+3 as its response leaves. A dirty
-victim is handed to the clean path as a clean-and-invalidate of its line, the new line is written with state 3 (allocation
-pending), and the allocation waits in the replay queue. When the victim's clean completes, the allocation reissues, writes the
-entry's final state and sends its response.
+A clean victim is replaced silently, and the new line is written with its final state as the response leaves. A dirty victim
+is removed on the allocation's first pass: the new line is written in state 3, and the victim is handed to the clean path as
+a clean-and-invalidate of its line and way. The allocation parks on that clean. When the completion arrives it reissues,
+writes the entry's final state and responds with ``hit`` = 0.
 
 A bank keeps up to 8 cleans outstanding, named by a 3-bit clean tag, and records each one's line and way. Cleans wait in the
 bank's own 4-entry clean FIFO for the top's clean queue. Until a clean completes, its line and its way are both in transit,
@@ -337,27 +378,39 @@ so three rules hold:
 - A newly allocated line stays in the allocation-pending state until its allocate response leaves, and operations to it park
   until then.
 
+Parity
+------
+
+A parity error in any way that an operation reads fails the operation. It has no effect, the bank pulses ``parity_err`` once,
+and a port operation answers with ``err`` = 1 and every other field 0. Operations check the data-line set when they use the
+directory and the tag-line set when they read the tag line. Tag-line operations check the tag-line set.
+
 Walker operations in the bank
 -----------------------------
 
 The walker's line operations (bank codes 8, 9 and 10) use the data-line directory only. They never read or fill the tag line,
 so a walk costs no fills. A dirty hit under a clean command makes a clean command and clears the dirty bit. Under a
 clean-and-invalidate it makes a clean command and invalidates the entry. Under an invalidate it invalidates the entry and
-drops the dirty data, with no command. Under either invalidating command a clean hit is simply invalidated.
+drops the dirty data, with no command. Under either invalidating command a clean hit is simply invalidated. A line operation
+that makes a clean command parks on it and responds only after the completion, when it reissues and finds the line clean or
+gone.
 
-The tag-line operations (codes 12 and 13) do nothing for a tag line that is not resident. A resident dirty tag line is read
-out on the evict port as for a victim, and its word-dirty bits are cleared after beat 3 is accepted. Code 13 then invalidates
-the tag line, always after writing back its dirty words. Tags of lines outside a partly covered tag line are therefore never
-lost, and no stale tag line stays valid after an invalidating walk.
+The tag-line operations (codes 12 and 13) wait behind every operation parked in their tag line and behind an active fill or
+read-out of it. They do nothing for a tag line that is not resident. For a resident clean tag line, code 12 responds at once
+and code 13 invalidates it at once. A resident dirty tag line is read out on the evict port as for a victim. After the top
+has accepted beat 3, a last step through the pipeline clears the word-dirty bits (12) or invalidates the tag line (13), and
+only then does the operation respond. While the read-out runs, the tag line's way cannot be chosen for a fill. Tags of lines
+outside a partly covered tag line are therefore never lost, and no stale tag line stays valid after an invalidating walk.
 
-Walker operations obey the same line parking rules as port operations.
+Walker operations obey the same line parking rules as port operations. Bank codes 11, 14 and 15 are answered as code 7.
 
 Initialization
 --------------
 
 After ``rst_n`` releases, each bank clears its directories. It writes zero rows to the 256 data-line sets (both halves in one
-write) and, at the same time, to the 32 tag-line sets, so the clear takes 256 cycles. The PLRU flops reset to zero. The tag
-store is not cleared, because no tag line is valid. ``req_ready`` stays low until the clear is done and ``init_done`` rises.
+write) and, in the first 32 of those cycles, to the 32 tag-line sets, so the clear takes 256 cycles. The PLRU flops are
+cleared by the same sweep. The tag store is not cleared, because no tag line is valid. ``req_ready`` and ``fill_ready`` stay
+low until the clear is done and ``init_done`` rises.
 
 Bank ports
 ----------
@@ -370,7 +423,7 @@ Bank ports
      - Signals
      - Use
    * - Clock, reset, test
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``, ``init_done``
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``, ``init_done``
      - ``rst_n`` comes from the top's synchronizer
    * - Request
      - ``req_valid``, ``req_ready``, ``req_op[3:0]``, ``req_line[31:0]``, ``req_tags``, ``req_gmask``, ``req_src``,
@@ -389,15 +442,17 @@ Bank ports
      -
    * - Fill data
      - ``fill_valid``, ``fill_ready``, ``fill_slot``, ``fill_beat``, ``fill_data``, ``fill_err``
-     - Beats 0 to 3 of one slot at a time, in order
+     - Beats 0 to 3 of each slot in order. Beats of different slots may interleave.
    * - Evict
      - ``evict_valid``, ``evict_ready``, ``evict_tline``, ``evict_beat``, ``evict_data``
      - Beats 0 to 3 in order, tag-line number on every beat
    * - Status
      - ``parity_err``, ``busy``
-     - One-cycle pulse for each parity error. ``busy`` while operations are in flight or parked or cleans are pending.
+     - One-cycle pulse for each failed operation. ``busy`` while operations are in flight or parked or cleans are pending.
 
-These are about 500 signal pins: 222 inputs and 279 outputs, of which the 128-bit fill and evict data make half.
+These are about 500 signal pins: 222 inputs and 279 outputs, of which the 128-bit fill and evict data make half. The clean,
+fill request, fill data and evict ports carry at most one transfer every two cycles, because their valid or ready flop drops
+for a cycle after each transfer.
 
 Top
 ===
@@ -409,14 +464,14 @@ Top
    * - Unit
      - Function
    * - ``req_port`` x2
-     - Input register and one skid entry at the west edge. ``reqN_ready`` is a flop, low in reset and initialization, and
-       high only with a response credit and room for the transfer.
+     - Input register and one skid entry at the west edge. ``reqN_ready`` is a flop, low in reset, in initialization and
+       until the configuration has arrived after ``rst_n``, and high only with a response credit and room for the transfer.
    * - ``router``
      - Bank select by A[7:6]. For each bank a round-robin choice among walker, port 0, port 1 and merge-buffer drain.
    * - ``merge_buffer``
      - ``MERGE_ENTRIES`` line entries (8), each with line address (34 bits), tags (16) and granule mask (4)
    * - ``rsp_xbar``
-     - For each port a response FIFO of 10 entries, one for each credit, fed by the four banks and the merge buffer
+     - For each port a response FIFO of 11 entries, one for each credit, fed by the four banks and the merge buffer
    * - ``range_walker``
      - Four line cursors, one for each bank, with a masked increment over this slice's 8 KB regions
    * - ``clean_queue``
@@ -436,12 +491,12 @@ A request is accepted into the port's input register at edge 0 and reaches the r
 write goes to the merge buffer and is acknowledged from there. Every other request goes to its bank.
 
 For each bank the router chooses round-robin among the walker, port 0, port 1 and the merge-buffer drain. It keeps each
-port's requests in order for each bank. A port request whose line the merge buffer holds waits at the router until that
-entry has drained to the same bank, and the bank then keeps the two in order. The router also holds a bank's requests while
-the bank's ``req_ready`` is low.
+port's requests in order for each bank. A port request that wins while its line sits in the merge buffer has its grant
+cancelled in that cycle, and that entry is forced to drain next. The request is granted after the drain, and the bank then
+keeps the two in order. The router also holds a bank's requests while the bank's ``req_ready`` is low.
 
-A port has 10 response credits. A credit is taken when a request is accepted and returned when its response leaves the port,
-so the response FIFO can never overflow even though the banks cannot be stalled. The derivation of 10 is under latency and
+A port has 11 response credits. A credit is taken when a request is accepted and returned when its response leaves the port,
+so the response FIFO can never overflow even though the banks cannot be stalled. The derivation of 11 is under latency and
 throughput below.
 
 Merge buffer and its drain rules
@@ -449,7 +504,9 @@ Merge buffer and its drain rules
 
 A partial tag write from either port goes into the merge buffer, which acknowledges it at once. A write to a line already
 held merges into that entry, later granules winning. Two writes to one line in the same cycle merge in either order. A write
-to a new line takes a free entry, and a full buffer stalls tag writes by holding ``reqN_ready`` low.
+to a new line takes a free entry, and a full buffer stalls tag writes by holding ``reqN_ready`` low. Every tag write needs a
+free entry to be accepted, even one that merges, so that a merge into an entry that drains in the same cycle can fall back to
+a new entry. Two writes to one line in the same cycle take turns.
 
 Each entry drains to its bank as one bank tag write carrying the merged granule mask. The buffer offers each bank one entry a
 cycle, the one that a waiting port request or the walker needs if there is one, else its oldest for that bank. So up to four
@@ -463,8 +520,8 @@ The drain is one of the four round-robin sources of its bank, and it goes first:
 - when the walker waits on it,
 - when the buffer is more than three quarters full (more than 6 of 8 entries).
 
-``MERGE_ENTRIES`` is 8, and 4 to 10 are accepted after trial synthesis, with throughput unchanged. The floor of 4
-is derived under latency and throughput below.
+``MERGE_ENTRIES`` stays 8 after synthesis. The tag-write rate needs at least 4 (derived under latency and throughput
+below), and 4 entries would save about 240 flops, a few percent of the top.
 
 Range walker and its done rule
 ------------------------------
@@ -480,14 +537,17 @@ At the end of each tag line's 32 lines in a bank, and at the end of the range, t
 first waits for the merge-buffer entries in that tag line that were present when the cursor got there. Entries that arrive
 later do not extend the wait, and the drain goes first while the walker waits on it.
 
-The walk is done only after:
+A bank answers a walker line operation that made a clean command only after that clean's completion, and a tag-line
+operation only after its last evict beat has been accepted. The walk then finishes in two steps:
 
-- every line and tag-line operation of the walk has left the banks,
-- every clean command issued by the walk has completed,
-- the write-back buffer is empty, with every write response received, including write-backs buffered before the walk started.
+- The walker waits until every operation of the walk has been answered.
+- At that edge it takes the number of occupied write-back entries, a line still taking beats included, and counts B
+  responses down from it. Done is reported when each of those entries has its B response. Entries added later do not count.
 
-Done therefore means that memory is current for the range. Note that port traffic that keeps evicting dirty tag lines during
-a walk delays done, since the buffer must drain.
+Every clean and every buffered write-back of the range is then in memory at done, including write-backs buffered before the
+walk started. Since later entries do not count, done is bounded whatever the port traffic.
+
+The done flag is cleared on the same edge that accepts the next command, so STATUS never shows busy and done together.
 
 Clean queue
 -----------
@@ -495,7 +555,7 @@ Clean queue
 The clean queue has 16 entries and sends commands on ``cln_cmd`` in arrival order, with the entry index as ID. The eastern
 banks' cleans are merged east of the keep-out, so three bank inputs reach the queue. A completion on ``cln_cpl`` frees its entry
 and returns the clean tag to the owning bank. Completions may come in any order. A completion for an ID that is not
-outstanding is ignored and counted.
+outstanding, including one whose command has not been sent yet, is ignored and counted as stray.
 
 Four banks can have 32 cleans outstanding between them, more than the queue holds. The banks' 4-entry FIFOs absorb the
 difference, and their reservations mean that no clean is ever lost.
@@ -505,12 +565,14 @@ Write-back buffer
 
 The write-back buffer holds 64 tag lines in two 64x256 SRAMs. Its address table, in flops, holds each entry's tag-line number
 and bank (29 bits) and its state. The top accepts beat 0 of an eviction only when an entry is free, and enters the tag line in
-the table in the cycle that it accepts beat 0. The entry is freed when its write response returns.
+the table in the cycle that it accepts beat 0. The source that sent beat 0 keeps the intake until its beat 3. The entry is
+freed when its write response returns.
 
-The bank frees its own directory entry only after beat 3 has been accepted. So from the moment a victim leaves a bank's
-directory, the write-back table holds it, and a later fill of that tag line is matched against the table and waits for the
-entry's write response. The evict data themselves travel through at most two register stages (at the bank's pins in the spine,
-and at the merge point of the eastern banks) to the buffer, and the match does not depend on where they are.
+The bank keeps an evicted tag line parked until the new line is installed, and sends the fill request only after beat 3 has
+been accepted. A tag line under a walker's clean read-out cannot be replaced before then either. So by the time the tag line
+can be fetched again, the write-back table holds it, and the fill is matched against the table and waits for the entry's
+write response. The evict data travel through at most two register stages (at the bank's pins in the spine, and at the
+merge point of the eastern banks) to the buffer, and the match does not depend on where they are.
 
 Several entries may hold one tag line, for instance a tag-line clean followed later by an eviction. Their writes go out in
 entry order on one AXI ID, so the latest data reach memory last, and a fill waits until no entry holds its tag line.
@@ -519,20 +581,30 @@ AXI manager
 -----------
 
 The manager sends each bank's fill requests as AR bursts (INCR, four beats of 16 B, ID = {bank, slot}) after checking them
-against the write-back table, and routes R beats to the bank by ID. Write-backs go out as AW and W bursts in entry order with
-ID 0, and B responses free entries in order. The manager sends at most one AW ahead of its W data. The fill data path from the
-south edge reaches all four banks through two register stages.
+against the write-back table, and routes R beats to the bank by ID. Beats are counted for each ID, so R beats of interleaved
+bursts reach a bank's fill port told apart by slot. A read error is counted once for each burst. Write-backs go out as AW and
+W bursts in entry order with ID 0, and B responses free entries in order. An AW is issued only after the W beats of the
+previous line have been read out of the buffer, so at most one AW runs ahead of its data. The fill data path from the south
+edge reaches all four banks through two register stages.
 
 AHB registers and crossings
 ---------------------------
 
-The registers live on ``hclk``. Configuration and commands cross to ``clk`` by a toggle handshake with held data. The status bits
-cross back through level synchronizers, and the error counters by a second handshake. Each crossing is reset at both ends when either reset is asserted, the other
-domain's reset being brought over through a synchronizer, so a reset of one domain never makes a handshake event.
+The registers live on ``hclk``. Configuration and commands cross to ``clk`` by a toggle handshake with held data. Every
+command, clear or configuration write sends the whole configuration as one snapshot. The ``clk`` side sends its status back
+by a second handshake as one word: core ready, walker busy, done, the sequence bit of the last command and the error counts.
+So STATUS always shows one consistent state, also right after ``hresetn``. Each crossing is reset at both ends when either
+reset is asserted, the other domain's reset being brought over through a synchronizer, so a reset of one domain never makes a
+handshake event.
 
-After ``rst_n`` releases, the ``hclk`` side sends the whole configuration again. This takes about ten core cycles once both
-domains are out of reset, well inside the 256-cycle directory clear, and the request ports wait for it. While ``hresetn`` is
-asserted, the ``clk`` side keeps its reset values, which equal the registers' reset values, and does not wait.
+After ``rst_n`` the ``clk`` side's configuration copies hold reset values. Once the banks are initialized, the ``clk`` side
+asks for the configuration in its status word, and the ``hclk`` side sends it again. The request ports, STATUS[0] and
+everything that uses the configuration stay closed until it has arrived. ``hresetn`` clears the ``clk``-side error counters,
+the done flag and the sequence bit, and keeps the ``clk``-side configuration copies and a running walk.
+
+The AHB side decides OKAY or ERROR in the address phase. A transfer whose address phase falls while the ``hclk`` domain is
+still held by its reset synchronizer gets the two-cycle ERROR response from two flops without reset, and ``ahb_hreadyout``
+is high while ``hresetn`` is low.
 
 Latency and throughput
 ======================
@@ -553,30 +625,33 @@ A lookup that hits the tag cache, without contention:
    * - 1
      - Router register
    * - 2
-     - Bank input register (b)
+     - Bank issue register (b), loaded from the pins
    * - 3
      - Directory read (b+1)
    * - 4
-     - Tag-store read (b+2)
+     - Compare results and tag-store address (b+2)
    * - 5
-     - Bank output register (b+3)
+     - Tag-store read and result stage (b+3)
    * - 6
-     - Response FIFO at the router
+     - Bank output register (b+4)
    * - 7
+     - Response FIFO at the router
+   * - 8
      - Port output register, ``rspN_valid`` high
 
-That is 7 cycles against the bound of 8. The spare cycle may register the compare before the tag-store read if placed
-timing needs it. The partition boundary is registered on both sides and the wires to the farthest bank get no added stage,
-so the count is the same for all four banks.
+That is 8 cycles, exactly the bound of 8, with no spare. The spare cycle of the bound went to the registered
+tag-line compare in front of the tag-store read, which placed timing needed. No stage can be added anywhere on this path
+without breaking the bound. The partition boundary is registered on both sides and the wires to the farthest bank get no
+added stage, so the count is the same for all four banks.
 
 Lookup rate
 -----------
 
 Each bank issues one operation a cycle, and hits reserve and release at once. Two ports can therefore keep two banks busy.
 
-A port streams only while it has credits. A credit taken at accept (edge 0) comes back when the response is taken at edge 8
-and reaches the ready flop for an accept at edge 9. The loop is 9 cycles, so 9 credits sustain one request a cycle with
-``rspN_ready`` high. We give each port 10. The lookup interval figure allows no stall at all in 255 intervals, since the port
+A port streams only while it has credits. A credit taken at accept (edge 0) comes back when the response is taken at edge 9
+and reaches the ready flop for an accept at edge 10. The loop is 10 cycles, so 10 credits sustain one request a cycle with
+``rspN_ready`` high. We give each port 11. The lookup interval figure allows no stall at all in 255 intervals, since the port
 rate of one a cycle is also the bound, so the one spare credit covers a response that is delayed by a cycle.
 
 Tag-write rate
@@ -584,16 +659,18 @@ Tag-write rate
 
 Each tag-store SRAM takes one partial write every two cycles (one read slot and one write slot). With every write of a bank on
 one SRAM, which is the case for runs of 16 lines taken in address order, four banks sustain two writes a cycle, the rate of both ports.
-So the demand equals the capacity, and the bound of 2.0 has no margin. It holds because nothing else takes a slot in that
-stream:
+So the demand equals the capacity, and the bound of 2.0 has no margin. It holds because nothing else takes a tag-store slot in
+that stream:
 
 - the drain delivers up to one entry per bank each cycle,
-- the word-dirty update writes the tag-line directory in the slot of the other parity,
-- same-word writes forward from the write register without a wait.
+- the word-dirty update writes the tag-line directory only on the first write to a clean word, and it takes an issue slot,
+  not a tag-store slot,
+- a write one slot behind a write to the same word waits one cycle and then forwards, which costs no more than the SRAM's
+  own write slot.
 
 The merge buffer absorbs the arbitration jitter. An entry spends one cycle entering the buffer and up to one cycle waiting for
-its bank's even slot, so at two writes a cycle about four entries are in use. That is the floor of 4 entries, and 8 leave
-room for the forced-drain threshold. This rate holds while the tag lines are resident. A tag-line miss costs the fill latency,
+a free read slot of its SRAM, so at two writes a cycle about four entries are in use. That is the floor of 4 entries, and 8
+leave room for the forced-drain threshold. This rate holds while the tag lines are resident. A tag-line miss costs the fill latency,
 and a stream that crosses an 8 KB boundary in all four banks at once stalls the ports for it.
 
 Clean of 1 MB
@@ -606,7 +683,8 @@ A clean of 1 MB of this slice's lines, all clean:
 - 4,096 + 128 = 4,224 issue cycles for each bank, the four banks in parallel,
 - about 20 cycles of start, pipeline, response return and the done check.
 
-That is about 4,244 cycles against 4,400, a margin of about 156 cycles (3.5%). Clean lines need no directory write, the walk
+That is about 4,244 cycles against 4,400, a margin of about 156 cycles (3.5%). The longer bank pipeline adds one cycle to the
+tail. Clean lines need no directory write, the walk
 needs no fills, regions of other slices cost no cycles, and with nothing dirty the done rule adds no waiting. Any cycle that
 a bank gives to other sources comes out of the margin.
 
@@ -643,7 +721,7 @@ bank has NB = 12 chains and the top 16, so the top has K = 4 x 12 + 16 = 64 scan
 ``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. In ``func``, ``scan_in`` is held at 0
 by case analysis and ``scan_out`` is not timed, under a commented false path. The 1.1 ns scan budget applies in ``shift``.
 
-Flop estimates against the chain count:
+Flop counts against the chains. The rows are estimates, the totals also give the synthesized count.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +733,7 @@ Flop estimates against the chain count:
    * - PLRU (7 x 256 + 3 x 32)
      - 1,888
      -
-   * - Pipeline, input stage and skid, output register
+   * - Pipeline: input queue, issue, stage, result and output registers
      - 420
      -
    * - Tag-store read data and write registers, two SRAMs
@@ -671,8 +749,8 @@ Flop estimates against the chain count:
      - 450
      -
    * - Total, against 12 x 500 = 6,000
-     - about 4,700 estimated, 5,430 in the first RTL
-     - about 10% to spare
+     - about 4,700 estimated, 5,107 synthesized
+     - about 15% to spare
 
 .. list-table::
    :header-rows: 1
@@ -690,8 +768,8 @@ Flop estimates against the chain count:
    * - Clean queue and its input registers
      - 900
      -
-   * - Response FIFOs (2 x 10 x 31) and bank response registers
-     - 820
+   * - Response FIFOs (2 x 11 x 31) and bank response registers
+     - 880
      -
    * - Merge buffer (8 x 55)
      - 440
@@ -703,67 +781,81 @@ Flop estimates against the chain count:
      - 300
      - own chain
    * - Total, against 16 x 500 = 8,000
-     - about 7,000
-     - about 12% to spare
+     - about 7,100 estimated, about 6,400 synthesized
+     - about 20% to spare
 
-The bank fits its twelve chains: the first RTL count is about 5,430 flops. The top gets sixteen, two of them for the ``hclk`` flops, so its estimate of about 7,000
-flops fits with room for the first synthesis to come out higher. The first synthesis gives the real count.
+The bank's 5,107 flops fill its twelve chains to about 430 each. The top's sixteen chains are 14 on ``clk`` and 2 on
+``hclk``, so its ``clk`` flops also stay well under 500 a chain.
 
 Floorplan
 =========
 
-Top outline
------------
-
-The top is a 2:1 rectangle, and its height is fixed by the keep-out. The keep-out is 24 x 24 um, centered at 60% of the width
-and 45% of the height. It must clear the south row of banks, which stands on the south edge, with 2 um to spare:
-
-  0.45 H - 12 >= bank height + 2 = 91.8 + 2, so H >= 105.8 / 0.45 = 235.2 um.
-
-We take H = 243 um (900 rows of 0.27 um) and W = 486 um (9,000 sites of 0.054 um). The keep-out then spans x from 279.6 to
-303.6 um and y from 97.35 to 121.35 um. It clears the south row by 5.55 um and the north row by 29.85 um. No cells, macros or
-routing below M8 enter it.
-
 Banks
 -----
 
-A bank is 91.8 um tall (340 rows): the 84 um of the 256x128 macros and their rows. Its width follows from the 54% utilization
-at RTL freeze, counting the macros with the cells as the flow does:
+A bank is 91.8 um tall (340 rows): the 84 um of the 256x128 macros and their rows. Its core stops one row short of the north
+and south edges, so the core is 91.26 um tall. The width follows from the 54% utilization at RTL freeze, counting the macros
+with the cells as the flow does:
 
-  width = (cell area + macro area) / (0.54 x 91.8 um).
+  width = (cell area + macro area) / (0.54 x 91.26 um), rounded up to the 0.432 um grid.
 
-The macro area is 4 x 16.72 x 84.0 + 4 x 6.08 x 11.2 = 5,890 um2. With the estimate of 24,000 cells at about 0.15 um2 each
-after scan and repair (3,600 um2), the bank is about 191 um wide. At 3,280 um2 of cells it would be 185 um. The measured cell
-area at freeze sets the width, which then stays.
-
-The banks stand in two rows of two, with a plain 12 um channel between the columns. North-row banks ``u_bank0`` (west) and
-``u_bank1`` (east) stand in R0, south-row ``u_bank2`` and ``u_bank3`` in MX, so the pin edge of every bank faces the spine.
-The two rows take 2 x 91.8 = 183.6 um, which leaves a horizontal spine of 243 - 183.6 = 59.4 um (220 rows) between them. The
-keep-out falls in the spine, over the channel between the columns.
+The macro area is 4 x 16.72 x 84.0 + 4 x 6.08 x 11.2 = 5,890 um2. The estimate of 24,000 cells at about 0.15 um2 each
+(3,600 um2) gave about 193 um. The bank's synthesis with scan flops measured 28,725 cells and 4,150 um2, so the bank is
+(4,150 + 5,890) / 49.28 = 203.7 um, or 203.9 um on the grid. We call it 204 um below. This width stays from RTL freeze on.
 
 Inside a bank the four 256x128 macros stand in one row as two facing pairs: directory halves on the west with the directory
 logic between them, tag-store halves on the east with the tag-store and fill logic between them. Pipeline control, the replay
 queue, the PLRU flops and the four 32x46 macros sit in the middle. Macros keep R0 or a mirror, never a rotation, because their
 pins are M4 stubs on one vertical edge. Those edges face the logic.
 
+Top outline
+-----------
+
+The top is a 2:1 rectangle. From west to east it holds a 105 um west column, two bank columns and the 12 um channel between
+them, so the outline follows the bank:
+
+  W = 105 + 2 x bank width + 12, H = W / 2, rounded up to whole rows of 0.27 um.
+
+The floorplan stage computes the outline from the bank's abstract, and never makes it smaller than the earlier
+outline of 486 x 243 um. With 204 um banks, W = 105 + 408 + 12 = 525 um, and the stage takes H = 262.44 um (972 rows) and
+W = 524.88 um. That outline held banks up to 184.5 um wide only.
+
+The keep-out is 24 x 24 um, centered at 60% of the width and 45% of the height. It must clear the south row of banks, which
+stands on the south edge, with 2 um to spare:
+
+  0.45 H - 12 >= bank height + 2 = 93.8 um, so H >= 105.8 / 0.45 = 235.2 um (871 rows).
+
+With H = (117 + 2 x bank width) / 2 this holds for every bank at least 176.6 um wide, so as the top grows with the bank the
+keep-out stays in the spine between the rows. Its clearance of the north row, 0.55 H - 103.8 um, is larger still. At
+H = 262.44 um the keep-out spans x from 302.93 to 326.93 um and y from 106.10 to 130.10 um. It clears the south row by
+14.30 um and the north row by 40.54 um. Its center, 0.6 W = 70.2 + 1.2 x bank width, falls on the middle of the channel,
+105 + bank width + 6, exactly when the bank is 204 um wide, and at 203.9 um the two are 0.05 um apart. No cells, macros or
+routing below M8 enter it.
+
+Banks in the top
+----------------
+
+The banks stand in two rows of two against the east edge, with a plain 12 um channel between the columns. North-row banks
+``u_bank0`` (west) and ``u_bank1`` (east) stand in R0, south-row ``u_bank2`` and ``u_bank3`` in MX, so the pin edge of every
+bank faces the spine. The two rows take 2 x 91.8 = 183.6 um, which leaves a horizontal spine of 262.44 - 183.6 = 78.84 um
+(292 rows) between them. The keep-out falls in the spine, over the channel between the columns.
+
 Spine and west column
 ---------------------
 
 The spine holds the top logic. The router, response crossbar and merge buffer sit just west of the keep-out, about the middle
-of the bank block. The keep-out lengthens the routes to the eastern banks, the south-eastern one most, because the 5.55 um gap
-under it carries little. About 650 signals pass it, mostly to the north. The eastern banks' evict data and clean commands are
-merged east of it to keep that number down.
+of the bank block. The keep-out lengthens the routes to the eastern banks, the south-eastern one most. About 650 signals pass
+it, mostly to the north. The eastern banks' evict data and clean commands are merged east of it to keep that number down.
 
-The west column takes the rest of the width: 486 - 2 x 191 - 12 = 92 um by the estimate (104 um at 185 um banks). It holds:
+The west column is 105 um wide whatever the bank's width (105.07 um after the banks are set on the 0.432 um grid). It holds:
 
 - the request and response port registers, on the west edge level with the spine,
 - the AHB registers and synchronizers in the north-west, with the AHB, clock, reset and scan pins on the north edge there,
 - the AXI manager and the write-back buffer in the south-west, with the AXI pins on the south edge there.
 
-The two 64x256 macros (33.25 x 46.8 um) stand there as a facing pair, 66.5 um side by side. With a pin channel between them
-for the hold buffers that their 50 ps hold needs on every input, the pair needs about 85 um. So a bank may grow to about
-(486 - 12 - 85) / 2 = 194 um, which is about 25,000 cells at 0.15 um2. A larger bank moves the floorplan. The clean queue's port
-registers sit at the east end of the spine, on the east edge.
+The two 64x256 macros (33.25 x 46.8 um) stand there as a facing pair, 66.5 um side by side. With a 20 um channel between them
+for the logic and the hold buffers that their 50 ps hold needs on every input, the pair needs about 87 um of the 105 um. The
+clean queue's port registers sit at the east end of the spine, on the east edge.
 
 Pins
 ----
@@ -785,7 +877,7 @@ Pins are placed at every fourth track, 0.192 um apart on M5 for horizontal edges
    * - Request and response
      - west
      - 214
-     - About 41 um, within the 59.4 um of the spine's height
+     - About 41 um, within the 78.8 um of the spine's height
    * - Clean command and completion
      - east
      - 51
@@ -823,8 +915,8 @@ repeater as driver and about 5 fF of load. The first budgets are:
      - 370 ps for clock-to-output and the route to the pin
 
 Inside, each path is a register and a buffer, so the inside side has most of its budget to spare. The outside side carries
-the long routes. From the router, just west of the keep-out, to the middle of a bank's pin edge is about 105 um for the western
-banks and about 155 um for the eastern ones, before any detour around the keep-out. The lookup bound gives those wires no added
+the long routes. From the router, just west of the keep-out, to the middle of a bank's pin edge is about 120 to 145 um for
+the western banks and about 150 to 175 um for the eastern ones, before any detour around the keep-out. The lookup bound gives those wires no added
 stage, so one budget must fit both the farthest bank and the nearest.
 
 The budgets are rebudgeted once, from the first flat extracted timing of all four placements. For each port we take the
@@ -903,11 +995,13 @@ line, its directory entry and its tags, the DRAM copy of every tag line, and the
 every response and the memory contents after a walk. Where the order is free, it accepts any outcome that some legal order
 gives.
 
-The self-checking top-level testbench is written from the specification by a different engineer than the RTL. It runs the
-banks where they stand, all four instances, with a memory model on AXI and a data-array model on the clean ports, both reset
-with ``rst_n``. It asserts the requester's ID rule. Parity errors are injected through the SRAM models.
+The self-checking top-level testbench is written from the specification, not from the RTL. It runs the banks where they
+stand, all four instances, with a memory model on AXI and a data-array model on the clean ports, both reset with ``rst_n``.
+In every run it checks each response against the model and the requester's ID rule, checks that no ready or valid of the
+``clk`` ports is high in reset or in the 256 cycles after it, and checks at every walk's done that no clean command and no
+write-back is still open. Every run ends with a clean walk over its whole address window and compares DRAM with the model.
 
-Planned runs:
+The runs are selected with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -915,31 +1009,34 @@ Planned runs:
 
    * - Run
      - Content
-   * - lookup
-     - Isolated hitting lookups for latency, then 256 hitting lookups streamed to one bank
-   * - tag write
-     - 2,048 partial writes over resident tag lines, then a stream across a tag-line boundary in all banks (its figure is
-       reported, not bounded)
-   * - clean
-     - Walker clean over 1 MB of this slice's lines, all clean
    * - workload
-     - Sustained random mix on both ports with walks, checked against the model, giving the activity for power
+     - The four bench figures below, then sustained random traffic on both ports
    * - forwarding
-     - Directory and tag-store forwarding and the wait rule, every distance from 1 to 4 cycles
+     - A tag write and a later lookup or tag write of the same word at every distance from 1 to 4 cycles, directory changes
+       followed by reads of the set, evictions and walker tag-line cleans right behind tag writes
    * - eviction
-     - Dirty victims with the clean ports stalled, tag-line evictions with the write-back buffer full
-   * - reservation
-     - Replay queue full, fill slots exhausted with R delayed, clean FIFOs full
-   * - walker
-     - Walks under port traffic, partial ranges, each command, done under pending write-backs
+     - A dirty victim with the clean channel stalled, several victims with a slow clean channel, a refill of a tag line
+       behind its own write-back with AW held, the write-back buffer filled with AW held
    * - errors
-     - AXI read and write errors, parity errors, reserved operation, stray completions, AHB errors
-   * - core reset
-     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends
-   * - fabric reset
-     - ``hresetn`` alone in mid-traffic, an access in the first cycle after it ends
+     - The reserved operation, an AXI read error, an AXI write error, a stray completion, AHB register access, sizes and
+       refused commands
    * - ordering
-     - Requests meeting on one line, one tag line, one bank slot and one buffer entry
+     - A lookup behind a tag write parked on its fill, one line from both ports in one cycle, one merge-buffer entry from
+       both ports, one tag line from both ports on one fill, both ports on one bank every cycle
+   * - walker
+     - An invalidate walk over part of a tag line, done under delayed completions and write responses, allocations into
+       walked sets with the clean channel stalled, a walk under port streams with a bound on its length, slice selection
+   * - reservation
+     - Misses that exhaust the fill slots with R delayed, R held altogether, a dirty walk with the clean channel held
+   * - core_reset
+     - ``rst_n`` alone in mid-traffic after an odd number of commands, with requests offered through reset and AHB writes
+       during it, and a short ``rst_n`` during a walk
+   * - fabric_reset
+     - ``hresetn`` alone in mid-traffic after an odd number of commands, ``hresetn`` during a walk, then ``rst_n``
+   * - boundary
+     - 2,048 tag writes across tag-line boundaries in all banks. Its figure is reported, not bounded.
+   * - stress
+     - Random traffic with walks between bursts, run with ``+seed=1`` and ``+seed=2``
 
 Bench figures
 -------------
@@ -967,28 +1064,35 @@ Bench figures
        first showing done, STATUS polled every ``hclk`` cycle
      - 4,400
 
-No run has been made yet, so the table gives no measured figure.
+All four come from ``+test=workload``. This document states the bounds, and the run's log gives the measured figures.
 
 Protocol models
 ---------------
 
-The ordering and replay rules are the engine's main job, so they are model-checked in Murphi before the miss, replay,
-merge-buffer, write-back and walker RTL is written. ``make model`` runs both models with ``rumur`` (C compiled with ``-O2
--mcx16``) outside CI. Idle fields are undefined to keep the state count down, and a model that runs past five minutes is cut
-down.
+The ordering and replay rules are the engine's main job, so they were model-checked in Murphi before the miss, replay,
+merge-buffer, write-back and walker RTL was written. ``make model`` runs both with ``rumur`` outside CI, and "Protocol
+models" gives their sizes, checks and planted faults.
 
-- The message model covers ports, merge buffer, one bank, clean queue, write-back buffer, AXI and the walker. It uses the
-  smallest sizes at which requests collide: two ports with one outstanding request each, three lines in one set of two ways,
-  two tag lines for one tag-line way, one entry each in the merge buffer, clean queue and write-back buffer, one fill slot, and
-  one tag bit per line. A message that a state does not expect is an error. It checks that a line owns at most one way, that a
-  way in transit is not reused, that every response and the memory after done carry the latest acknowledged tags, that one
-  port's operations on one line keep their order, and that nothing deadlocks.
-- The pipeline model follows one bank cycle by cycle, from the input stage to b+5, with all its tables at small sizes: one
-  data set of two ways, one tag-line set of one way, one tag line of two words in one SRAM, a replay queue of two, one fill
-  slot and one clean-FIFO entry. It has only the stalls and bypasses stated above: the input-stage hold, the directory bypass,
-  the tag-store forwarding, the wait rule and the slot parity. It checks that no read returns a stale word, that no write is
-  lost, that no issued operation is dropped, and that nothing deadlocks.
+- The message model covers ports, merge buffer, one bank, clean queue, write-back buffer, AXI and the walker, at the smallest
+  sizes at which requests collide. It checks ownership of lines and ways, that responses and the memory at done carry the
+  latest acknowledged tags, per-port order on one line, and that nothing deadlocks.
+- The pipeline model follows one bank edge by edge with its stalls and bypasses and checks that no read returns a stale
+  word, that no write or operation is lost, and that every operation offered is performed.
 
-Both leave out the AHB side, parity errors, more than one bank and the timing of AXI beyond their order. Neither model has been
-run yet. Their results, and what their writing forces us to decide, will be entered here, and each counterexample becomes a
-bench case.
+With 4 threads the message model explored 12,370,576 states and the pipeline model 1,082,231, both with no error ("Protocol
+models", section Results). Four counterexamples found while writing them are now rules of this specification:
+
+- A tag line under read-out, for a clean as for an eviction, cannot be replaced until the write-back buffer has its last
+  beat (fill slots, eviction and fills).
+- A tag-line operation counts as gone only when its last beat has been accepted, and walk done counts from there (range
+  walker and its done rule).
+- A tag-line operation parks behind every operation parked in its tag line (replay queue).
+- A parked operation's replay entry stays until the reissued operation has passed the tag-line check again (replay queue).
+
+The pipeline model follows the bank's earlier timing, with the decision and the tag-store read at b+2, the directory write
+at b+3 and one directory bypass. The tag-store pipe keeps its distances in the RTL (write three edges after the read, the
+wait one slot behind, forwarding at two), so the model's tag-store results carry over. The directory's second bypass, the
+wait three operations behind a writer, the issue register and the registered slot grant are not in the model.
+
+Both models leave out the AHB side, parity errors, more than one bank and the timing of AXI beyond its order. Each
+counterexample has a bench case in "Design review".
