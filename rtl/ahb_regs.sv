@@ -5,7 +5,6 @@ module ahb_regs
   input  logic                  hclk,
   input  logic                  rst_n,           // hclk domain
   input  logic                  link_rst_n,      // also low while the clk domain is down
-  input  logic                  core_ready,      // synchronized STATUS[0]
   input  logic                  scan_en,
 
   // AHB-LITE
@@ -56,8 +55,9 @@ module ahb_regs
   logic                 sequence_bit;     // flips with every command
   logic [31:0]          clear_bits;       // ERR_STATUS bits waiting to be sent
   logic                 config_pending;
-  logic                 core_seen;
   logic [STATUS_W-1:0]  status;
+  logic                 core_ready;
+  logic                 need_rise;
 
   // ADDRESS PHASE
   logic                 transfer;
@@ -88,6 +88,10 @@ module ahb_regs
   assign needs_core    = ahb_hwrite & in_window & (index >= R_TAG_BASE_LO) & (index <= R_WALK_CMD);
   assign command_write = ahb_hwrite & in_window & (index == R_WALK_CMD);
 
+  // Ready travels in the status word with busy and done, so STATUS never
+  // shows one of them ahead of the others.
+  assign core_ready = status[STS_READY];
+
   // A command is outstanding from its write until the clk side reports its
   // sequence bit back; a command write still in its data phase counts too.
   assign walker_busy = (status[STS_SEQUENCE] != sequence_bit) | status[STS_BUSY]
@@ -99,23 +103,28 @@ module ahb_regs
   assign refuse = (ahb_hsize != 3'b010) | (needs_core & ~core_ready) | (command_write & walker_busy);
 
   // RESPONSE
+  // A transfer seen while the reset synchronizer still holds this domain gets
+  // the two-cycle ERROR, so the response flops have no reset and answer during
+  // it. The manager resets with hresetn and starts no transfer while hresetn is
+  // low, so they settle to ready and OKAY there.
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+    if (transfer && (refuse || !rst_n)) begin
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp     <= 1'b1;
+    end else if (!ahb_hreadyout) begin
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b1;
+    end else begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
-      write_valid   <= 1'b0;
-      write_index   <= '0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_index <= '0;
     end else begin
-      if (transfer && refuse) begin
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp     <= 1'b1;
-      end else if (!ahb_hreadyout) begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b1;
-      end else begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b0;
-      end
       write_valid <= transfer & ~refuse & ahb_hwrite & in_window;
       write_index <= index;
     end
@@ -171,18 +180,17 @@ module ahb_regs
   // CROSSING TO CLK
   // The whole configuration travels with every command or clear, so the clk
   // side never runs a command against a stale range. After the clk domain
-  // has been reset, the configuration is sent again without a write.
+  // has been reset it asks for the configuration in its status word, and the
+  // configuration is sent again without a write.
   assign config_send = link_rst_n & ~config_busy & (config_pending | (command != '0) | (clear_bits != '0));
   assign config_data = {clear_bits, sequence_bit, command, walk_end, walk_start, slice_match, slice_mask, tag_base};
+  assign need_rise   = status_valid & status_data[STS_NEED_CONFIG] & ~status[STS_NEED_CONFIG];
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       config_pending <= 1'b0;
-      core_seen      <= 1'b0;
     end else begin
-      if (core_ready)
-        core_seen <= 1'b1;
-      if (register_write || (core_seen && !core_ready))
+      if (register_write || need_rise)
         config_pending <= 1'b1;
       else if (config_send)
         config_pending <= 1'b0;

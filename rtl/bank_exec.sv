@@ -534,11 +534,17 @@ module bank_exec
                   dir_wr_dirty = 1'b0;
                 end
 
+                // A walker clean answers after its completion: it parks on the
+                // clean and finds the line clean, or gone, when it comes back.
                 BOP_WALK_CLEAN: begin
-                  dir_wr_valid  = hit & hit_dirty;
-                  dir_wr_dirty  = 1'b0;
-                  clean_push    = hit & hit_dirty;
-                  clean_push_op = CLN_CLEAN;
+                  dir_wr_valid    = hit & hit_dirty;
+                  dir_wr_dirty    = 1'b0;
+                  clean_push      = hit & hit_dirty;
+                  clean_push_op   = CLN_CLEAN;
+                  respond         = !(hit & hit_dirty);
+                  park            = hit & hit_dirty;
+                  park_wait       = WAIT_CLEAN;
+                  park_wait_index = clean_push_tag;
                 end
 
                 BOP_WALK_INV: begin
@@ -548,11 +554,15 @@ module bank_exec
                 end
 
                 BOP_WALK_CLEAN_INV: begin
-                  dir_wr_valid  = hit;
-                  dir_wr_state  = ST_INVALID;
-                  dir_wr_dirty  = 1'b0;
-                  clean_push    = hit & hit_dirty;
-                  clean_push_op = CLN_CLEAN_INV;
+                  dir_wr_valid    = hit;
+                  dir_wr_state    = ST_INVALID;
+                  dir_wr_dirty    = 1'b0;
+                  clean_push      = hit & hit_dirty;
+                  clean_push_op   = CLN_CLEAN_INV;
+                  respond         = !(hit & hit_dirty);
+                  park            = hit & hit_dirty;
+                  park_wait       = WAIT_CLEAN;
+                  park_wait_index = clean_push_tag;
                 end
 
                 default: begin

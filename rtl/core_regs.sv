@@ -6,6 +6,8 @@ module core_regs
   input  logic                  rst_n,            // clk domain
   input  logic                  link_rst_n,       // also low while the hclk domain is in reset
   input  logic                  scan_en,
+  input  logic                  banks_ready,      // every bank initialized
+  output logic                  core_ready,       // banks ready and the configuration received
 
   // CONFIGURATION CROSSING
   input  logic                  config_valid,
@@ -37,6 +39,8 @@ module core_regs
 );
 
   logic         config_clk;
+  logic         config_seen;
+  logic         command_accept;
   logic         sequence_seen;
   logic         done_flag;
   logic [7:0]   read_errors;
@@ -72,22 +76,39 @@ module core_regs
     end
   end
 
+  // READY
+  // The copies above hold reset values after rst_n, so the ports stay closed
+  // until the hclk side has sent its configuration again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_seen <= 1'b0;
+      core_ready  <= 1'b0;
+    end else begin
+      if (config_valid)
+        config_seen <= 1'b1;
+      core_ready <= banks_ready & config_seen;
+    end
+  end
+
   // WALK COMMAND
   // A command that finds the walker busy (possible only after an hclk reset
   // hid the busy state) is dropped, but its sequence bit is still reported.
-  assign command = config_data[CFG_COMMAND +: 2];
+  assign command        = config_data[CFG_COMMAND +: 2];
+  assign command_accept = config_valid & (command != 2'b00) & ~walk_busy & ~walk_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_go      <= 1'b0;
       walk_command <= '0;
     end else begin
-      walk_go <= config_valid & (command != 2'b00) & ~walk_busy & ~walk_go;
+      walk_go <= command_accept;
       if (config_valid)
         walk_command <= command;
     end
   end
 
+  // Done clears on the edge that takes the new sequence bit, so that no status
+  // word pairs the new command with the previous walk's done.
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       sequence_seen <= 1'b0;
@@ -95,7 +116,7 @@ module core_regs
     end else begin
       if (config_valid)
         sequence_seen <= config_data[CFG_SEQUENCE];
-      if (walk_go)
+      if (command_accept)
         done_flag <= 1'b0;
       else if (walk_done)
         done_flag <= 1'b1;
@@ -132,10 +153,12 @@ module core_regs
   end
 
   // STATUS
-  // Sent whenever the crossing is free. Busy and the sequence bit change on
-  // the same edge, so every snapshot is consistent.
+  // Sent whenever the crossing is free. Busy, done and the sequence bit change
+  // on the same edge, and ready travels in the same word, so every snapshot is
+  // consistent.
   assign status_send = link_rst_n & ~status_busy;
-  assign status_data = {stray_errors, parity_errors, write_errors, read_errors,
+  assign status_data = {banks_ready & ~config_seen, core_ready,
+                        stray_errors, parity_errors, write_errors, read_errors,
                         sequence_seen, done_flag, walk_busy | walk_go};
 
 endmodule

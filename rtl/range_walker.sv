@@ -28,15 +28,16 @@ module range_walker
 
   // COMPLETION
   input  logic [NUM_BANKS-1:0]                  response,      // walker response from the bank
-  input  logic [NUM_BANKS-1:0]                  bank_busy,
-  input  logic                                  wb_empty
+  input  logic [WB_INDEX_W:0]                   wb_occupied,   // write-back entries after this edge
+  input  logic                                  wb_released    // B response of the oldest entry
 );
 
-  typedef enum logic [1:0] {
-    IDLE  = 2'd0,
-    SETUP = 2'd1,
-    RUN   = 2'd2,
-    FLUSH = 2'd3
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    SETUP   = 3'd1,
+    RUN     = 3'd2,
+    FLUSH   = 3'd3,
+    RELEASE = 3'd4
   } walk_state_t;
 
   typedef enum logic [1:0] {
@@ -72,7 +73,8 @@ module range_walker
   logic [NUM_BANKS-1:0][TLINE_W-1:0]      next_tline;
   logic [NUM_BANKS-1:0]                   next_ok;
   logic [NUM_BANKS-1:0][OUT_W-1:0]        outstanding;
-  logic [NUM_BANKS-1:0]                   bank_idle_seen;
+  logic [NUM_BANKS-1:0]                   bank_answered;
+  logic [WB_INDEX_W:0]                    wb_left;       // entries of the walk still without B
 
   logic [NUM_BANKS-1:0][BANK_LINE_W-1:0]  last_line;
   logic [NUM_BANKS-1:0]                   no_line;
@@ -115,16 +117,21 @@ module range_walker
   end
 
   // WALK SEQUENCE
+  // A bank answers a line operation that sent a clean only after its
+  // completion, and a tag-line operation only after its last beat left for
+  // the write-back buffer. Once every operation is answered, the walk waits
+  // for the B responses of the entries that the buffer holds at that edge.
+  // Later entries come from port traffic and would delay done without bound.
   logic [NUM_BANKS-1:0] all_finished;
-  logic                 flushed;
 
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++)
-      all_finished[b] = phase[b] == FINISHED;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      all_finished[b]  = phase[b] == FINISHED;
+      bank_answered[b] = outstanding[b] == '0;
+    end
   end
 
-  assign flushed = &bank_idle_seen & wb_empty;
-  assign busy    = state != IDLE;
+  assign busy = state != IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,6 +139,7 @@ module range_walker
       setup_bank <= '0;
       setup_step <= '0;
       done       <= 1'b0;
+      wb_left    <= '0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -154,10 +162,19 @@ module range_walker
             state <= FLUSH;
         end
         FLUSH: begin
-          if (flushed) begin
+          wb_left <= wb_occupied;
+          if (&bank_answered)
+            state <= RELEASE;
+        end
+        RELEASE: begin
+          wb_left <= wb_left - (WB_INDEX_W+1)'(wb_released);
+          if (wb_left == '0) begin
             state <= IDLE;
             done  <= 1'b1;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -280,15 +297,6 @@ module range_walker
         outstanding[b] <= '0;
       else
         outstanding[b] <= outstanding[b] + OUT_W'(op_grant[b]) - OUT_W'(response[b]);
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        bank_idle_seen[b] <= 1'b0;
-      else if (state != FLUSH)
-        bank_idle_seen[b] <= 1'b0;
-      else if (outstanding[b] == '0 && !bank_busy[b])
-        bank_idle_seen[b] <= 1'b1;
     end
 
     assign op_valid[b]   = (phase[b] == LINES) | ((phase[b] == TAG_LINE) & ~drain_wait[b]);

@@ -59,6 +59,9 @@ module router
   // ARBITRATION
   // A port that wins while its line still sits in the merge buffer is
   // cancelled, and the drain of that entry is forced on the next cycle.
+  // A forced drain yields every other slot to a ready walker, because a buffer
+  // kept full by one port's writes would otherwise hold the walk without bound.
+  // The walker offers no operation while it waits for a drain itself.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       request[b][WALKER] = walk_valid[b];
@@ -67,7 +70,7 @@ module router
       request[b][DRAIN]  = drain_valid[b];
 
       pick[b] = 4'b0000;
-      if (drain_valid[b] && drain_first[b]) begin
+      if (drain_valid[b] && drain_first[b] && !(walk_valid[b] && (last[b] == 2'(DRAIN)))) begin
         pick[b][DRAIN] = 1'b1;
       end else begin
         for (int k = 1; k <= 4; k++) begin

@@ -141,6 +141,8 @@ package slc_pkg;
   localparam int STS_DONE        = 1;
   localparam int STS_SEQUENCE    = 2;
   localparam int STS_ERRORS      = 3;     // ERR_STATUS image, 32 bits
-  localparam int STATUS_W        = 35;
+  localparam int STS_READY       = 35;    // STATUS[0]
+  localparam int STS_NEED_CONFIG = 36;    // clk side waits for the configuration
+  localparam int STATUS_W        = 37;
 
 endpackage

@@ -119,8 +119,9 @@ module slc_tag_engine
   logic rst_core_n;          // clk domain
   logic rst_fabric_n;        // hclk domain
   logic fabric_up;           // hclk domain out of reset, seen on clk
-  logic core_ready;          // clk domain out of reset, banks initialized
-  logic core_ready_fabric;   // the same, seen on hclk
+  logic banks_ready;         // clk domain out of reset, banks initialized
+  logic banks_ready_fabric;  // the same, seen on hclk
+  logic core_ready;          // banks ready and the configuration received
   logic link_core_n;         // crossing ends on clk
   logic link_fabric_n;       // crossing ends on hclk
 
@@ -145,17 +146,20 @@ module slc_tag_engine
     .q     (fabric_up)
   );
 
-  sync_2ff u_core_ready_sync (
+  // This level is not cleared by hresetn, so that after an hclk reset alone the
+  // crossings open, and the first status word arrives, as soon as the domain
+  // leaves reset. It settles during the reset because hclk runs then.
+  sync_2ff u_banks_ready_sync (
     .clk   (hclk),
-    .rst_n (rst_fabric_n),
-    .d     (core_ready),
-    .q     (core_ready_fabric)
+    .rst_n (1'b1),
+    .d     (banks_ready),
+    .q     (banks_ready_fabric)
   );
 
   // Each crossing end is held in reset while either domain is, so that a
   // reset of one domain alone never looks like a handshake event.
   assign link_core_n   = rst_core_n & fabric_up;
-  assign link_fabric_n = rst_fabric_n & core_ready_fabric;
+  assign link_fabric_n = rst_fabric_n & banks_ready_fabric;
 
   // BANK SIGNALS
   logic [NUM_BANKS-1:0]                     init_done;
@@ -205,9 +209,9 @@ module slc_tag_engine
 
   always_ff @(posedge clk) begin
     if (!rst_core_n)
-      core_ready <= 1'b0;
+      banks_ready <= 1'b0;
     else
-      core_ready <= &init_done;
+      banks_ready <= &init_done;
   end
 
   // TAG BANKS
@@ -454,7 +458,6 @@ module slc_tag_engine
     .hclk          (hclk),
     .rst_n         (rst_fabric_n),
     .link_rst_n    (link_fabric_n),
-    .core_ready    (core_ready_fabric),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -508,6 +511,8 @@ module slc_tag_engine
     .rst_n            (rst_core_n),
     .link_rst_n       (link_core_n),
     .scan_en          (scan_en),
+    .banks_ready      (banks_ready),
+    .core_ready       (core_ready),
     .config_valid     (config_valid),
     .config_data      (config_clk),
     .status_send      (status_send),
@@ -599,7 +604,8 @@ module slc_tag_engine
   logic [NUM_BANKS-1:0][TLINE_W-1:0]        walk_tline;
   logic [NUM_BANKS-1:0]                     walk_wait;
   logic [NUM_BANKS-1:0]                     walk_response;
-  logic                                     wb_empty;
+  logic [WB_INDEX_W:0]                      wb_occupied;
+  logic                                     b_done;
   logic                                     evict_east_valid;
 
   merge_buffer u_merge_buffer (
@@ -678,8 +684,8 @@ module slc_tag_engine
     .snap_tline  (walk_tline),
     .drain_wait  (walk_wait),
     .response    (walk_response),
-    .bank_busy   (bank_busy),
-    .wb_empty    (wb_empty & ~evict_east_valid)
+    .wb_occupied (wb_occupied),
+    .wb_released (b_done)
   );
 
   // RESPONSES
@@ -800,7 +806,6 @@ module slc_tag_engine
   logic                     aw_req_ready;
   logic [TLINE_W-1:0]       aw_req_tline;
   logic [1:0]               aw_req_bank;
-  logic                     b_done;
 
   east_merge #(
     .WIDTH   (EVICT_W),
@@ -851,7 +856,7 @@ module slc_tag_engine
     .axi_wstrb   (axi_wstrb),
     .axi_wlast   (axi_wlast),
     .b_done      (b_done),
-    .empty       (wb_empty)
+    .occupied    (wb_occupied)
   );
 
   // AXI MANAGER

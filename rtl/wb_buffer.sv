@@ -33,7 +33,7 @@ module wb_buffer
   output logic                          axi_wlast,
 
   input  logic                          b_done,         // write response of the oldest entry
-  output logic                          empty
+  output logic [WB_INDEX_W:0]           occupied        // entries after this edge, a line taking beats included
 );
 
   localparam int COUNT_W = WB_INDEX_W + 1;
@@ -213,7 +213,7 @@ module wb_buffer
       match_hit = match_hit | (held[i] & (table_tline[i] == match_tline) & (table_bank[i] == match_bank));
   end
 
-  assign empty = (count == '0) & ~beat_valid & ~owned;
+  assign occupied = count_next + COUNT_W'(taken & (in_beat[taken_source] == 2'd0));
 
   // WRITE ADDRESS
   // One address may run ahead of its data beats, never two.

@@ -19,7 +19,7 @@ set way_macro fakeram_32x46
 set directory_macros {*dir*}
 set store_macros {*store*}
 set directory_units {u_dir.*}          ;# flops whose logic stands between the directory halves
-set store_units {g_store* u_fill.* u_evict.*}
+set store_units {u_store.* u_fill.* u_evict.*}
 set min_logic_gap 20.0                ;# hold buffers on both pin edges and the SRAM outputs
 set way_macro_gap 8.0                 ;# logic between the facing 32x46 columns
 set macro_halo 2.0
