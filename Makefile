@@ -12,27 +12,49 @@ BANK_RTL := rtl/slc_pkg.sv rtl/sram_256x128.sv rtl/sram_32x46.sv rtl/clock_gate.
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_SCRIPTS := flow/scripts/setup.tcl
 
-.PHONY: all test function early ci-place floorplan-check model bank top place views \
+.PHONY: all test function early ci-place ci-top-synth floorplan-check model bank top place views \
         scan-sim reset-check clean-build
 
 all: place
 
 # TESTS RUN BY CI
-test: function early ci-place floorplan-check
-	@echo "test: function, early, ci-place and floorplan-check passed"
+# CI places the bank without the timing-driven passes in build/tag_bank/ci, writes its
+# slow view there, and synthesizes the top against it for the early constraint check.
+CI_BANK := build/$(BANK)/ci
+CI_TOP := build/$(TOP)/ci
+
+test: function ci-place early floorplan-check
+	@echo "test: function, ci-place, early and floorplan-check passed"
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/$(TOP)_function
 	signoff run signoff/$(BANK).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/$(BANK)_function
 
-ci-place: build/$(BANK)/4_place.odb
+ci-place:
+	flow/ci_place.sh
 
-early: ci-place build/$(TOP)/1_synth.v
-	signoff run signoff/$(BANK).toml --early build/$(BANK)/4_place.odb -j $(THREADS) --out build/ci/$(BANK)_early
-	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v -j $(THREADS) --out build/ci/$(TOP)_early
+ci-top-synth: ci-place
+	LEVEL=$(BANK) BUILD_DIR=$(CURDIR)/$(CI_BANK) CORNER=SS openroad -no_splash -exit -threads $(THREADS) \
+	  -log $(CI_BANK)/logs/abstract_SS.log flow/scripts/abstract.tcl > /dev/null
+	mkdir -p $(CI_TOP)/logs
+	make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk NUM_CORES=$(THREADS) \
+	  WORK_HOME=$(CURDIR)/$(CI_TOP)/orfs BANK_VIEWS=$(CURDIR)/$(CI_BANK)/views synth > $(CI_TOP)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(CI_TOP)/logs/1_synth.log; exit 1; }
+	cp $(CI_TOP)/orfs/results/asap7/$(TOP)/base/1_2_yosys.v $(CI_TOP)/1_synth.v
 
-floorplan-check: build/$(BANK)/4_place.odb
-	LEVEL=$(BANK) openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/check_floorplan.log scripts/check_floorplan.tcl
+early: ci-place ci-top-synth
+	signoff run signoff/$(BANK).toml --early $(CI_BANK)/4_place.odb -j $(THREADS) --out build/ci/$(BANK)_early
+	signoff run signoff/$(TOP).toml --early $(CI_TOP)/1_synth.v -j $(THREADS) --out build/ci/$(TOP)_early
+
+# The top is floorplanned, not placed, in CI: its outline, keep-out, macros and pins are checked there.
+floorplan-check: ci-place ci-top-synth
+	LEVEL=$(BANK) ODB=$(CI_BANK)/4_place.odb openroad -no_splash -exit -threads $(THREADS) \
+	  -log $(CI_BANK)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	LEVEL=$(TOP) BUILD_DIR=$(CURDIR)/$(CI_TOP) BANK_VIEWS=$(CURDIR)/$(CI_BANK)/views \
+	  SYNTH_ODB=$(CURDIR)/$(CI_TOP)/orfs/results/asap7/$(TOP)/base/1_synth.odb \
+	  openroad -no_splash -exit -threads $(THREADS) -log $(CI_TOP)/logs/floorplan.log flow/scripts/floorplan.tcl > /dev/null
+	LEVEL=$(TOP) STAGE=floorplan ODB=$(CI_TOP)/2_floorplan.odb BANK_VIEWS=$(CURDIR)/$(CI_BANK)/views openroad -no_splash -exit -threads $(THREADS) \
+	  -log $(CI_TOP)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 model:
 	$(MAKE) -C formal

@@ -653,7 +653,7 @@ error counts and the done flag.
 
 A command or a clear that had not yet reached ``clk`` when ``hresetn`` was asserted is dropped. One that had reached it takes
 effect. After ``hresetn`` releases, transfers get ERROR until the synchronizer has released the ``hclk`` domain. STATUS then
-reads 0 until the first status word of the ``clk`` side has crossed over, at most 3 ``hclk`` cycles, and writes that need
+reads 0 until the first status word of the ``clk`` side has crossed over, about 6 ``hclk`` cycles, and writes that need
 the ``clk`` domain get ERROR until then. That word brings STATUS[0] and STATUS[1] together, so a walk still running shows as
 ready and busy at once, and STATUS[2] sets when it ends. ERR_STATUS reads 0 and counts from there.
 

@@ -337,6 +337,12 @@ if {$level eq "slc_tag_engine"} {
 
 # SCAN CHAINS
 # A chain is traced from its scan_in port through scan flops (SI to QN or Q) to scan_out.
+# Chains are stitched at placement, so a floorplan database is held to the scan swap alone
+# and the chain lines say that they were not judged.
+set stitched 1
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "floorplan"} {
+  set stitched 0
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -351,50 +357,54 @@ foreach inst [$block getInsts] {
 }
 expect {[llength $scan_flops] > 0 && $plain_flops == 0} \
   "every flop is a scan flop ([llength $scan_flops] scan, $plain_flops plain)"
-# The next flop reads the net at SI, directly or through repair buffers and inverters.
-proc next_flop {net {depth 0}} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
+if {$stitched} {
+  # The next flop reads the net at SI, directly or through repair buffers and inverters.
+  proc next_flop {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
     }
-  }
-  if {$depth > 8} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      set out [$inst findITerm Y]
-      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-        set found [next_flop [$out getNet] [expr {$depth + 1}]]
-        if {$found ne ""} {
-          return $found
+    if {$depth > 8} {
+      return ""
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          set found [next_flop [$out getNet] [expr {$depth + 1}]]
+          if {$found ne ""} {
+            return $found
+          }
         }
       }
     }
+    return ""
   }
-  return ""
+  set longest 0
+  set chained 0
+  set chain_count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set length 0
+    set inst [next_flop [$bterm getNet]]
+    while {$inst ne "" && $length <= 10000} {
+      incr length
+      set out [$inst findITerm QN]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} break
+      set inst [next_flop [$out getNet]]
+    }
+    if {$length} {
+      incr chain_count
+    }
+    incr chained $length
+    set longest [expr {max($longest, $length)}]
+  }
+  expect {$chain_count > 0 && $longest <= 500} "scan chains of at most 500 flops ($chain_count chains, longest $longest)"
+  expect {$chained == [llength $scan_flops] && $chained > 0} "every scan flop is on a chain ($chained of [llength $scan_flops])"
+} else {
+  puts "check_floorplan: not judged  scan chains (stitched at placement; this is a floorplan database)"
 }
-set longest 0
-set chained 0
-set chain_count 0
-foreach bterm [$block getBTerms] {
-  if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  set length 0
-  set inst [next_flop [$bterm getNet]]
-  while {$inst ne "" && $length <= 10000} {
-    incr length
-    set out [$inst findITerm QN]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} break
-    set inst [next_flop [$out getNet]]
-  }
-  if {$length} {
-    incr chain_count
-  }
-  incr chained $length
-  set longest [expr {max($longest, $length)}]
-}
-expect {$chain_count > 0 && $longest <= 500} "scan chains of at most 500 flops ($chain_count chains, longest $longest)"
-expect {$chained == [llength $scan_flops] && $chained > 0} "every scan flop is on a chain ($chained of [llength $scan_flops])"
 
 finish
