@@ -34,8 +34,10 @@ ci-place:
 	flow/ci_place.sh
 
 ci-top-synth: ci-place
-	LEVEL=$(BANK) BUILD_DIR=$(CURDIR)/$(CI_BANK) CORNER=SS openroad -no_splash -exit -threads $(THREADS) \
-	  -log $(CI_BANK)/logs/abstract_SS.log flow/scripts/abstract.tcl > /dev/null
+	for corner in SS TT FF; do \
+	  LEVEL=$(BANK) BUILD_DIR=$(CURDIR)/$(CI_BANK) CORNER=$$corner openroad -no_splash -exit -threads $(THREADS) \
+	    -log $(CI_BANK)/logs/abstract_$$corner.log flow/scripts/abstract.tcl > /dev/null || exit 1; \
+	done
 	mkdir -p $(CI_TOP)/logs
 	make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk NUM_CORES=$(THREADS) \
 	  WORK_HOME=$(CURDIR)/$(CI_TOP)/orfs BANK_VIEWS=$(CURDIR)/$(CI_BANK)/views synth > $(CI_TOP)/logs/1_synth.log 2>&1 \
@@ -44,7 +46,7 @@ ci-top-synth: ci-place
 
 early: ci-place ci-top-synth
 	signoff run signoff/$(BANK).toml --early $(CI_BANK)/4_place.odb -j $(THREADS) --out build/ci/$(BANK)_early
-	signoff run signoff/$(TOP).toml --early $(CI_TOP)/1_synth.v -j $(THREADS) --out build/ci/$(TOP)_early
+	signoff run signoff/$(TOP).toml --early $(CI_TOP)/1_synth.v -D bank=$(CI_BANK) -j $(THREADS) --out build/ci/$(TOP)_early
 
 # The top is floorplanned, not placed, in CI: its outline, keep-out, macros and pins are checked there.
 floorplan-check: ci-place ci-top-synth

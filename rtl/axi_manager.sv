@@ -163,44 +163,67 @@ module axi_manager
 
   // READ DATA TO THE BANKS
   // Beats are numbered per ID, so bursts of different IDs may interleave.
+  // A beat is registered at the pins before it is counted and steered, since the
+  // 550 ps outside budget leaves no room for the per-ID count behind the pin.
   logic                              r_take;
+  logic                              r_held;
+  logic                              r_move;
+  logic [AXI_ID_W-1:0]               r_id;
+  logic [WORD_W-1:0]                 r_data;
+  logic                              r_failed;
+  logic                              r_last;
   logic                              fill_held;
   logic [(1 << AXI_ID_W)-1:0][1:0]   beat_count;
   logic [(1 << AXI_ID_W)-1:0]        burst_failed;
 
   assign r_take    = axi_rvalid & axi_rready;
   assign fill_held = |(fill_valid & ~fill_ready);
+  assign r_move    = r_held & ~fill_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      r_held       <= 1'b0;
       fill_valid   <= '0;
       axi_rready   <= 1'b0;
       beat_count   <= '0;
       burst_failed <= '0;
       read_error   <= 1'b0;
     end else begin
+      if (r_take)
+        r_held <= 1'b1;
+      else if (r_move)
+        r_held <= 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (r_take)
-          fill_valid[b] <= axi_rid[AXI_ID_W-1:2] == 2'(b);
+        if (r_move)
+          fill_valid[b] <= r_id[AXI_ID_W-1:2] == 2'(b);
         else if (fill_ready[b])
           fill_valid[b] <= 1'b0;
       end
-      axi_rready <= core_ready & ~r_take & ~fill_held;
+      axi_rready <= core_ready & ~r_take & ~(r_held & ~r_move);
       read_error <= 1'b0;
-      if (r_take) begin
-        beat_count[axi_rid] <= axi_rlast ? 2'd0 : beat_count[axi_rid] + 2'd1;
-        burst_failed[axi_rid] <= ~axi_rlast & (burst_failed[axi_rid] | axi_rresp[1]);
-        read_error <= axi_rlast & (burst_failed[axi_rid] | axi_rresp[1]);
+      if (r_move) begin
+        beat_count[r_id] <= r_last ? 2'd0 : beat_count[r_id] + 2'd1;
+        burst_failed[r_id] <= ~r_last & (burst_failed[r_id] | r_failed);
+        read_error <= r_last & (burst_failed[r_id] | r_failed);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (r_take) begin
-      fill_slot <= axi_rid[1:0];
-      fill_beat <= beat_count[axi_rid];
-      fill_data <= axi_rdata;
-      fill_err  <= axi_rresp[1];
+      r_id     <= axi_rid;
+      r_data   <= axi_rdata;
+      r_failed <= axi_rresp[1];
+      r_last   <= axi_rlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_move) begin
+      fill_slot <= r_id[1:0];
+      fill_beat <= beat_count[r_id];
+      fill_data <= r_data;
+      fill_err  <= r_failed;
     end
   end
 

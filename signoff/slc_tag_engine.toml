@@ -2,6 +2,9 @@ include = "signoff/slc_tag_engine.limits.toml"
 design = "designs/slc_tag_engine.json"
 patience = 6
 
+[vars]
+bank = "build/tag_bank"
+
 [files]
 synth = "build/slc_tag_engine/1_synth.v"
 odb = "build/slc_tag_engine/6_final.odb"
@@ -9,9 +12,9 @@ gds = "build/slc_tag_engine/6_final.gds"
 
 [[macro]]
 name = "tag_bank"
-lef = "build/tag_bank/views/tag_bank.lef"
-gds = "build/tag_bank/6_final.gds"
-lib = { slow = "build/tag_bank/views/tag_bank_slow.lib", fast = "build/tag_bank/views/tag_bank_fast.lib", typical = "build/tag_bank/views/tag_bank_typical.lib" }
+lef = "$bank/views/tag_bank.lef"
+gds = "$bank/6_final.gds"
+lib = { slow = "$bank/views/tag_bank_slow.lib", fast = "$bank/views/tag_bank_fast.lib", typical = "$bank/views/tag_bank_typical.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
