@@ -18,7 +18,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/slc_tag_engine.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # MACROS
-BANK_VIEWS = $(PROJECT_ROOT)/build/tag_bank/views
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/tag_bank/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/tag_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_VIEWS)/tag_bank_slow.lib
 

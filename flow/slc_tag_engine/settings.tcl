@@ -1,6 +1,9 @@
 # CONSTRAINTS
 set level_sdc [list [file join $project_root constraints slc_tag_engine.sdc]]
 set bank_views [file join $project_root build tag_bank views]
+if {[info exists ::env(BANK_VIEWS)]} {
+  set bank_views [file normalize $::env(BANK_VIEWS)]
+}
 set macro_libs [dict create]
 foreach corner {SS TT FF} role {slow typical fast} {
   dict set macro_libs $corner [list [file join $platform_dir lib NLDM fakeram7_64x256.lib] \

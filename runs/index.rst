@@ -1,0 +1,76 @@
+Runs
+====
+
+Each run below was made from the commit named, with the flow's settings of that commit. Slack is at SS with 5% OCV,
+the specification's uncertainty and placement parasitics; hold before a clock tree is with ideal clocks and is not a
+sign-off figure. Area is standard-cell area without macros. No run has reached detailed routing, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (place / route)
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - 1155579
+     - ``tag_bank``
+     - placement
+     - -139.8
+     - -289,298
+     - not read
+     - 0.0993 / 0
+     - not routed
+     - 4,296.7
+     - "Bank: first placement"
+   * - P2
+     - bfda5c7
+     - ``tag_bank``
+     - placement
+     - +35.5
+     - 0
+     - not read
+     - 0.099 / 0
+     - not routed
+     - 3,761.6
+     - "Bank: first placement"
+   * - P3
+     - 2fb1fcd
+     - ``slc_tag_engine``
+     - placement
+     - -12.1
+     - -187.3
+     - not read
+     - 0.0993 / 0
+     - not routed
+     - 5,340.9
+     - "Top: first placement"
+   * - P4
+     - 3d6f255
+     - ``tag_bank``
+     - placement
+     - +43.4
+     - 0
+     - +26.9
+     - 0.0994 / 0
+     - not routed
+     - 4,143.2
+     - "Both levels placed from one commit"
+   * - P4
+     - 3d6f255
+     - ``slc_tag_engine``
+     - placement
+     - +2.6
+     - 0
+     - +38.1
+     - 0.0991 / 0
+     - not routed
+     - 5,941.3
+     - "Both levels placed from one commit"
