@@ -128,6 +128,8 @@ package slc_ref_pkg;
 
     // WALK BOOKKEEPING
     clean_t      walk_expected [$];
+    bit          history_on;
+    logic [15:0] walk_history [logic [33:0]][$];   // tags of a line from the walk's start on
 
     function new(logic [31:0] seed_value);
       seed = seed_value;
@@ -154,6 +156,8 @@ package slc_ref_pkg;
       end
       victims.delete();
       walk_expected.delete();
+      history_on = 0;
+      walk_history.delete();
     endfunction
 
     // Where two orders are legal, the bench tries one and can go back.
@@ -186,12 +190,34 @@ package slc_ref_pkg;
       for (int g = 0; g < 4; g++)
         if (gmask[g])
           t[4*g +: 4] = value[4*g +: 4];
+      note_history(line, t);
       line_tags[line] = t;
+    endfunction
+
+    // Tag writes that meet a walk may or may not reach its write-backs, so a
+    // line keeps every value it has taken since the walk started.
+    function void note_history(logic [33:0] line, logic [15:0] value);
+      if (!history_on)
+        return;
+      if (!walk_history.exists(line))
+        walk_history[line].push_back(tags(line));
+      walk_history[line].push_back(value);
+    endfunction
+
+    function bit tags_since_walk(logic [33:0] line, logic [15:0] value);
+      if (value === tags(line))
+        return 1;
+      if (walk_history.exists(line))
+        foreach (walk_history[line][i])
+          if (walk_history[line][i] === value)
+            return 1;
+      return 0;
     endfunction
 
     // Tags that the memory really holds become the expectation, as after a reset
     // in which the tag cache and merge buffer are lost.
     function void set_tags(logic [33:0] line, logic [15:0] value);
+      note_history(line, value);
       line_tags[line] = value;
     endfunction
 
@@ -232,7 +258,9 @@ package slc_ref_pkg;
     // The bank chose the way when the allocation issued, which lies between
     // its acceptance and its response. A completion or a change of validity
     // answered in that span may or may not have been seen, so either is allowed.
-    function bit [7:0] allowed_ways(int b, int s, longint accept_cycle);
+    // A way reserved for the allocation that owns its victim clean is open to
+    // that allocation only, which names it with owner_way.
+    function bit [7:0] allowed_ways(int b, int s, longint accept_cycle, int owner_way = -1);
       bit [7:0] result;
       result = '0;
       for (int pass = 0; pass < 2; pass++) begin
@@ -243,7 +271,7 @@ package slc_ref_pkg;
         for (int w = 0; w < 8; w++) begin
           entry_t e;
           e = dir[index(b, s, w)];
-          avoid[w] = e.reserved || (e.clean_pending && (e.clean_done < 0 || (pass == 1 && e.clean_done >= accept_cycle)));
+          avoid[w] = (e.reserved && w != owner_way) || (e.clean_pending && (e.clean_done < 0 || (pass == 1 && e.clean_done >= accept_cycle)));
           uncertain[w] = e.changed >= accept_cycle;
           valid[w] = e.valid;
           certain_invalid[w] = !e.valid && !uncertain[w] && !avoid[w];
@@ -374,8 +402,10 @@ package slc_ref_pkg;
           end else begin
             bit [7:0] allowed;
             int gw;
-            allowed = allowed_ways(b, s, r.accept_cycle);
+            int owner_way;
             gw = int'(got.way);
+            owner_way = owns_victim(b, s, gw) ? gw : -1;
+            allowed = allowed_ways(b, s, r.accept_cycle, owner_way);
             exp.way = got.way;
             exp.state = new_state;
             if (!allowed[gw] && !got.hit) begin
@@ -435,6 +465,15 @@ package slc_ref_pkg;
       return compare(r, exp, got);
     endfunction
 
+    // A lookup of a victim answered after its completion marks the way
+    // reserved before the allocation that evicted it has responded.
+    function bit owns_victim(int b, int s, int w);
+      foreach (victims[i])
+        if (victims[i].bank == b && victims[i].set == s && victims[i].way == w && victims[i].removed)
+          return 1;
+      return 0;
+    endfunction
+
     // The way an allocation took held either nothing, a clean line, or a dirty
     // line whose clean-and-invalidate must have completed before the response.
     function string settle_victim(int b, int s, int w, longint now);
@@ -490,6 +529,8 @@ package slc_ref_pkg;
     // that it must send. Port traffic to the walked lines is held off meanwhile.
     function void start_walk(logic [33:0] first, logic [33:0] last_excl, logic [1:0] command);
       walk_expected.delete();
+      walk_history.delete();
+      history_on = 1;
       for (int b = 0; b < NUM_BANKS; b++)
         for (int s = 0; s < 256; s++)
           for (int w = 0; w < 8; w++) begin

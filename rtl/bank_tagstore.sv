@@ -82,9 +82,11 @@ module bank_tagstore
   // MERGE UNDER THE GRANULE MASK
   always_comb begin
     merged = data_word;
-    for (int g = 0; g < GMASK_W; g++) begin
-      if (data_gmask[g]) begin
-        merged[{data_field, 4'b0000} + 7'(4 * g) +: 4] = data_tags[4 * g +: 4];
+    for (int f = 0; f < WORD_W / TAGS_W; f++) begin
+      for (int g = 0; g < GMASK_W; g++) begin
+        if (data_field == 3'(f) && data_gmask[g]) begin
+          merged[TAGS_W * f + 4 * g +: 4] = data_tags[4 * g +: 4];
+        end
       end
     end
   end

@@ -15,6 +15,11 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.sv"]
 
+# The bank is tested where it stands, so the bench also builds the top's write-back SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tag_bank.sdc", "constraints/tag_bank_budget.sdc"]

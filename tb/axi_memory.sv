@@ -53,7 +53,8 @@ module axi_memory
   } write_t;
 
   // STORAGE AND KNOBS
-  logic [127:0] mem [logic [35:0]];
+  logic [127:0] mem [logic [35:0]];            // written with the last W beat
+  logic [127:0] acked [logic [35:0]];          // written with the B response
   logic [31:0]  seed;
   logic [39:0]  tag_base;
   int           ar_ready_percent;
@@ -89,6 +90,7 @@ module axi_memory
   burst_t       aw_queue [$];
   logic [127:0] w_beats [$];
   burst_t       b_queue [$];
+  write_t       b_data [$];
   logic         r_busy;
   burst_t       r_current;
   int           r_beat;
@@ -145,6 +147,17 @@ module axi_memory
     return initial_word(word_addr, seed);
   endfunction
 
+  function logic [127:0] acked_word(logic [35:0] word_addr);
+    if (acked.exists(word_addr))
+      return acked[word_addr];
+    return initial_word(word_addr, seed);
+  endfunction
+
+  function void commit(write_t w);
+    for (int k = 0; k < 4; k++)
+      acked[w.addr[39:4] + 36'(k)] = w.data[k];
+  endfunction
+
   function void check_burst(string kind, logic [39:0] a, logic [7:0] len, logic [2:0] size, logic [1:0] burst);
     logic [39:0] offset;
     if (len != 8'd3 || size != 3'd4 || burst != 2'b01)
@@ -162,7 +175,12 @@ module axi_memory
       read_queue.delete();
       aw_queue.delete();
       w_beats.delete();
+      // The memory keeps what it was written, whether or not B went out.
+      foreach (b_queue[i])
+        if (!b_queue[i].err)
+          commit(b_data[i]);
       b_queue.delete();
+      b_data.delete();
       write_count.delete();
       read_count.delete();
       foreach (bank_reads[i])
@@ -290,16 +308,20 @@ module axi_memory
 
       if (aw_queue.size() > 0 && w_beats.size() >= 4) begin
         burst_t b;
+        write_t wr;
         b = aw_queue.pop_front();
         b.err = b_error_once.exists(b.addr);
         if (b.err)
           b_error_once.delete(b.addr);
+        wr.addr = b.addr;
         for (int k = 0; k < 4; k++) begin
           logic [127:0] d;
           d = w_beats.pop_front();
+          wr.data[k] = d;
           if (!b.err)
             mem[b.addr[39:4] + 36'(k)] = d;
         end
+        b_data.push_back(wr);
         b.due = cycle + $urandom_range(b_delay_max, b_delay_min);
         b_queue.push_back(b);
         writes++;
@@ -308,7 +330,11 @@ module axi_memory
       // WRITE RESPONSE
       if (bvalid && bready) begin
         burst_t b;
+        write_t wr;
         b = b_queue.pop_front();
+        wr = b_data.pop_front();
+        if (!b.err)
+          commit(wr);
         write_count[b.addr] = write_count[b.addr] - 1;
         b_cycle[b.addr] = cycle;
         outstanding_writes--;

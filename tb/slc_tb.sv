@@ -204,6 +204,7 @@ module slc_tb;
   request_t     expect_map [2][256];
   bit           expect_valid [2][256];
   int           cmd_seen;
+  longint       walk_cmd_at [16];   // acceptance cycle of each walker clean command by ID
   int           cpl_seen;
   int           responses;
   int           latency_max;
@@ -275,10 +276,12 @@ module slc_tb;
       c = u_cln.commands[cmd_seen];
       cmd_seen++;
       msg = "";
-      if (walk_active)
+      if (walk_active) begin
         msg = model.walk_command(c);
-      else
+        walk_cmd_at[c.id] = c.cycle;
+      end else begin
         model.victim_command(c, msg);
+      end
       if (msg != "")
         fail(msg);
     end
@@ -325,6 +328,8 @@ module slc_tb;
           continue;
         end
         r = expect_map[p][got.id];
+        if (r.op != OP_TAG_WRITE && r.op != OP_RESERVED)
+          check_port_order(p, r, at);
         expect_valid[p][got.id] = 0;
         if (p == 0)
           u_req0.release_id(got.id);
@@ -360,6 +365,21 @@ module slc_tb;
             latency_max = l;
         end
       end
+    end
+  endfunction
+
+  // Requests of one port to one line answer in request order. Tag-write
+  // acknowledgements and reserved codes carry no line state and are left out.
+  function automatic void check_port_order(int p, request_t r, longint at);
+    for (int i = 0; i < 256; i++) begin
+      if (!expect_valid[p][i] || 8'(i) == r.id)
+        continue;
+      if (expect_map[p][i].addr[39:6] != r.addr[39:6] || expect_map[p][i].accept_cycle >= r.accept_cycle)
+        continue;
+      if (expect_map[p][i].op == OP_TAG_WRITE || expect_map[p][i].op == OP_RESERVED)
+        continue;
+      fail($sformatf("port %0d: response to id %0d (op %0d, line %h, accepted %0d) at cycle %0d overtook id %0d (op %0d, accepted %0d)",
+                     p, r.id, r.op, r.addr[39:6], r.accept_cycle, at, i, expect_map[p][i].op, expect_map[p][i].accept_cycle));
     end
   endfunction
 
@@ -522,18 +542,57 @@ module slc_tb;
       length = -1;
     end else begin
       length = int'((done_time - busy_time) / period_ns + 0.5);
-      if (u_cln.open_count() != 0)
-        fail($sformatf("walk done with %0d clean commands not completed", u_cln.open_count()));
-      if (u_axi.outstanding_writes != 0)
-        fail($sformatf("walk done with %0d write-backs without B response", u_axi.outstanding_writes));
+      for (int i = 0; i < 16; i++)
+        if (u_cln.is_open[i] && u_cln.open[i].cycle == walk_cmd_at[i])
+          fail($sformatf("walk done with its clean command %0d (line %h) not completed", i, u_cln.open[i].line));
+      check_walk_memory(first[39:6], last_excl[39:6]);
       if (model.walk_expected.size() != 0)
         fail($sformatf("walk done, %0d expected clean commands missing (first line %h way %0d)",
                        model.walk_expected.size(), model.walk_expected[0].line, model.walk_expected[0].way));
     end
     cycles(4);
     walk_active = 0;
+    model.history_on = 0;
     model.retire_cleans(cycle);
   endtask
+
+  // At done, memory answered with B responses holds the tags of every tag
+  // line that the walk touched, as of the walk's start or later.
+  function automatic bit walk_touches(logic [33:0] first, logic [33:0] last_excl, logic [33:0] line);
+    logic [33:0] lowest;
+    logic [33:0] highest;
+    if (!model.in_slice(line))
+      return 0;
+    lowest = {line[33:7], 5'd0, line[1:0]};
+    highest = {line[33:7], 5'd31, line[1:0]};
+    if (highest < first || lowest >= last_excl)
+      return 0;
+    for (int i = 0; i < 32; i++) begin
+      logic [33:0] other;
+      other = {line[33:7], 5'(i), line[1:0]};
+      if (other >= first && other < last_excl)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_walk_memory(logic [33:0] first, logic [33:0] last_excl);
+    int wrong;
+    wrong = 0;
+    foreach (model.line_tags[line]) begin
+      logic [127:0] w;
+      logic [15:0]  t;
+      if (!walk_touches(first, last_excl, line))
+        continue;
+      w = u_axi.acked_word(tag_word_of(model.tag_base, line));
+      t = w[16*field_of(line) +: 16];
+      if (!model.tags_since_walk(line, t)) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("walk done, but memory holds tags %h for line %h, expected %h", t, line, model.tags(line)));
+      end
+    end
+  endfunction
 
   // FINAL DRAM IMAGE
   // Flushes the window with a clean walk and compares every tag of the window
@@ -699,6 +758,8 @@ module slc_tb;
     high_edges = 0;
     foreach (expect_valid[p, i])
       expect_valid[p][i] = 0;
+    foreach (walk_cmd_at[i])
+      walk_cmd_at[i] = -1;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;

@@ -21,6 +21,11 @@
     return (m == 0) ? 4'b0101 : m;
   endfunction
 
+  task automatic wait_accepted();
+    while (u_req0.pending.size() != 0 || u_req1.pending.size() != 0 || req0_valid || req1_valid)
+      @(posedge clk);
+  endtask
+
   task automatic check_figure(string name, real value, real bound);
     if (value > bound)
       fail($sformatf("%s is %0.3f, above the bound %0.3f", name, value, bound));
@@ -260,21 +265,46 @@
     else if (!u_axi.ar_cycle.exists(t0) || u_axi.ar_cycle[t0] <= u_axi.b_cycle[t0])
       fail("the refill of the written-back tag line did not follow its B response");
 
-    // write-back buffer full: many dirty tag lines evicted with the write channel held
+    // write-back buffer full: many dirty tag lines of banks 1 to 3 evicted with
+    // the write channel held
+    a = tline_addr(0, 1, 0, 5);
+    issue(0, OP_TAG_WRITE, a, 16'($urandom), 4'b1111);
+    quiesce();
+    cycles(100);
     u_axi.aw_hold = 1;
     for (int ts = 0; ts < 32; ts++)
       for (int j = 0; j < 4; j++)
-        issue(ts % 2, OP_TAG_WRITE, tline_addr(ts % 4, ts, j, ts % 32), 16'($urandom), some_mask());
+        if (ts % 4 != 0)
+          issue(ts % 2, OP_TAG_WRITE, tline_addr(ts % 4, ts, j, ts % 32), 16'($urandom), some_mask());
     cycles(400);
     for (int ts = 0; ts < 32; ts++)
       for (int j = 4; j < 8; j++)
-        issue(ts % 2, OP_LOOKUP, tline_addr(ts % 4, ts, j, 1));
+        if (ts % 4 != 0)
+          issue(0, OP_LOOKUP, tline_addr(ts % 4, ts, j, 1));
     cycles(800);
-    u_axi.aw_hold = 0;
-    quiesce(40000);
+
+    // M1: a clean walk reads out the dirty tag line of a while the write-back
+    // intake is full, and bank 0 refills the other ways of its tag-line set.
+    // Port 0 waits behind the stalled banks, so these go on port 1.
+    fork
+      begin
+        int l;
+        walk(WALK_CLEAN, {a[39:13], 13'd0}, {a[39:13], 13'd0} + 40'h2000, 30000, l);
+      end
+    join_none
+    cycles(300);
+    for (int j = 1; j < 8; j++)
+      issue(1, OP_LOOKUP, tline_addr(0, 1, j, 2));
+    cycles(300);
+    issue(1, OP_LOOKUP, a);
+
+    // refills of every buffered tag line, each waiting for its own B
     for (int ts = 0; ts < 32; ts++)
       for (int j = 0; j < 4; j++)
-        issue(1 - ts % 2, OP_LOOKUP, tline_addr(ts % 4, ts, j, ts % 32));
+        issue(1, OP_LOOKUP, tline_addr(ts % 4, ts, j, ts % 32));
+    cycles(300);
+    u_axi.aw_hold = 0;
+    wait (walk_active == 0);
     quiesce(40000);
 
     randomize_agents(0);
@@ -430,6 +460,39 @@
     u_axi.r_delay_min = 20;
     u_axi.r_delay_max = 30;
 
+    // C2: a tag write parked behind six lookups of its tag line, and a lookup
+    // of its line timed against the fill so that it meets the replays. The
+    // replays start about 22 cycles after the read data are released.
+    for (int d = 12; d < 32; d++) begin
+      logic [39:0] x;
+      x = tline_addr(d % 4, d, 7, 20);
+      u_axi.r_hold = 1;
+      for (int f = 0; f < 6; f++)
+        issue(0, OP_LOOKUP, tline_addr(d % 4, d, 7, f));
+      issue(0, OP_TAG_WRITE, x, 16'($urandom), 4'b1111);
+      wait_accepted();
+      cycles(60);
+      u_axi.r_hold = 0;
+      cycles(d);
+      issue(d % 2, OP_LOOKUP, x);
+      quiesce();
+    end
+
+    // M4: an allocation parked for its fill, then a set-dirty and a lookup of
+    // its line from the same port timed against the fill's install
+    for (int d = 12; d < 28; d++) begin
+      a = tline_addr(d % 4, d, 4, 9);
+      u_axi.r_hold = 1;
+      issue(0, OP_ALLOC_UNIQUE, a);
+      wait_accepted();
+      cycles(40);
+      u_axi.r_hold = 0;
+      cycles(d);
+      issue(0, OP_SET_DIRTY, a);
+      issue(0, OP_LOOKUP, a);
+      quiesce();
+    end
+
     // one line from both ports in the same cycle, either order
     for (int i = 0; i < 24; i++) begin
       logic [2:0] op0;
@@ -537,7 +600,24 @@
     u_cln.delay_max = 30;
     u_axi.b_hold = 0;
 
-    // R3: allocation into walked sets while the clean channel is stalled
+    // M3: an invalidate walk meets a tag write parked for its tag line's fill
+    u_axi.r_delay_min = 500;
+    u_axi.r_delay_max = 520;
+    a = tline_addr(1, 11, 5, 14);
+    issue(0, OP_TAG_WRITE, a, 16'($urandom), 4'b1111);
+    issue(1, OP_LOOKUP, tline_addr(1, 11, 5, 15));
+    wait_accepted();
+    cycles(30);
+    walk(WALK_INV, {a[39:13], 13'd0}, {a[39:13], 13'd0} + 40'h2000, 20000, length);
+    u_axi.r_delay_min = 20;
+    u_axi.r_delay_max = 30;
+    quiesce();
+    issue(1, OP_LOOKUP, a);
+    quiesce();
+
+    // R3: allocation into walked sets while the clean channel is stalled. The
+    // first pass holds the commands, the second holds only the completions, so
+    // allocations can issue while the cleans are pending.
     for (int pass = 0; pass < 2; pass++) begin
       int s;
       s = 60 + 2 * pass;
@@ -546,7 +626,8 @@
       for (int k = 0; k < 8; k += 2)
         issue(0, OP_SET_DIRTY, line_addr(1, s, k));
       quiesce();
-      u_cln.cmd_hold = 1;
+      u_cln.cmd_hold = (pass == 0);
+      u_cln.cpl_hold = (pass == 1);
       fork
         begin
           int l;
@@ -558,6 +639,7 @@
         issue(0, OP_ALLOC_SHARED, line_addr(1, s, k));
       cycles(150);
       u_cln.cmd_hold = 0;
+      u_cln.cpl_hold = 0;
       wait (walk_active == 0);
       quiesce();
       for (int k = 0; k < 13; k++)
@@ -656,6 +738,8 @@
     end
     quiesce();
     u_cln.cmd_hold = 1;
+    u_cln.delay_min = 300;
+    u_cln.delay_max = 400;
     fork
       begin
         cycles(3000);
@@ -663,6 +747,8 @@
       end
     join_none
     walk(WALK_CLEAN, REGION + 40'h18_0000, REGION + 40'h20_0000, 40000, length);
+    u_cln.delay_min = 2;
+    u_cln.delay_max = 20;
     for (int i = 0; i < 96; i++)
       issue(1, OP_LOOKUP, line_addr(i % 4, (i * 7) % 256, 24 + (i % 8)));
     quiesce();
@@ -796,13 +882,16 @@
     foreach (hregs[r])
       hregs[r] = 0;
 
-    // The read's address phase falls in the first hclk cycle after the release.
+    // The read's address phase falls in the first hclk cycle after the
+    // release, while the synchronizer still holds the domain, so it gets the
+    // two-cycle ERROR. The next transfer is an ordinary one.
     begin
       logic resp;
       u_ahb.transfer(0, R_ID, 32'd0, 3'd2, d, resp, 1);
-      if (resp || d !== 32'h534C_4301)
-        fail($sformatf("ID read in the first cycle after hresetn: %h %s", d, resp ? "ERROR" : "OKAY"));
+      if (!resp)
+        fail($sformatf("ID read in the first cycle after hresetn: %h OKAY, expected ERROR", d));
     end
+    reg_expect(R_ID, 32'h534C_4301);
     reg_expect(R_TAG_BASE_LO, 32'd0);
     reg_expect(R_TAG_BASE_HI, 32'd0);
     reg_expect(R_START_LO, 32'd0);
@@ -825,7 +914,18 @@
     hresetn = 1;
     foreach (hregs[r])
       hregs[r] = 0;
-    repeat (6) @(posedge hclk);
+
+    // A configuration write in the first cycle after the release gets ERROR
+    // and is not sent. Had it been, the clk side would take TAG_BASE from the
+    // reset registers and every later fill would leave the tag region.
+    begin
+      logic [31:0] unused;
+      logic resp;
+      u_ahb.transfer(1, R_TAG_BASE_HI, {24'd0, BASE_B[39:32]}, 3'd2, unused, resp, 1);
+      if (!resp)
+        fail("TAG_BASE_HI write in the first cycle after hresetn answered OKAY, expected ERROR");
+    end
+    repeat (4) @(posedge hclk);
     reg_read(R_STATUS, d);
     if (d != 32'h3)
       fail($sformatf("STATUS %h after hresetn during a walk, expected ready and busy", d));
@@ -838,6 +938,10 @@
       if (d[2:0] != 3'b101)
         fail($sformatf("STATUS %h at the end of a walk that ran through hresetn", d));
     end
+    reg_expect(R_TAG_BASE_HI, 32'd0);
+    issue(0, OP_LOOKUP, tline_addr(1, 3, 7, 9));
+    issue(1, OP_TAG_WRITE, tline_addr(2, 4, 7, 9), 16'($urandom), 4'b1111);
+    quiesce();
 
     // rst_n afterwards: the reset configuration of the AHB side reaches clk
     background = 1;
