@@ -158,9 +158,9 @@ testbench run (``+test=NAME``) whose code checks the case. Where no run checks i
        returns the old tags. Requests parked for a clean completion have the same gap.
      - serious
      - A line is busy until its last parked operation has been performed, and every new operation to it parks behind.
-     - ``+test=ordering`` checks lookups of X from both ports issued behind W while W waits for its fill. A lookup timed to
-       arrive during the replays is not yet a directed case. Pipeline model.
-     - planned
+     - A tag write parked behind six lookups in its tag line, then a lookup of the same line swept over 20 delays, so
+       that it arrives before, during and after the replays. Pipeline model.
+     - covered by ``+test=ordering``
    * - C3 range invalidate over part of a tag line
      - Bank 0's tag line for 0x0000 to 0x1FFF holds dirty tags for lines at 0x1000 and above, and software invalidates
        0x0000 to 0x0FFF. Invalidating the tag line loses the tags outside the range. Only cleaning it leaves it valid, so
@@ -198,9 +198,10 @@ testbench run (``+test=NAME``) whose code checks the case. Where no run checks i
      - serious
      - A tag line under read-out, for a clean as for an eviction, cannot be replaced until the write-back buffer has its
        last beat.
-     - A tag write to line A, a clean walk over A with the write-back intake stalled, a lookup in another tag line of the
-       same tag-line set, then a lookup of A, which must return the written tags.
-     - planned
+     - ``+test=eviction`` fills the write-back buffer from three banks, runs a clean walk over A's dirty tag line while
+       seven other tag lines of the same set are refilled, then looks up A. A planted fault (the read-out way not
+       excluded from replacement) was not caught, so the case is not yet a test of the rule.
+     - open: the case runs but misses the planted fault
    * - M2 walk done before a tag-line write-back (message model)
      - A tag write lands in T0. An invalidate walk starts the read-out of T0, and with the write-back buffer still empty
        the walker reports done while the beats are on the evict port.
@@ -214,18 +215,19 @@ testbench run (``+test=NAME``) whose code checks the case. Where no run checks i
        nothing to do and reports done, so B's acknowledged tags are not in DRAM at done.
      - serious
      - A tag-line op parks behind every op parked in its tag line, whatever that op waits for.
-     - A tag write to a line whose tag line is not resident, with R delayed, and a walk over that tag line. At done, DRAM
-       must hold the tags.
-     - planned
+     - A tag write to a line whose tag line is not resident, with R delayed, and an invalidate walk over that tag line.
+       At done, DRAM must hold the tags. A planted fault (tag-line op not parked) was caught.
+     - covered by ``+test=walker``
    * - M4 younger op passes a replaying one (bank pipeline model)
      - A set-dirty parks for a fill. The fill is written as a lookup of the same line issues, the set-dirty reissues one
        cycle later and leaves the replay queue, and the lookup reaches its tag-line check first and is performed ahead of
        the older op.
      - serious
      - A parked op's replay entry stays until the reissued op has passed the tag-line check again.
-     - An op that misses, then, timed to the fill's last beat, a lookup of the same line from the same port. The responses
-       must follow request order.
-     - planned
+     - An allocation parked for its fill, then a set-dirty and a lookup of the same line from the same port, swept over 16
+       delays around the fill's install. Responses must follow request order. A planted fault (replay entry freed at
+       reissue) was caught, as a hang.
+     - covered by ``+test=ordering``
    * - F1 bank too wide for the outline
      - At 54% the bank measured 4,150 um2 of cells with scan flops (28,725 cells) against the estimate of about 3,600 um2
        (24,000 cells), so it is about 204 um wide, not 185. The plan's 486 x 243 um outline cannot hold two 204 um banks,

@@ -1,0 +1,119 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_root flow $level route_settings.tcl]
+
+read_db [file join $build_dir 5_cts.odb]
+
+# CORNERS
+# read_corner_liberty loads into every defined corner, so read_liberty is bound to
+# one corner while each set is read.
+define_corners slow fast
+rename read_liberty read_liberty_all_corners
+foreach {sta_corner lib_corner} {slow SS fast FF} {
+  proc read_liberty {file} "read_liberty_all_corners -corner $sta_corner \$file"
+  read_corner_liberty $lib_corner
+}
+rename read_liberty {}
+rename read_liberty_all_corners read_liberty
+
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+set_propagated_clock [all_clocks]
+set_estimate_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set block [ord::get_db_block]
+
+proc report_stage {stage} {
+  global report_dir
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set lines [list \
+    [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    [format "hold WNS %.1f ps, TNS %.1f ps (fast)" [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]] \
+    [format "setup WNS %.1f ps (fast), hold WNS %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_scene $fast max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]]
+  set file [open [file join $report_dir ${stage}_summary.rpt] a]
+  foreach line $lines {
+    puts "$stage: $line"
+    puts $file $line
+  }
+  close $file
+}
+
+proc count_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr count
+  }
+  return $count
+}
+
+# GLOBAL ROUTE
+file delete [file join $report_dir grt_summary.rpt] [file join $report_dir route_summary.rpt]
+utl::teeStringBegin
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file [file join $report_dir grt_congestion.rpt]
+set router_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $router_log -> overflow]} {
+  error "route: no overflow total in the global router's report"
+}
+puts "grt: overflow $overflow"
+if {$overflow > 0} {
+  write_db [file join $build_dir 5_1_grt_failed.odb]
+  error "route: global route overflows by $overflow, see [file join $report_dir grt_congestion.rpt]"
+}
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# REPAIR AFTER GLOBAL ROUTE
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair_design.rpt]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair_timing.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage grt
+puts "grt: cells [count_cells]"
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir grt_setup.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir grt_hold.rpt]
+write_db [file join $build_dir 5_1_grt.odb]
+
+# DETAILED ROUTE
+utl::teeStringBegin
+detailed_route -output_drc [file join $report_dir route_drc.rpt] \
+  -output_maze [file join $report_dir route_maze.log] \
+  -drc_report_iter_step 5 -verbose 1
+set router_log [utl::teeStringEnd]
+set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $router_log] end]
+puts "route: router DRC count $violations"
+write_db [file join $build_dir 6_route.odb]
+
+# REPORTS
+# The kit has one extraction rule set, read into each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef_file [file join $build_dir 6_route.spef]
+write_spef $spef_file
+read_spef -corner slow $spef_file
+read_spef -corner fast $spef_file
+report_stage route
+set file [open [file join $report_dir route_summary.rpt] a]
+puts $file "router DRC count $violations"
+puts $file "cells [count_cells]"
+close $file
+puts "route: cells [count_cells]"
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir route_setup.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir route_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir route_electrical.rpt]
