@@ -74,3 +74,14 @@ sign-off figure. Area is standard-cell area without macros. No run has reached d
      - not routed
      - 5,941.3
      - "Both levels placed from one commit"
+   * - P5
+     - 6cee48e
+     - ``tag_bank``
+     - detailed route, first iteration, stopped
+     - +6.0 (global route)
+     - 0
+     - +17.0 (FF)
+     - 0.0994 / 0
+     - 10,647 (router, iteration 0)
+     - not read
+     - "Bank: clock tree and first detailed route"

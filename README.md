@@ -16,14 +16,15 @@ the next work. What is open is listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures come from the runs named; `runs/index.rst` lists the runs and their records. P4 is the placement of both levels
-from commit 3d6f255. Bench figures come from `signoff run --only bench` (the workload run).
+from commit 3d6f255. Bench figures come from `signoff run --only lock,design,bench,mutants` at commit 08b3033 (the
+workload run); the bench's twelve runs pass at both levels and take about 11 s together.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
-| clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | BENCH_CLEAN | bench, `+test=workload` |
+| clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
 | setup and hold in every mode at SS and FF, flat, extracted | met | not run; placed setup at SS only: bank +43.4 ps, top +2.6 ps, estimates | P4 |
 | SLVT share of cells | at most 25% | bank 10.0%, top 19.3% (placed) | P4 |
 | static IR drop per rail | 3% (bank 0.5%, top 2.5%) | not run | |
@@ -61,8 +62,14 @@ Open:
   registers). `MERGE_ENTRIES` stays at 8, since 4 would save about 240 flops, under 1% of the top. The top's outline
   follows the bank's width (finding F1): 524.88 x 262.44 um in place of the plan's 486 x 243 um.
 - The lookup takes 8 cycles, exactly its bound, since the bank's timing restructure took the plan's spare cycle.
-- The bench injects no parity errors, and the bank-pipeline model still describes the pipeline before the timing
-  restructure (a directory write at b+3 and one bypass).
+- Mutants: at both levels the bench catches 25 of 30 drawn over all modules, against a bar of 26, and meets the bar of
+  control logic (17 of 20 at the top). The survivors are listed in `signoff/pending`; most sit in the PLRU, whose exact
+  victim the reference model does not yet predict.
+- The bank's clock tree and global route close at both corners (run P5), but its first detailed route left 10,647 markers,
+  mostly on M2 and M3, and `scan_en` still drives 5,126 pins without a buffer tree.
+- The bench injects no parity errors, its case for a tag line replaced during its clean read-out (M1) did not catch a
+  planted fault, and the bank-pipeline model still describes the pipeline before the timing restructure (a directory
+  write at b+3 and one bypass).
 
 ## Building and testing
 
