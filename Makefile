@@ -23,8 +23,10 @@ all: place
 CI_BANK := build/$(BANK)/ci
 CI_TOP := build/$(TOP)/ci
 
+# Seven steps: the function run of each level, the CI placement, the early run of each level and the
+# floorplan check of both levels; make stops at the first that fails.
 test: function ci-place early floorplan-check
-	@echo "test: function, ci-place, early and floorplan-check passed"
+	@echo "test: 7 passed, 0 failed"
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/$(TOP)_function

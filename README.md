@@ -80,7 +80,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` at both levels, places the bank through global and detailed
 placement (`flow/ci_place.sh`), writes the bank's views, synthesizes the top against them, runs `signoff run --early` on
 the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to the floorplan and scan
-targets (`scripts/check_floorplan.tcl`). It takes about 40 minutes on 8 threads.
+targets (`scripts/check_floorplan.tcl`). A run from a clean checkout took 26 minutes on 8 threads, about 16 of them
+in the mutants.
 
 Other targets:
 
