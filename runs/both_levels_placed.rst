@@ -22,7 +22,8 @@ placement 325 s, views 50 s; top synthesis 191 s, floorplan 17 s, power grid 217
 
 The bank is 203.904 x 91.8 um and the top 524.88 x 262.44 um (2:1). The bank has 12 chains of 425 or 426 flops; the top
 has 14 ``clk`` chains of 439 or 440 flops and 2 ``hclk`` chains of 235. The scan shift simulation passed through all 12
-bank chains (401 ``scan_out`` bits over 458 shift cycles, 38 s), and the four-state reset check passed (no X or Z on 13
+bank chains (401 ``scan_out`` bits over 458 shift cycles, 38 s) and through all 64 chains of the top with its four banks
+(3,217 bits over 472 shift cycles, 212 s in Icarus), and the four-state reset check passed (no X or Z on 13
 control outputs in 724 samples; request ports ready 294 cycles after ``rst_n`` rose). The floorplan check passed on
 both levels.
 
