@@ -104,8 +104,8 @@ testbench run (``+test=NAME``) whose code checks the case. Where no run checks i
      - The size check allows 1.5 times the cell limit, so 72,000 and 48,000 cells would pass.
      - serious
      - Not adopted. The cell limit is the ceiling of the size check, set at twice each level's estimate because synthesis
-       settings alone move the count by half. Synthesis gives 28,725 cells a bank, under its limit of 48,000, and about
-       38,800 for the top, above its limit of 32,000 and inside the size check's 48,000.
+       settings alone move the count by half. Synthesis gives 28,561 cells a bank (run P4), under its limit of 48,000, and
+       39,646 for the top, above its limit of 32,000 and inside the size check's 48,000.
      - Size report at sign-off.
      - planned
    * - R11 keep-out cuts into ``u_bank3``
@@ -229,7 +229,7 @@ testbench run (``+test=NAME``) whose code checks the case. Where no run checks i
        reissue) was caught, as a hang.
      - covered by ``+test=ordering``
    * - F1 bank too wide for the outline
-     - At 54% the bank measured 4,150 um2 of cells with scan flops (28,725 cells) against the estimate of about 3,600 um2
+     - At 54% the bank measured 4,141.8 um2 of cells with scan flops (28,561 cells, run P4) against the estimate of about 3,600 um2
        (24,000 cells), so it is about 204 um wide, not 185. The plan's 486 x 243 um outline cannot hold two 204 um banks,
        the 12 um channel and the 105 um west column.
      - serious

@@ -30,13 +30,13 @@ The design has two levels. Four instances of one tag-bank partition share one GD
      - ``tag_bank``
      - ``u_bank0`` to ``u_bank3``
      - 24,000 each
-     - 28,725 each
+     - 28,561 each (run P4)
      - 4 x 256x128, 4 x 32x46
    * - Top
      - ``slc_tag_engine``
      - 1
      - 16,000 of its own
-     - about 38,800 of its own
+     - 39,646 of its own (run P4)
      - 2 x 64x256
 
 The synthesized counts include scan flops. In all that is about 153,700 cells, against the 112,000 estimated, and 34 SRAMs.
@@ -749,7 +749,7 @@ Flop counts against the chains. The rows are estimates, the totals also give the
      - 450
      -
    * - Total, against 12 x 500 = 6,000
-     - about 4,700 estimated, 5,107 synthesized
+     - about 4,700 estimated, 5,107 synthesized (run P4)
      - about 15% to spare
 
 .. list-table::
@@ -781,7 +781,7 @@ Flop counts against the chains. The rows are estimates, the totals also give the
      - 300
      - own chain
    * - Total, against 16 x 500 = 8,000
-     - about 7,100 estimated, about 6,400 synthesized
+     - about 7,100 estimated, 6,627 synthesized (run P4)
      - about 20% to spare
 
 The bank's 5,107 flops fill its twelve chains to about 430 each. The top's sixteen chains are 14 on ``clk`` and 2 on
@@ -800,8 +800,8 @@ with the cells as the flow does:
   width = (cell area + macro area) / (0.54 x 91.26 um), rounded up to the 0.432 um grid.
 
 The macro area is 4 x 16.72 x 84.0 + 4 x 6.08 x 11.2 = 5,890 um2. The estimate of 24,000 cells at about 0.15 um2 each
-(3,600 um2) gave about 193 um. The bank's synthesis with scan flops measured 28,725 cells and 4,150 um2, so the bank is
-(4,150 + 5,890) / 49.28 = 203.7 um, or 203.9 um on the grid. We call it 204 um below. This width stays from RTL freeze on.
+(3,600 um2) gave about 193 um. The bank's synthesis with scan flops measured 28,561 cells and 4,141.8 um2 (run P4), so the bank is
+(4,141.8 + 5,890) / 49.28 = 203.6 um, or 203.9 um on the grid. We call it 204 um below. This width stays from RTL freeze on.
 
 Inside a bank the four 256x128 macros stand in one row as two facing pairs: directory halves on the west with the directory
 logic between them, tag-store halves on the east with the tag-store and fill logic between them. Pipeline control, the replay
