@@ -116,7 +116,11 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     lappend clk_scan [get_full_name $port]
   }
 }
-port_budget $clk_outside [concat $clk_scan scan_en] 1100
+# Sign-off holds scan_en and the chains' inputs in the functional mode, while the flow
+# times them there to buffer the enable and mend hold on the shift paths. That mode
+# gives them a budget that fits its period.
+set scan_budget [dict get {func 550 shift 1100} $mode]
+port_budget $clk_outside [concat $clk_scan scan_en] $scan_budget
 port_budget $hclk_outside $hclk_scan 1100
 
 if {$mode eq "func"} {

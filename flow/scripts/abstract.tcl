@@ -19,9 +19,20 @@ set view_dir [file join $build_dir views]
 file mkdir $view_dir
 set role [dict get {SS slow TT typical FF fast} $corner]
 set ::env(BANK_ABSTRACT) 1
-read_constraints
-set_estimate_rc
-estimate_parasitics -placement
+if {$source_stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_spef [file join $build_dir 6_eco.spef]
+  read_constraints 0
+  set_propagated_clock [all_clocks]
+} else {
+  read_constraints 0
+  set_estimate_rc
+  estimate_parasitics -placement
+}
+# The top's tree clocks each bank ahead of its own registers by the bank's mean register arrival.
+set latency_file [open [file join $view_dir ${level}_$role.latency] w]
+puts $latency_file [format %.1f [mean_clock_arrival clk]]
+close $latency_file
 write_timing_model -library_name ${level}_$role -cell_name $level [file join $view_dir ${level}_$role.lib]
 
 # PHYSICAL VIEW

@@ -22,11 +22,22 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
+# MACRO CLOCK PINS
 # The tree builder gives macros and clock gates a tree of their own, which clocked
-# them well ahead of the registers. The SRAM clock pins are taken off before the
-# tree, and every such pin is hung on the register tree after it.
-set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+# them well ahead of the registers. The macro clock pins are taken off before the
+# tree, and every such pin is hung on the register tree after it, ahead of the
+# registers' mean by its lead (macro_clock_leads).
+set sram_pins {}
+set sram_leads {}
+foreach {pattern lead} $macro_clock_leads {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter "name == clk"] {
+    lappend sram_pins $pin
+    lappend sram_leads $lead
+  }
+}
+if {![llength $sram_pins]} {
+  error "cts: no macro clock pin matches macro_clock_leads"
+}
 foreach pin $sram_pins {
   disconnect_pin clk $pin
 }
@@ -61,6 +72,25 @@ proc is_gated {buffer} {
     }
   }
 }
+# Only the tree of clk is rebuilt here. Other clocks, such as the top's hclk, and their
+# gates keep the builder's tree.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+}
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -68,7 +98,8 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} continue
   set source [$driver getInst]
   if {[dict exists $leaf_buffers [$source getName]]} continue
-  if {[string match BUF* [[$source getMaster] getName]] && ![is_gated $source]} {
+  if {[string match BUF* [[$source getMaster] getName]] && ![is_gated $source]
+      && [tree_root [[$source findITerm A] getNet]] eq "clk"} {
     dict set leaf_buffers [$source getName] $source
   }
 }
@@ -107,12 +138,14 @@ foreach pin $sram_pins {
   connect_pin [get_nets [[[$leaf findITerm A] getNet] getName]] $name/A
   set pin_box [[$inst findITerm clk] getBBox]
   set macro_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-    set x [expr {[$macro_box xMin] - 4000}]
-  } else {
-    set x [expr {[$macro_box xMax] + 2000}]
-  }
+  set edges [list \
+    [list [expr {[$pin_box xMin] - [$macro_box xMin]}] [expr {[$macro_box xMin] - 4000}] $y] \
+    [list [expr {[$macro_box xMax] - [$pin_box xMax]}] [expr {[$macro_box xMax] + 2000}] $y] \
+    [list [expr {[$pin_box yMin] - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - 2000}]] \
+    [list [expr {[$macro_box yMax] - [$pin_box yMax]}] $x [expr {[$macro_box yMax] + 2000}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
   set buffer [sta::sta_to_db_inst [get_cells $name]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -124,7 +157,12 @@ foreach pin $sram_pins {
 # Each gate first takes the input net of its nearest leaf buffer. The tree that the
 # builder made for the gates is removed after timing repair, because the resizer
 # crashed (signal 11 in repair_design) on instances deleted before it.
-set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+set gate_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"] {
+  if {[tree_root [sta::sta_to_db_net [get_nets -of_objects $pin]]] eq "clk"} {
+    lappend gate_pins $pin
+  }
+}
 set old_nets {}
 foreach pin $gate_pins {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -137,7 +175,7 @@ foreach pin $gate_pins {
 # BRANCH BALANCING
 # A gate or an SRAM buffer then moves up its leaf's branch to the net whose arrival,
 # with its own branch added, comes closest to the registers' mean. The SRAMs are
-# clocked ahead of it by sram_lead, because their inputs need 50 ps of hold and
+# clocked ahead of it by their lead, because their inputs need 50 ps of hold and
 # have setup to spare, while their read paths can give up that much.
 set ::clock_tree_built 1
 read_constraints
@@ -190,9 +228,9 @@ foreach pin $gate_pins {
   set net [move_up $pin [expr {$mean - $branch}]]
   puts [format "cts: %s branch %.1f ps, on %s" [$inst getName] $branch $net]
 }
-foreach {pin sram_pin} $sram_buffers {
+foreach {pin sram_pin} $sram_buffers lead $sram_leads {
   set branch [expr {[clock_arrival $sram_pin] - [clock_arrival $pin]}]
-  set net [move_up $pin [expr {$mean - $sram_lead - $branch}]]
+  set net [move_up $pin [expr {$mean - $lead - $branch}]]
   puts [format "cts: %s branch %.1f ps, on %s" [get_full_name $sram_pin] $branch $net]
 }
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_db [file join $build_dir 6_route.odb]
+read_db [file join $build_dir 6_eco.odb]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -64,6 +64,11 @@ foreach lib [$db getLibs] {
   if {[string match fakeram* [$lib getName]]} {
     lappend lef_files [file join $platform_dir lef [$lib getName].lef]
   }
+}
+# The top merges the one bank GDS into all four instances.
+if {[info exists bank_views]} {
+  lappend lef_files [file join $bank_views tag_bank.lef]
+  lappend gds_files $bank_gds
 }
 set tech_file [file join $build_dir klayout.lyt]
 exec $::env(PYTHON_EXE) [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \

@@ -2,7 +2,11 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_db [file join $build_dir 3_pdn.odb]
 read_corner_liberty SS
-read_constraints
+# Timing-driven placement of the top stopped in the resizer (RSZ-2008) on the scan
+# enable's 6,700 loads. A level can keep the test controls held until the repair after
+# it, which then buffers them for slew and load only, since sign-off holds them constant.
+set hold_test_controls [expr {[info exists place_hold_test_controls] && $place_hold_test_controls}]
+read_constraints [expr {!$hold_test_controls}]
 check_constraints
 set_estimate_rc
 set_dont_use $dont_use_cells
@@ -58,12 +62,22 @@ set overflow [lindex [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|} $pla
 write_db [file join $build_dir 4_1_global_place.odb]
 
 # REPAIR AND LEGALIZATION
+if {$hold_test_controls} {
+  foreach name $test_controls {
+    unset_case_analysis [get_ports $name]
+  }
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 estimate_parasitics -placement
 repair_design
 if {$place_repair_timing} {
   repair_timing -setup -skip_last_gasp
 }
-detailed_placement
+set legalize_options {}
+if {[info exists place_legalize_options]} {
+  set legalize_options $place_legalize_options
+}
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 write_db [file join $build_dir 4_place.odb]

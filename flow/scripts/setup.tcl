@@ -60,8 +60,12 @@ proc read_corner_liberty {corner} {
 
 # CONSTRAINTS
 # A warning while the SDC is read (an object that matches nothing) stops the stage.
-proc read_constraints {} {
-  global level_sdc
+# The flow leaves the test controls and the chain inputs free, so that repair buffers
+# the scan enable's fanout and mends hold on the shift paths; sign-off's modes hold
+# them by case analysis. A session that writes timing views keeps the SDC's mode as read.
+set test_controls {scan_en test_mode scan_in[*]}
+proc read_constraints {{free_test_controls 1}} {
+  global level_sdc test_controls
   utl::teeStringBegin
   foreach file $level_sdc {
     read_sdc $file
@@ -69,6 +73,11 @@ proc read_constraints {} {
   set messages [utl::teeStringEnd]
   if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $messages found]} {
     error "constraints: $found"
+  }
+  if {$free_test_controls} {
+    foreach name $test_controls {
+      unset_case_analysis [get_ports $name]
+    }
   }
 }
 

@@ -4,6 +4,10 @@ set bank_views [file join $project_root build tag_bank views]
 if {[info exists ::env(BANK_VIEWS)]} {
   set bank_views [file normalize $::env(BANK_VIEWS)]
 }
+set bank_gds [file join $project_root build tag_bank 6_final.gds]
+if {[info exists ::env(BANK_GDS)]} {
+  set bank_gds [file normalize $::env(BANK_GDS)]
+}
 set macro_libs [dict create]
 foreach corner {SS TT FF} role {slow typical fast} {
   dict set macro_libs $corner [list [file join $platform_dir lib NLDM fakeram7_64x256.lib] \
@@ -40,6 +44,8 @@ set bump_size 16.0
 # PLACEMENT
 set place_density 0.60
 set place_repair_timing 1
+set place_hold_test_controls 1         ;# scan_en is buffered by the repair after global placement
+set place_legalize_options {-max_displacement {2000 400}}   ;# repeaters of long nets can land over a bank
 set place_modes {-timing_driven}             ;# routability mode cost minutes and no overflow
 
 # ROUTING

@@ -3,11 +3,13 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 50
-set sram_lead 60                      ;# SRAM clock ahead of the registers' mean, ps
+set macro_clock_leads {fakeram* 60}   ;# macro clock ahead of the registers' mean, ps
 
 # TIMING REPAIR
 set setup_margin 10
-set hold_margin 20                    ;# flat timing read hold inside a block 4 to 6 ps worse
+set hold_margin 8                     ;# flat timing read hold inside a block 4 to 6 ps worse
 
 # ROUTING
-set routing_adjustment 0.25
+# Capacity held back from the global router per layer. At a flat 0.25, detailed routing
+# left most of its markers on M2 and M3 (run P5), with 21% of all capacity in use.
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2}

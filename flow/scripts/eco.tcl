@@ -1,0 +1,170 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_root flow $level route_settings.tcl]
+
+read_db [file join $build_dir 6_route.odb]
+
+# CORNERS
+define_corners slow fast
+rename read_liberty read_liberty_all_corners
+foreach {sta_corner lib_corner} {slow SS fast FF} {
+  proc read_liberty {file} "read_liberty_all_corners -corner $sta_corner \$file"
+  read_corner_liberty $lib_corner
+}
+rename read_liberty {}
+rename read_liberty_all_corners read_liberty
+
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# EXTRACTION
+# The platform's wire and via values also give the resizer its estimates on the nets it changes.
+set_estimate_rc
+define_process_corner -ext_model_index 0 X
+proc read_parasitics {spef_file} {
+  read_spef -corner slow $spef_file
+  read_spef -corner fast $spef_file
+}
+
+proc report_stage {stage} {
+  global report_dir
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set lines [list \
+    [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    [format "hold WNS %.1f ps, TNS %.1f ps (fast)" [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]] \
+    [format "setup WNS %.1f ps (fast), hold WNS %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_scene $fast max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]]
+  set file [open [file join $report_dir ${stage}_summary.rpt] a]
+  foreach line $lines {
+    puts "$stage: $line"
+    puts $file $line
+  }
+  close $file
+}
+
+file delete [file join $report_dir eco_before_summary.rpt] [file join $report_dir eco_summary.rpt]
+# Extraction drops the router's patches from the database, so the routed stage's own
+# parasitics are read here and the new ones are extracted only after the database is written.
+read_parasitics [file join $build_dir 6_route.spef]
+report_stage eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir eco_before_electrical.rpt]
+
+# SNAPSHOT
+# Each net's connections and each instance's master and place, to find the nets to reroute.
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_state $net]
+}
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
+
+# REPAIR
+# A few picoseconds of margin for setup; hold only to zero, since the flow's hold
+# margin was spent before routing.
+set eco_setup_margin 5
+set eco_hold_margin 0
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# PORT BUFFERS
+# Every switching input meets a buffer first. Chains stitched after the port buffers
+# reached some scan inputs directly.
+set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set index 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [get_clocks -quiet [$bterm getName]]]} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer_$index \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  puts "eco: port buffer on [$bterm getName]"
+  incr index
+}
+
+# LEGALIZATION
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to reroute"
+global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
+set violations 0
+if {$rerouted} {
+  utl::teeStringBegin
+  detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
+  set router_log [utl::teeStringEnd]
+  set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $router_log] end]
+  if {$violations eq ""} {
+    error "eco: no violation count in the router's log"
+  }
+}
+puts "eco: router DRC count $violations"
+write_db [file join $build_dir 6_eco.odb]
+
+# REPORTS
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir 6_eco.spef]
+read_parasitics [file join $build_dir 6_eco.spef]
+report_stage eco
+set file [open [file join $report_dir eco_summary.rpt] a]
+puts $file "router DRC count $violations"
+puts $file "nets rerouted $rerouted"
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir eco_setup.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir eco_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir eco_electrical.rpt]
+if {$violations > 0} {
+  error "eco: $violations routing violations left, see [file join $report_dir eco_drc.rpt]"
+}

@@ -1,0 +1,32 @@
+# TEST CONTROLS
+# The scan enable's tree is built for slew and load at placement. Sign-off holds it
+# constant in both modes, so the later stages leave its 6,900 paths untimed too.
+rename read_constraints read_level_constraints
+proc read_constraints {{free_test_controls 1}} {
+  read_level_constraints $free_test_controls
+  if {$free_test_controls} {
+    set_false_path -from [get_ports {scan_en test_mode}]
+  }
+}
+lappend untimed_endpoints */SE
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+# A bank's clock pin leads the top's registers by the bank's own mean register arrival
+# at SS, which its timing view records.
+set bank_latency_file [file join $bank_views tag_bank_slow.latency]
+if {![file exists $bank_latency_file]} {
+  error "route settings: no bank clock latency in $bank_latency_file"
+}
+set bank_latency [string trim [read [open $bank_latency_file]]]
+set macro_clock_leads [list fakeram* 60 tag_bank $bank_latency]
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 8
+
+# ROUTING
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
