@@ -43,6 +43,21 @@ package slc_ref_pkg;
     longint      changed;         // response cycle of the last change of validity
   } entry_t;
 
+  // PLRU node values, with the nodes whose value the bench cannot know.
+  typedef struct packed {
+    logic [6:0]  bits;
+    logic [6:0]  unknown;
+  } plru_t;
+
+  // One PLRU touch. The bank made it at some edge in [earliest, latest].
+  typedef struct {
+    int          way;
+    int          port;
+    longint      earliest;
+    longint      latest;
+    bit          early;           // made on an allocation's first pass, ahead of its response
+  } touch_t;
+
   typedef struct {
     int          bank;
     int          set;
@@ -89,6 +104,10 @@ package slc_ref_pkg;
     return a[39:4];
   endfunction
 
+  function automatic int tset_of(logic [33:0] line);
+    return int'(line[11:7] ^ line[16:12]);
+  endfunction
+
   function automatic int field_of(logic [33:0] line);
     return int'(line[4:2]);
   endfunction
@@ -126,6 +145,23 @@ package slc_ref_pkg;
     entry_t      saved_dir [NUM_BANKS*256*8];
     victim_t     saved_victims [$];
 
+    // REPLACEMENT STATE
+    // Touches whose order the bench cannot know stay in a log, and the nodes
+    // they may leave either way are unknown. Older touches fold into the base.
+    plru_t       plru_base [NUM_BANKS*256];
+    touch_t      plru_log [NUM_BANKS*256][$];
+    plru_t       saved_plru_base [NUM_BANKS*256];
+    touch_t      saved_plru_log [NUM_BANKS*256][$];
+    longint      horizon;         // no touch still to come was made before this cycle
+    request_t    open_requests [int];   // by port * 256 + ID, until the response is checked
+    request_t    saved_open_requests [int];
+
+    // SETS WITH A PARITY ERROR
+    // Every bank reads a bad entry in this data-line set and tag-line set
+    // until the directories are cleared (-1: none).
+    int          bad_set;
+    int          bad_tset;
+
     // WALK BOOKKEEPING
     clean_t      walk_expected [$];
     bit          history_on;
@@ -158,17 +194,35 @@ package slc_ref_pkg;
       walk_expected.delete();
       history_on = 0;
       walk_history.delete();
+      foreach (plru_base[i]) begin
+        plru_base[i] = '{bits: '0, unknown: '0};
+        plru_log[i].delete();
+      end
+      horizon = 0;
+      open_requests.delete();
+      bad_set = -1;
+      bad_tset = -1;
     endfunction
 
     // Where two orders are legal, the bench tries one and can go back.
     function void save();
       saved_dir = dir;
       saved_victims = victims;
+      saved_plru_base = plru_base;
+      saved_plru_log = plru_log;
+      saved_open_requests = open_requests;
     endfunction
 
     function void restore();
       dir = saved_dir;
       victims = saved_victims;
+      plru_base = saved_plru_base;
+      plru_log = saved_plru_log;
+      open_requests = saved_open_requests;
+    endfunction
+
+    function void accept(request_t r);
+      open_requests[r.port * 256 + int'(r.id)] = r;
     endfunction
 
     // TAGS
@@ -184,8 +238,11 @@ package slc_ref_pkg;
       return dram_tags(line);
     endfunction
 
+    // A write that meets a bad tag-line set is lost.
     function void tag_write(logic [33:0] line, logic [15:0] value, logic [3:0] gmask);
       logic [15:0] t;
+      if (tset_of(line) == bad_tset)
+        return;
       t = tags(line);
       for (int g = 0; g < 4; g++)
         if (gmask[g])
@@ -240,19 +297,168 @@ package slc_ref_pkg;
       return -1;
     endfunction
 
-    // Ways that an allocation may take, given the ways it must avoid.
-    function bit [7:0] choices(int b, int s, bit [7:0] avoid);
+    // TREE PLRU
+    // Level 0 is node 0, level 1 node 1 or 2, level 2 nodes 3 to 6. A touch
+    // points every node on its way's path away from that way.
+    function automatic int path_node(int way, int level);
+      case (level)
+        0:       return 0;
+        1:       return (way >= 4) ? 2 : 1;
+        default: return 3 + way / 2;
+      endcase
+    endfunction
+
+    function automatic logic path_value(int way, int level);
+      return !logic'((way >> (2 - level)) & 1);
+    endfunction
+
+    // Whether a, logged ahead of b, was certainly made first.
+    function automatic bit touch_before(touch_t a, touch_t b);
+      // Responses of one port from one bank leave in the order of the decisions that made them.
+      if (!a.early && !b.early && a.port == b.port)
+        return 1;
+      return a.latest < b.earliest;
+    endfunction
+
+    // Node values as the touch t found them. Touches in the log that came
+    // after t are left out. Those that may have come after t, or in either
+    // order with another, leave unknown nodes where they differ. So do open
+    // requests whose responses may still be on the way (own is the key of an
+    // open request to leave out).
+    function automatic plru_t plru_state(int b, int s, touch_t t, int own = -1);
+      plru_t  state;
+      int     idx;
+      touch_t seen [$];
+      idx = b * 256 + s;
+      state = plru_base[idx];
+      foreach (plru_log[idx][i])
+        if (t.latest >= plru_log[idx][i].earliest || (!t.early && !plru_log[idx][i].early && t.port == plru_log[idx][i].port))
+          seen.push_back(plru_log[idx][i]);
+      foreach (seen[i]) begin
+        bit maybe_after;
+        maybe_after = !touch_before(seen[i], t);
+        for (int level = 0; level < 3; level++) begin
+          int   node;
+          logic value;
+          bit   either;
+          node = path_node(seen[i].way, level);
+          value = path_value(seen[i].way, level);
+          either = maybe_after;
+          for (int j = 0; j < i; j++)
+            if (!touch_before(seen[j], seen[i]) && path_node(seen[j].way, level) == node &&
+                path_value(seen[j].way, level) != value)
+              either = 1;
+          if (!either) begin
+            state.bits[node] = value;
+            state.unknown[node] = 0;
+          end else if (state.unknown[node] || state.bits[node] != value) begin
+            state.unknown[node] = 1;
+          end
+        end
+      end
+
+      // Responses of t's own port that are still open come from later
+      // decisions, except for an allocation that took a dirty victim on its
+      // first pass and waits for the clean.
+      foreach (open_requests[key]) begin
+        request_t q;
+        int       w;
+        q = open_requests[key];
+        if (key == own || bank_of(q.addr[39:6]) != b || set_of(q.addr[39:6]) != s || q.accept_cycle > t.latest ||
+            q.op == OP_TAG_WRITE || q.op == OP_RESERVED)
+          continue;
+        w = find_way(q.addr[39:6]);
+        if (!t.early && q.port == t.port) begin
+          if (w < 0 && (q.op == OP_ALLOC_SHARED || q.op == OP_ALLOC_UNIQUE) && dirty_in_set(b, s))
+            state.unknown = '1;
+        end else if (w >= 0) begin
+          for (int level = 0; level < 3; level++)
+            if (state.bits[path_node(w, level)] != path_value(w, level))
+              state.unknown[path_node(w, level)] = 1;
+        end else if (q.op == OP_ALLOC_SHARED || q.op == OP_ALLOC_UNIQUE) begin
+          state.unknown = '1;
+        end
+      end
+      return state;
+    endfunction
+
+    function automatic bit dirty_in_set(int b, int s);
+      for (int w = 0; w < 8; w++)
+        if (dir[index(b, s, w)].valid && dir[index(b, s, w)].dirty)
+          return 1;
+      foreach (victims[i])
+        if (victims[i].bank == b && victims[i].set == s)
+          return 1;
+      return 0;
+    endfunction
+
+    function automatic plru_t plru_unknown();
+      return '{bits: '0, unknown: '1};
+    endfunction
+
+    function automatic void plru_touch(int b, int s, touch_t t);
+      int idx;
+      idx = b * 256 + s;
+      plru_log[idx].push_back(t);
+      while (plru_log[idx].size() > 0 && plru_log[idx][0].latest < horizon) begin
+        bit settled;
+        settled = 1;
+        for (int j = 1; j < plru_log[idx].size(); j++)
+          if (!touch_before(plru_log[idx][0], plru_log[idx][j]))
+            settled = 0;
+        if (!settled)
+          break;
+        for (int level = 0; level < 3; level++) begin
+          plru_base[idx].bits[path_node(plru_log[idx][0].way, level)] = path_value(plru_log[idx][0].way, level);
+          plru_base[idx].unknown[path_node(plru_log[idx][0].way, level)] = 0;
+        end
+        void'(plru_log[idx].pop_front());
+      end
+    endfunction
+
+    // Ways that the tree can point to, given the ways that can be chosen. A
+    // node that points to a subtree without such a way is taken the other way.
+    // Unknown nodes are followed both ways.
+    function automatic bit [7:0] plru_choices(plru_t state, bit [7:0] avail);
       bit [7:0] result;
       result = '0;
-      for (int w = 0; w < 8; w++)
-        if (!avoid[w] && !dir[index(b, s, w)].valid) begin
-          result[w] = 1;
-          return result;
+      if (avail == '0)
+        return result;
+      for (int a = 0; a < 2; a++) begin
+        bit       upper;
+        bit [3:0] quad;
+        if (!state.unknown[0] && a != 0)
+          continue;
+        upper = (state.unknown[0] ? a[0] : state.bits[0]) ? (|avail[7:4]) : !(|avail[3:0]);
+        quad = upper ? avail[7:4] : avail[3:0];
+        for (int m = 0; m < 2; m++) begin
+          int       node;
+          bit       middle;
+          bit [1:0] pair;
+          node = upper ? 2 : 1;
+          if (!state.unknown[node] && m != 0)
+            continue;
+          middle = (state.unknown[node] ? m[0] : state.bits[node]) ? (|quad[3:2]) : !(|quad[1:0]);
+          pair = middle ? quad[3:2] : quad[1:0];
+          for (int l = 0; l < 2; l++) begin
+            bit lower;
+            node = 3 + 2 * int'(upper) + int'(middle);
+            if (!state.unknown[node] && l != 0)
+              continue;
+            lower = (state.unknown[node] ? l[0] : state.bits[node]) ? pair[1] : !pair[0];
+            result[{upper, middle, lower}] = 1;
+          end
         end
-      for (int w = 0; w < 8; w++)
-        if (!avoid[w])
-          result[w] = 1;
+      end
       return result;
+    endfunction
+
+    function string plru_text(plru_t state);
+      string text;
+      text = "";
+      for (int n = 0; n < 7; n++)
+        text = {text, state.unknown[n] ? "x" : (state.bits[n] ? "1" : "0")};
+      return text;
     endfunction
 
     // The bank chose the way when the allocation issued, which lies between
@@ -260,20 +466,18 @@ package slc_ref_pkg;
     // answered in that span may or may not have been seen, so either is allowed.
     // A way reserved for the allocation that owns its victim clean is open to
     // that allocation only, which names it with owner_way.
-    function bit [7:0] allowed_ways(int b, int s, longint accept_cycle, int owner_way = -1);
+    function bit [7:0] allowed_ways(int b, int s, longint accept_cycle, plru_t plru, int owner_way = -1);
       bit [7:0] result;
       result = '0;
       for (int pass = 0; pass < 2; pass++) begin
         bit [7:0] avoid;
         bit [7:0] certain_invalid;
         bit [7:0] uncertain;
-        bit [7:0] valid;
         for (int w = 0; w < 8; w++) begin
           entry_t e;
           e = dir[index(b, s, w)];
           avoid[w] = (e.reserved && w != owner_way) || (e.clean_pending && (e.clean_done < 0 || (pass == 1 && e.clean_done >= accept_cycle)));
           uncertain[w] = e.changed >= accept_cycle;
-          valid[w] = e.valid;
           certain_invalid[w] = !e.valid && !uncertain[w] && !avoid[w];
         end
         for (int w = 0; w < 8; w++) begin
@@ -283,16 +487,44 @@ package slc_ref_pkg;
           lower_invalid = |(certain_invalid & ((8'd1 << w) - 8'd1));
           if ((certain_invalid[w] || uncertain[w]) && !lower_invalid)
             result[w] = 1;
-          if ((valid[w] || uncertain[w]) && certain_invalid == '0)
-            result[w] = 1;
         end
+        if (certain_invalid == '0)
+          result |= plru_choices(plru, ~avoid);
       end
       return result;
     endfunction
 
     // CLEAN CHANNEL EVENTS
+    // The allocation chose and touched its dirty victim's way on its first
+    // pass, which lies between its acceptance and the command. It is taken
+    // to be the oldest open allocation that misses in the victim's set.
     function void victim_command(clean_t c, ref string msg);
-      victim_t v;
+      victim_t    v;
+      touch_t     t;
+      plru_t      plru;
+      bit [7:0]   allowed;
+      int         b;
+      int         s;
+      int         own;
+      longint     earliest;
+      b = bank_of(c.line);
+      s = set_of(c.line);
+      own = -1;
+      earliest = c.cycle;
+      foreach (open_requests[key])
+        if ((open_requests[key].op == OP_ALLOC_SHARED || open_requests[key].op == OP_ALLOC_UNIQUE) &&
+            bank_of(open_requests[key].addr[39:6]) == b && set_of(open_requests[key].addr[39:6]) == s &&
+            find_way(open_requests[key].addr[39:6]) < 0 && open_requests[key].accept_cycle < earliest) begin
+          own = key;
+          earliest = open_requests[key].accept_cycle;
+        end
+      t = '{way: int'(c.way), port: -1, earliest: earliest, latest: c.cycle, early: 1};
+      plru = plru_state(b, s, t, own);
+      allowed = allowed_ways(b, s, earliest, plru);
+      if (!allowed[c.way])
+        msg = $sformatf("dirty victim %h taken from way %0d, allowed ways %b, PLRU %s (set %0d bank %0d):%s", c.line, c.way,
+                        allowed, plru_text(plru), s, b, dump_set(b, s));
+      plru_touch(b, s, t);
       v.bank = bank_of(c.line);
       v.set = set_of(c.line);
       v.way = int'(c.way);
@@ -302,7 +534,7 @@ package slc_ref_pkg;
       v.cpl_cycle = -1;
       v.removed = 0;
       if (c.op != CLN_CLEAN_INV)
-        msg = $sformatf("victim clean of line %h way %0d has op %0d, expected clean-and-invalidate", c.line, c.way, c.op);
+        msg = $sformatf("%svictim clean of line %h way %0d has op %0d, expected clean-and-invalidate", msg, c.line, c.way, c.op);
       victims.push_back(v);
     endfunction
 
@@ -333,6 +565,7 @@ package slc_ref_pkg;
     // updates the directory. Returns an empty string when the response is right.
     function string check_response(request_t r, response_t got, longint now, bit fill_error);
       response_t exp;
+      int touched;                    // way whose PLRU path this operation touches
       logic [33:0] line;
       int b;
       int s;
@@ -341,6 +574,7 @@ package slc_ref_pkg;
       bit evicted;
       string msg;
 
+      open_requests.delete(r.port * 256 + int'(r.id));
       line = r.addr[39:6];
       b = bank_of(line);
       s = set_of(line);
@@ -356,6 +590,10 @@ package slc_ref_pkg;
       end
       if (r.op == OP_TAG_WRITE) begin
         exp = '{id: r.id, hit: 0, way: 0, state: 0, dirty: 0, tags: 0, err: 0};
+        return compare(r, exp, got);
+      end
+      if (s == bad_set || tset_of(line) == bad_tset) begin
+        exp = '{id: r.id, hit: 0, way: 0, state: 0, dirty: 0, tags: 0, err: 1};
         return compare(r, exp, got);
       end
 
@@ -380,6 +618,7 @@ package slc_ref_pkg;
       end
 
       w = find_way(line);
+      touched = -1;
       case (r.op)
         OP_LOOKUP: begin
           if (w >= 0) begin
@@ -400,19 +639,26 @@ package slc_ref_pkg;
             exp.state = new_state;
             exp.dirty = dir[index(b, s, w)].dirty;
           end else begin
-            bit [7:0] allowed;
-            int gw;
-            int owner_way;
+            bit [7:0]   allowed;
+            int         gw;
+            int         owner_way;
+            bit         first_pass;
+            plru_t      plru;
             gw = int'(got.way);
             owner_way = owns_victim(b, s, gw) ? gw : -1;
-            allowed = allowed_ways(b, s, r.accept_cycle, owner_way);
+            // After a dirty victim the way was chosen, and checked, at the command.
+            first_pass = has_victim(b, s, gw);
+            plru = first_pass ? plru_unknown() : plru_state(b, s, '{way: gw, port: r.port, earliest: r.accept_cycle, latest: now, early: 0});
+            allowed = allowed_ways(b, s, r.accept_cycle, plru, owner_way);
             exp.way = got.way;
             exp.state = new_state;
             if (!allowed[gw] && !got.hit) begin
-              msg = $sformatf("allocation of line %h took way %0d, allowed ways %b (set %0d bank %0d):%s", line, gw, allowed, s, b,
-                              dump_set(b, s));
+              msg = $sformatf("allocation of line %h took way %0d, allowed ways %b, PLRU %s (set %0d bank %0d):%s", line, gw, allowed,
+                              plru_text(plru), s, b, dump_set(b, s));
               return {compare(r, exp, got), msg};
             end
+            if (!first_pass)
+              touched = gw;
             msg = settle_victim(b, s, gw, now);
             if (!dir[index(b, s, gw)].valid)
               dir[index(b, s, gw)].changed = now;
@@ -462,7 +708,18 @@ package slc_ref_pkg;
 
         default: ;
       endcase
+      if (exp.hit)
+        touched = w;
+      if (touched >= 0)
+        plru_touch(b, s, '{way: touched, port: r.port, earliest: r.accept_cycle, latest: now, early: 0});
       return compare(r, exp, got);
+    endfunction
+
+    function bit has_victim(int b, int s, int w);
+      foreach (victims[i])
+        if (victims[i].bank == b && victims[i].set == s && victims[i].way == w)
+          return 1;
+      return 0;
     endfunction
 
     // A lookup of a victim answered after its completion marks the way

@@ -65,7 +65,9 @@ module axi_memory
   int           b_delay_min;
   int           b_delay_max;
   bit           r_hold;
+  bit           r_hold_line [logic [39:0]];   // read data of these tag lines held back
   bit           b_hold;
+  bit           b_hold_line [logic [39:0]];   // write responses of these tag lines held back
   bit           aw_hold;
   bit           r_error_once [logic [39:0]];
   bit           b_error_once [logic [39:0]];
@@ -82,8 +84,10 @@ module axi_memory
   int           write_count [logic [39:0]];    // AW accepted, B not yet taken
   int           read_count [logic [39:0]];     // AR accepted, last R not yet taken
   longint       cycle;
+  bit           trace;
   int           bank_reads [4];
-  int           most_reads;        // most fills that one bank had outstanding
+  int           most_reads [4];    // most fills that each bank had outstanding
+  logic [39:0]  aw_log [$];        // every AW address, in order
 
   // CHANNEL STATE
   burst_t       read_queue [$];
@@ -123,6 +127,7 @@ module axi_memory
     b_delay_min = 10;
     b_delay_max = 30;
     r_hold = 0;
+    trace = $test$plusargs("trace_axi");
     b_hold = 0;
     aw_hold = 0;
     reads = 0;
@@ -130,9 +135,10 @@ module axi_memory
     read_errors = 0;
     write_errors = 0;
     outstanding_writes = 0;
-    foreach (bank_reads[i])
+    foreach (bank_reads[i]) begin
       bank_reads[i] = 0;
-    most_reads = 0;
+      most_reads[i] = 0;
+    end
     cycle = 0;
     r_busy = 0;
     r_beat = 0;
@@ -228,12 +234,14 @@ module axi_memory
           r_error_once.delete(araddr);
         read_queue.push_back(b);
         bank_reads[arid[3:2]]++;
-        if (bank_reads[arid[3:2]] > most_reads)
-          most_reads = bank_reads[arid[3:2]];
+        if (bank_reads[arid[3:2]] > most_reads[arid[3:2]])
+          most_reads[arid[3:2]] = bank_reads[arid[3:2]];
         if (bank_reads[arid[3:2]] > FILL_SLOTS)
           $error("AXI AR at cycle %0d: bank %0d has %0d fills outstanding", cycle, arid[3:2], bank_reads[arid[3:2]]);
         read_count[araddr] = read_count.exists(araddr) ? read_count[araddr] + 1 : 1;
         ar_cycle[araddr] = cycle;
+        if (trace)
+          $display("axi %0d: AR %h id %h", cycle, araddr, arid);
         reads++;
       end
       arready <= ($urandom_range(99) < ar_ready_percent);
@@ -258,7 +266,7 @@ module axi_memory
           for (int j = 0; j < i; j++)
             if (read_queue[j].id == read_queue[i].id)
               older_same_id = 1;
-          if (read_queue[i].due <= cycle && !older_same_id) begin
+          if (read_queue[i].due <= cycle && !older_same_id && !r_hold_line.exists(read_queue[i].addr)) begin
             r_current = read_queue[i];
             read_queue.delete(i);
             r_busy = 1;
@@ -293,6 +301,9 @@ module axi_memory
         b.err = 0;
         aw_queue.push_back(b);
         write_count[awaddr] = write_count.exists(awaddr) ? write_count[awaddr] + 1 : 1;
+        aw_log.push_back(awaddr);
+        if (trace)
+          $display("axi %0d: AW %h, write-back %0d", cycle, awaddr, aw_log.size() - 1);
         outstanding_writes++;
       end
       awready <= !aw_hold && ($urandom_range(99) < aw_ready_percent);
@@ -337,11 +348,13 @@ module axi_memory
           commit(wr);
         write_count[b.addr] = write_count[b.addr] - 1;
         b_cycle[b.addr] = cycle;
+        if (trace)
+          $display("axi %0d: B %h", cycle, b.addr);
         outstanding_writes--;
         if (b.err)
           write_errors++;
       end
-      if (b_queue.size() > 0 && b_queue[0].due <= cycle && !b_hold) begin
+      if (b_queue.size() > 0 && b_queue[0].due <= cycle && !b_hold && !b_hold_line.exists(b_queue[0].addr)) begin
         bvalid <= 1;
         bid <= b_queue[0].id;
         bresp <= b_queue[0].err ? 2'b10 : 2'b00;

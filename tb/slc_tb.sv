@@ -218,6 +218,7 @@ module slc_tb;
   longint       pair_cycles [$];
   bit           pair_errors [$];
   logic [31:0]  hregs [logic [11:0]];
+  longint       answered [logic [33:0]];   // cycle of the last response taken for each line
 
   function automatic void fail(string msg);
     errors++;
@@ -303,10 +304,13 @@ module slc_tb;
         model.tag_write(r.addr[39:6], r.tags, r.gmask);
       expect_map[r.port][r.id] = r;
       expect_valid[r.port][r.id] = 1;
+      model.accept(r);
       if (trace)
         $display("accept %0d: port %0d id %0d op %0d addr %h tags %h mask %b -> expect tags %h",
                  r.accept_cycle, r.port, r.id, r.op, r.addr, r.tags, r.gmask, r.expected_tags);
     end
+
+    model.horizon = oldest_accept();
 
     // responses
     for (int p = 0; p < 2; p++) begin
@@ -336,6 +340,7 @@ module slc_tb;
         else
           u_req1.release_id(got.id);
         responses++;
+        answered[r.addr[39:6]] = at;
         fill_error = 0;
         if (r.op != OP_RESERVED && r.op != OP_TAG_WRITE) begin
           logic [39:0] taddr;
@@ -366,6 +371,17 @@ module slc_tb;
         end
       end
     end
+  endfunction
+
+  // No touch of the replacement state still to come was made before the
+  // oldest request that is outstanding.
+  function automatic longint oldest_accept();
+    longint oldest;
+    oldest = cycle;
+    foreach (model.open_requests[key])
+      if (model.open_requests[key].accept_cycle < oldest)
+        oldest = model.open_requests[key].accept_cycle;
+    return oldest;
   endfunction
 
   // Requests of one port to one line answer in request order. Tag-write

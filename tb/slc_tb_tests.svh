@@ -31,6 +31,60 @@
       fail($sformatf("%s is %0.3f, above the bound %0.3f", name, value, bound));
   endtask
 
+  // Waits for every response, whatever the clean channel does.
+  task automatic wait_responses(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!idle_ports() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!idle_ports())
+      fail($sformatf("requests still open after %0d cycles", limit));
+  endtask
+
+  task automatic wait_commands(int count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (u_cln.commands.size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_cln.commands.size() < count)
+      fail($sformatf("%0d clean commands after %0d cycles, expected %0d", u_cln.commands.size(), limit, count));
+  endtask
+
+  // Eight lines of one set, allocated and, if asked, made dirty. Lines in the
+  // tag line of avoid are skipped.
+  task automatic fill_set(int bank, int set, int first_k, logic [39:0] avoid, bit dirty);
+    int k;
+    k = first_k;
+    for (int n = 0; n < 8; n++) begin
+      while (line_addr(bank, set, k) >> 13 == avoid >> 13)
+        k++;
+      issue(bank % 2, OP_ALLOC_UNIQUE, line_addr(bank, set, k));
+      if (dirty)
+        issue(bank % 2, OP_SET_DIRTY, line_addr(bank, set, k));
+      k++;
+    end
+  endtask
+
+  // TAG-LINE TREE PLRU
+  // Node 0 chooses between ways 0-1 and 2-3, nodes 1 and 2 between the ways of
+  // each pair, and a node of 0 points to the lower side.
+  function automatic int tree4_victim(logic [2:0] tree);
+    return tree[0] ? (tree[2] ? 3 : 2) : (tree[1] ? 1 : 0);
+  endfunction
+
+  function automatic logic [2:0] tree4_touch(logic [2:0] tree, int way);
+    tree[0] = (way < 2);
+    if (way < 2)
+      tree[1] = (way == 0);
+    else
+      tree[2] = (way == 2);
+    return tree;
+  endfunction
+
   // WORKLOAD: THROUGHPUT FIGURES AND SUSTAINED TRAFFIC
   task automatic test_workload();
     int           length;
@@ -197,6 +251,91 @@
 
     randomize_agents(1);
 
+    // TAG-LINE REPLACEMENT
+    // Every bank takes one tag-line set, empty after reset, through a fixed
+    // sequence of tag lines, each of them written. Every miss past the fourth
+    // writes back exactly the tag line that the tree PLRU names.
+    begin
+      int         order [15] = '{0, 1, 2, 3, 1, 4, 0, 2, 5, 3, 1, 6, 4, 0, 5};
+      int         resident [4][4];
+      logic [2:0] tree [4];
+      foreach (resident[b, w])
+        resident[b][w] = -1;
+      foreach (tree[b])
+        tree[b] = '0;
+      foreach (order[i]) begin
+        logic [39:0] expected [$];
+        logic [39:0] seen [$];
+        int          first;
+        first = u_axi.aw_log.size();
+        for (int b = 0; b < 4; b++) begin
+          logic [39:0] t;
+          int          way;
+          t = tline_addr(b, 13, order[i], i);
+          issue(b % 2, OP_TAG_WRITE, t, 16'($urandom), some_mask());
+          issue(b % 2, OP_LOOKUP, t);
+          way = -1;
+          for (int w = 0; w < 4; w++)
+            if (resident[b][w] == order[i])
+              way = w;
+          if (way < 0) begin
+            for (int w = 3; w >= 0; w--)
+              if (resident[b][w] < 0)
+                way = w;
+            if (way < 0) begin
+              way = tree4_victim(tree[b]);
+              expected.push_back(tline_base(tline_addr(b, 13, resident[b][way], 0)));
+            end
+            resident[b][way] = order[i];
+          end
+          tree[b] = tree4_touch(tree[b], way);
+        end
+        quiesce();
+        cycles(40);
+        for (int k = first; k < u_axi.aw_log.size(); k++)
+          seen.push_back(u_axi.aw_log[k]);
+        expected.sort();
+        seen.sort();
+        if (seen != expected)
+          fail($sformatf("tag-line step %0d (tag line %0d): write-backs %p, expected %p", i, order[i], seen, expected));
+      end
+    end
+
+    // WRITE-BACK ENTRIES
+    // In each bank three tag lines of a set are touched before every access
+    // to a fourth way, so that way alternates between two written tag lines.
+    // Each miss reads again the tag line that the bank's miss before wrote
+    // back, whose write response is held until the fill has had time to go
+    // out. The banks take turns, so that one fill at a time waits, and every
+    // entry of the write-back buffer in turn must hold it back.
+    for (int j = 0; j < 4; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        issue(b % 2, OP_TAG_WRITE, tline_addr(b, 22, j, j), 16'($urandom), some_mask());
+        issue(b % 2, OP_LOOKUP, tline_addr(b, 22, j, j));
+      end
+      quiesce();
+    end
+    for (int turn = 0; turn < 68; turn++) begin
+      int          b;
+      logic [39:0] y;
+      b = turn % 4;
+      y = tline_addr(b, 22, 4 - (turn / 4) % 2, turn % 32);
+      for (int j = 3; j < 5; j++)
+        u_axi.b_hold_line[tline_base(tline_addr(b, 22, j, 0))] = 1;
+      issue(b % 2, OP_LOOKUP, tline_addr(b, 22, 2, turn % 32));
+      issue(b % 2, OP_LOOKUP, tline_addr(b, 22, 0, turn % 32));
+      issue(b % 2, OP_LOOKUP, tline_addr(b, 22, 1, turn % 32));
+      cycles(20);
+      issue(b % 2, OP_TAG_WRITE, y, 16'($urandom), some_mask());
+      issue(b % 2, OP_LOOKUP, y);
+      cycles(60);
+      u_axi.b_hold_line.delete(tline_base(y));
+      cycles(30);
+    end
+    u_axi.b_hold_line.delete();
+    quiesce();
+    randomize_agents(1);
+
     // R2: dirty eviction with the clean channel stalled
     for (int k = 0; k < 8; k++)
       issue(0, OP_ALLOC_UNIQUE, line_addr(0, 40, k));
@@ -306,6 +445,27 @@
     u_axi.aw_hold = 0;
     wait (walk_active == 0);
     quiesce(40000);
+
+    // DATA-LINE REPLACEMENT
+    // Every set of every bank takes ten more lines and some hits, and the
+    // model checks each victim against the tree PLRU.
+    // The second pass comes after every other set of the same clock-gate
+    // group has been written.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 256; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (pass == 0)
+            for (int k = 0; k < 8; k++)
+              issue(s % 2, OP_ALLOC_SHARED, line_addr(b, s, 20 + k));
+          for (int t = 0; t < 2; t++)
+            issue(s % 2, $urandom_range(1) ? OP_LOOKUP : OP_SET_SHARED, line_addr(b, s, 20 + $urandom_range(7)));
+          issue(s % 2, pass ? OP_ALLOC_SHARED : OP_ALLOC_UNIQUE, line_addr(b, s, 28 + pass));
+        end
+        while (u_req0.pending.size() > 32 || u_req1.pending.size() > 32)
+          @(posedge clk);
+      end
+      quiesce();
+    end
 
     randomize_agents(0);
     random_traffic(1500, 3, 32, 0);
@@ -493,6 +653,37 @@
       quiesce();
     end
 
+    // Replay order: two lookups wait for one fill in bank 0's replay queue,
+    // the younger in a lower entry than the older. They reissue oldest first,
+    // so they answer in the order in which they were accepted.
+    begin
+      logic [39:0] q [2];
+      logic [39:0] r [2];
+      for (int i = 0; i < 2; i++) begin
+        q[i] = tline_addr(0, 30, 3, 4 + i);
+        r[i] = tline_addr(0, 31, 3, 8 + i);
+      end
+      u_axi.r_hold_line[tline_base(q[0])] = 1;
+      u_axi.r_hold_line[tline_base(r[0])] = 1;
+      issue(0, OP_LOOKUP, q[0]);
+      issue(0, OP_LOOKUP, q[1]);
+      wait_accepted();
+      cycles(30);
+      issue(0, OP_LOOKUP, r[0]);
+      wait_accepted();
+      cycles(30);
+      u_axi.r_hold_line.delete(tline_base(q[0]));
+      while (u_req0.outstanding_count() > 1)
+        @(posedge clk);
+      issue(0, OP_LOOKUP, r[1]);
+      wait_accepted();
+      cycles(30);
+      u_axi.r_hold_line.delete(tline_base(r[0]));
+      quiesce();
+      if (!answered.exists(r[0][39:6]) || !answered.exists(r[1][39:6]) || answered[r[1][39:6]] <= answered[r[0][39:6]])
+        fail("lookups parked on one fill did not answer in the order of acceptance");
+    end
+
     // one line from both ports in the same cycle, either order
     for (int i = 0; i < 24; i++) begin
       logic [2:0] op0;
@@ -555,6 +746,36 @@
     logic [31:0] d;
 
     randomize_agents(1);
+
+    // R3: two walker cleans pending in one set, in the first two entries of
+    // the bank's clean table. Their ways stay out of reach of allocations
+    // until the completions, which are held.
+    for (int k = 0; k < 8; k++) begin
+      issue(1, OP_ALLOC_SHARED, line_addr(3, 71, k));
+      quiesce();
+    end
+    issue(1, OP_SET_DIRTY, line_addr(3, 71, 0));
+    issue(1, OP_SET_DIRTY, line_addr(3, 71, 1));
+    quiesce();
+    u_cln.cpl_hold = 1;
+    begin
+      int first;
+      first = u_cln.commands.size();
+      fork
+        begin
+          int l;
+          walk(WALK_CLEAN_INV, REGION, REGION + 40'h2_0000, 20000, l);
+        end
+      join_none
+      wait_commands(first + 2);
+      issue(1, OP_ALLOC_SHARED, line_addr(3, 71, 8));
+      issue(1, OP_ALLOC_SHARED, line_addr(3, 71, 9));
+      wait_responses();
+      cycles(20);
+      u_cln.cpl_hold = 0;
+      wait (walk_active == 0);
+      quiesce();
+    end
 
     // range invalidate covering a tag line in part
     for (int f = 0; f < 32; f++)
@@ -704,6 +925,52 @@
     int length;
 
     randomize_agents(1);
+
+    // R9: two ALLOC_UNIQUE wait for one tag-line fill, each over a set of
+    // dirty lines, while bank 0 has room for one more clean command. Bank 2's
+    // commands fill the clean queue's send register and skid entry first, so
+    // bank 0's commands stay in its own FIFO. The first allocation takes the
+    // room, and the second must wait in the replay queue until the east side
+    // takes commands again.
+    begin
+      logic [39:0] x [2];
+      logic [39:0] n [3];
+      logic [39:0] m [2];
+      x[0] = tline_addr(0, 20, 2, 5);
+      x[1] = tline_addr(0, 20, 2, 9);
+      for (int i = 0; i < 2; i++)
+        fill_set(0, set_of(x[i][39:6]), 20, x[i], 1);
+      for (int i = 0; i < 3; i++) begin
+        n[i] = line_addr(0, 200 + 2 * i, 30);
+        fill_set(0, 200 + 2 * i, 20, x[0], 1);
+      end
+      for (int i = 0; i < 2; i++) begin
+        m[i] = line_addr(2, 210 + 2 * i, 30);
+        fill_set(2, 210 + 2 * i, 20, x[0], 1);
+      end
+      quiesce();
+      for (int i = 0; i < 3; i++)
+        issue(0, OP_LOOKUP, n[i]);
+      for (int i = 0; i < 2; i++)
+        issue(0, OP_LOOKUP, m[i]);
+      quiesce();
+      u_cln.cmd_hold = 1;
+      for (int i = 0; i < 2; i++)
+        issue(0, OP_ALLOC_SHARED, m[i]);
+      cycles(60);
+      u_axi.r_hold = 1;
+      for (int i = 0; i < 2; i++)
+        issue(0, OP_ALLOC_UNIQUE, x[i]);
+      cycles(60);
+      for (int i = 0; i < 3; i++)
+        issue(0, OP_ALLOC_SHARED, n[i]);
+      cycles(60);
+      u_axi.r_hold = 0;
+      cycles(200);
+      u_cln.cmd_hold = 0;
+      quiesce();
+    end
+
     u_axi.r_delay_min = 400;
     u_axi.r_delay_max = 420;
     for (int j = 0; j < 24; j++) begin
@@ -716,10 +983,21 @@
     for (int j = 0; j < 40; j++)
       issue(1, OP_LOOKUP, tline_addr(1 + j % 3, j % 8, 6, j % 32));
     quiesce(40000);
+
+    // every bank again, so that each slot must come back free after its first use
+    foreach (u_axi.most_reads[b])
+      u_axi.most_reads[b] = 0;
+    u_axi.r_delay_min = 200;
+    u_axi.r_delay_max = 220;
+    for (int ts = 0; ts < 8; ts++)
+      for (int b = 0; b < 4; b++)
+        issue(b % 2, OP_LOOKUP, tline_addr(b, ts, 3, 1));
+    quiesce(40000);
     u_axi.r_delay_min = 20;
     u_axi.r_delay_max = 40;
-    if (u_axi.most_reads != FILL_SLOTS)
-      fail($sformatf("fill slots never exhausted: at most %0d fills outstanding in a bank", u_axi.most_reads));
+    foreach (u_axi.most_reads[b])
+      if (u_axi.most_reads[b] != FILL_SLOTS)
+        fail($sformatf("fill slots of bank %0d never exhausted: at most %0d fills outstanding", b, u_axi.most_reads[b]));
 
     // read data held back altogether
     u_axi.r_hold = 1;
@@ -854,6 +1132,44 @@
     poll_no_walk(50);
     wait (background == 0);
     quiesce();
+
+    // PARITY ERRORS
+    // One stored bit flips in data-line set 77 and in tag-line set 9 of every
+    // bank. Every request that reads either fails with no effect and counts
+    // once, a tag write into the bad tag-line set is lost, and the directory
+    // clear after the next rst_n repairs both.
+    randomize_agents(1);
+    reg_write(R_ERR_STATUS, 32'hffff_ffff);
+    sram_fault_pkg::flip_256x128_addr = 8'd77;
+    sram_fault_pkg::flip_256x128_bit = 5;
+    sram_fault_pkg::flips_256x128++;
+    sram_fault_pkg::flip_32x46_addr = 5'd9;
+    sram_fault_pkg::flip_32x46_bit = 30;
+    sram_fault_pkg::flips_32x46++;
+    model.bad_set = 77;
+    model.bad_tset = 9;
+    cycles(40);
+    for (int b = 0; b < 4; b++) begin
+      issue(b % 2, OP_LOOKUP, line_addr(b, 77, 3));
+      issue(b % 2, OP_ALLOC_UNIQUE, line_addr(b, 77, 4));
+      issue(b % 2, OP_TAG_WRITE, tline_addr(b, 9, 2, 7), 16'($urandom), 4'b1111);
+      issue(b % 2, OP_LOOKUP, tline_addr(b, 9, 2, 7));
+      issue(b % 2, OP_INVALIDATE, tline_addr(b, 9, 3, 8));
+    end
+    quiesce();
+    cycles(60);
+    reg_read(R_ERR_STATUS, d);
+    if (d[23:16] != 8'd20)
+      fail($sformatf("ERR_STATUS parity errors %0d, expected 20", d[23:16]));
+    core_reset(10);
+    wait_core_ready();
+    for (int b = 0; b < 4; b++) begin
+      issue(b % 2, OP_ALLOC_UNIQUE, line_addr(b, 77, 4));
+      issue(b % 2, OP_LOOKUP, tline_addr(b, 9, 2, 7));
+    end
+    quiesce();
+    cycles(60);
+    reg_expect(R_ERR_STATUS, 32'd0);
     final_check();
   endtask
 

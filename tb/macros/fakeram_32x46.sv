@@ -9,6 +9,7 @@ module fakeram_32x46 (
 );
 
   logic [45:0] mem [0:31];
+  int          flips = 0;
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -17,6 +18,10 @@ module fakeram_32x46 (
         mem[addr_in] <= wd_in;
     end else begin
       rd_out <= 'x;
+    end
+    if (flips != sram_fault_pkg::flips_32x46) begin
+      flips <= sram_fault_pkg::flips_32x46;
+      mem[sram_fault_pkg::flip_32x46_addr][sram_fault_pkg::flip_32x46_bit] <= ~mem[sram_fault_pkg::flip_32x46_addr][sram_fault_pkg::flip_32x46_bit];
     end
   end
 
