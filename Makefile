@@ -13,7 +13,7 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_SCRIPTS := flow/scripts/setup.tcl
 
 .PHONY: all test function early ci-place ci-top-synth floorplan-check model bank top place views \
-        scan-sim reset-check clean-build bank-final final bumps signoff
+        scan-sim reset-check clean-build bank-final final bumps signoff flat-timing clock-report vt-share
 
 all: place
 
@@ -29,8 +29,8 @@ test: function ci-place early floorplan-check
 	@echo "test: 7 passed, 0 failed"
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/$(TOP)_function
-	signoff run signoff/$(BANK).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/$(BANK)_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$(TOP)_function
+	signoff run signoff/$(BANK).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$(BANK)_function
 
 ci-place:
 	flow/ci_place.sh
@@ -177,6 +177,20 @@ scan-sim: place
 
 reset-check:
 	scripts/reset_xcheck.sh
+
+# Flat timing of the routed levels in sta (both modes, SS and FF) with the partition budget table.
+flat-timing: final
+	scripts/flat_timing.sh
+
+# Clock arrival and skew of each routed level, the top's with each bank placement from flat timing.
+clock-report: flat-timing
+	ODB=build/$(BANK)/6_final.odb SPEF=build/$(BANK)/6_eco.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+	ODB=build/$(TOP)/6_final.odb SPEF=build/$(TOP)/6_eco.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+
+# SLVT share of cells and utilization of each routed level.
+vt-share: final
+	ODB=build/$(BANK)/6_final.odb openroad -no_splash -exit scripts/vt_share.tcl
+	ODB=build/$(TOP)/6_final.odb openroad -no_splash -exit scripts/vt_share.tcl
 
 clean-build:
 	rm -rf build/$(BANK) build/$(TOP) build/ci

@@ -3,7 +3,8 @@ Runs
 
 Each run below was made from the commit named, with the flow's settings of that commit. Slack is at SS with 5% OCV,
 the specification's uncertainty and placement parasitics; hold before a clock tree is with ideal clocks and is not a
-sign-off figure. Area is standard-cell area without macros. No run has reached detailed routing, so there is no DRC count.
+sign-off figure. Area is standard-cell area without macros. Runs that reached GDS give the sign-off run's slack (setup at SS,
+hold at FF, extracted), its cell area and its DRC deck's result.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +86,14 @@ sign-off figure. Area is standard-cell area without macros. No run has reached d
      - 10,647 (router, iteration 0)
      - not read
      - "Bank: clock tree and first detailed route"
+   * - P6
+     - 75afa6d
+     - ``tag_bank``
+     - GDS, whole sign-off
+     - -2.1 (sign-off, func, SS)
+     - -5.4
+     - +1.6 (sign-off)
+     - 0.0989 / 0
+     - 0 (router); deck clean on 42 of 210 windows
+     - 4,343 (sign-off)
+     - "Bank: first full pass"

@@ -1,4 +1,4 @@
-include = "signoff/slc_tag_engine.limits.toml"
+include = ["signoff/slc_tag_engine.limits.toml", "signoff/slc_tag_engine.bumps.toml"]
 design = "designs/slc_tag_engine.json"
 patience = 6
 
