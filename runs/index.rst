@@ -97,3 +97,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean on 42 of 210 windows
      - 4,343 (sign-off)
      - "Bank: first full pass"
+   * - P7
+     - 75afa6d
+     - ``slc_tag_engine``
+     - detailed route, not finished
+     - -204.6 (global route)
+     - -95,809
+     - +4.7 (FF)
+     - 0.0988 / 0
+     - not routed
+     - 6,062.5 (placement)
+     - "Top: first full pass"

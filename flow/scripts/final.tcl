@@ -1,6 +1,11 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_db [file join $build_dir 6_eco.odb]
+# A pass that skips the ECO stage names the routed database instead.
+set source_stage 6_eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source_stage $::env(FINAL_SOURCE)
+}
+read_db [file join $build_dir $source_stage.odb]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
