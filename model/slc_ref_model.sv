@@ -465,8 +465,11 @@ package slc_ref_pkg;
     // its acceptance and its response. A completion or a change of validity
     // answered in that span may or may not have been seen, so either is allowed.
     // A way reserved for the allocation that owns its victim clean is open to
-    // that allocation only, which names it with owner_way.
-    function bit [7:0] allowed_ways(int b, int s, longint accept_cycle, plru_t plru, int owner_way = -1);
+    // that allocation only, which names it with owner_way. Up to taken of the
+    // lowest invalid ways may already belong to allocations whose responses
+    // are still on the way, and the ways in freed may have been invalidated.
+    function bit [7:0] allowed_ways(int b, int s, longint accept_cycle, plru_t plru, int owner_way = -1,
+                                    int taken = 0, bit [7:0] freed = '0);
       bit [7:0] result;
       result = '0;
       for (int pass = 0; pass < 2; pass++) begin
@@ -477,19 +480,60 @@ package slc_ref_pkg;
           entry_t e;
           e = dir[index(b, s, w)];
           avoid[w] = (e.reserved && w != owner_way) || (e.clean_pending && (e.clean_done < 0 || (pass == 1 && e.clean_done >= accept_cycle)));
-          uncertain[w] = e.changed >= accept_cycle;
+          uncertain[w] = e.changed >= accept_cycle || freed[w];
           certain_invalid[w] = !e.valid && !uncertain[w] && !avoid[w];
         end
         for (int w = 0; w < 8; w++) begin
-          bit lower_invalid;
+          int lower_invalid;
           if (avoid[w])
             continue;
-          lower_invalid = |(certain_invalid & ((8'd1 << w) - 8'd1));
-          if ((certain_invalid[w] || uncertain[w]) && !lower_invalid)
+          lower_invalid = $countones(certain_invalid & ((8'd1 << w) - 8'd1));
+          if ((certain_invalid[w] || uncertain[w]) && lower_invalid <= taken)
             result[w] = 1;
         end
-        if (certain_invalid == '0)
+        if ($countones(certain_invalid) <= taken)
           result |= plru_choices(plru, ~avoid);
+      end
+      return result;
+    endfunction
+
+    // OPEN REQUESTS AHEAD OF AN ALLOCATION
+    // Their responses can wait in a response FIFO while later decisions of the
+    // bank are seen. Every open allocation that misses may have taken an
+    // invalid way, unless it has a victim clean outstanding (known when both
+    // ports are counted), and every open INVALIDATE that hits may have freed
+    // its way. Open requests of skip_port and the one keyed own are left out.
+    function automatic int open_taken(int b, int s, int skip_port, int own);
+      int count;
+      count = 0;
+      foreach (open_requests[key]) begin
+        request_t q;
+        q = open_requests[key];
+        if (key == own || q.port == skip_port || bank_of(q.addr[39:6]) != b || set_of(q.addr[39:6]) != s)
+          continue;
+        if ((q.op == OP_ALLOC_SHARED || q.op == OP_ALLOC_UNIQUE) && find_way(q.addr[39:6]) < 0)
+          count++;
+      end
+      if (skip_port < 0)
+        foreach (victims[i])
+          if (victims[i].bank == b && victims[i].set == s)
+            count--;
+      return (count > 0) ? count : 0;
+    endfunction
+
+    function automatic bit [7:0] open_freed(int b, int s, int skip_port, int own);
+      bit [7:0] result;
+      result = '0;
+      foreach (open_requests[key]) begin
+        request_t q;
+        int       w;
+        q = open_requests[key];
+        if (key == own || q.port == skip_port || bank_of(q.addr[39:6]) != b || set_of(q.addr[39:6]) != s ||
+            q.op != OP_INVALIDATE)
+          continue;
+        w = find_way(q.addr[39:6]);
+        if (w >= 0)
+          result[w] = 1;
       end
       return result;
     endfunction
@@ -520,7 +564,7 @@ package slc_ref_pkg;
         end
       t = '{way: int'(c.way), port: -1, earliest: earliest, latest: c.cycle, early: 1};
       plru = plru_state(b, s, t, own);
-      allowed = allowed_ways(b, s, earliest, plru);
+      allowed = allowed_ways(b, s, earliest, plru, -1, open_taken(b, s, -1, own), open_freed(b, s, -1, own));
       if (!allowed[c.way])
         msg = $sformatf("dirty victim %h taken from way %0d, allowed ways %b, PLRU %s (set %0d bank %0d):%s", c.line, c.way,
                         allowed, plru_text(plru), s, b, dump_set(b, s));
@@ -649,7 +693,8 @@ package slc_ref_pkg;
             // After a dirty victim the way was chosen, and checked, at the command.
             first_pass = has_victim(b, s, gw);
             plru = first_pass ? plru_unknown() : plru_state(b, s, '{way: gw, port: r.port, earliest: r.accept_cycle, latest: now, early: 0});
-            allowed = allowed_ways(b, s, r.accept_cycle, plru, owner_way);
+            allowed = allowed_ways(b, s, r.accept_cycle, plru, owner_way, open_taken(b, s, r.port, -1),
+                                   open_freed(b, s, r.port, -1));
             exp.way = got.way;
             exp.state = new_state;
             if (!allowed[gw] && !got.hit) begin
