@@ -73,10 +73,14 @@ SLVT and 55.6% utilization.
 Sign-off
 --------
 
-``signoff run signoff/tag_bank.toml`` with every check but the function group (the bench was being changed at the
-time), 4 threads, in ``build/signoff_bank1``. Routing, DRC (42 of the die's 210 windows), the LVS pin trace, placement,
+A first ``signoff run signoff/tag_bank.toml`` left out the function group, since the bench was being changed at the
+time (4 threads). The whole run followed with the bench of commit 55838a3 (6 threads, ``--record``, figures in
+``runs/signoff.csv``): 22 checks passed, among them bench, coverage and mutants (28 of 30). Routing, DRC (42 of the die's 210 windows), the LVS pin trace, placement,
 macros, grid, antenna, parasitics, corners, clocks, constraints, exceptions and the SDC check passed. Power on the
-workload is 54.5 mW. What failed::
+workload is 54.5 mW. Gatesim failed on the final netlist in one run (``stress``, seed 2, from every start). The
+reference model was at fault: it checked the victim of an allocation against a directory that missed an earlier
+allocation, whose response still waited in port 1's response FIFO while the bank took the last invalid way for it.
+With the model mended (commit 05ecf81), gatesim passes on both netlists from every start. What stays open::
 
     fail drop/VDD: 1.812 % (at most 0.5), 12.7 mV at u_tdir.g_way[2].u_sram.u_macro (106.45, 85.68)
     fail outputs: 1 of 269 outputs differ from the RTL: cln_op[0]
@@ -95,6 +99,9 @@ workload is 54.5 mW. What failed::
   needs ``-nofsm`` in ``SYNTH_ARGS``, and the clean queue needs a reset or a constant bit 0. Both change the netlist.
 - Setup misses by 2.1 ps at 4 endpoints, ``scan_en``'s tree leaves one net with a 356 ps slew at 32 PLRU enables,
   and ``scan_in[7]`` reaches its chain's first flop without a buffer, since the chains are stitched after the port
-  buffers. These are what ``flow/scripts/eco.tcl`` repairs (15 nets, three hold buffers, one port buffer). Its first
-  try lost the router's patches, because it extracted parasitics before writing the database, and its second run
-  did not finish in this session, so the bank was laid out without it.
+  buffers. These are what ``flow/scripts/eco.tcl`` repairs (one buffer on the slow net, a resize and a clone for setup,
+  three hold buffers and one port buffer, 15 nets to reroute). Its first try extracted parasitics before the
+  reroute, which drops the router's patches from the database, and the router then counted 379,415 markers.
+  Reading the routed stage's parasitics instead, the router's first iteration ended with 333 markers around the
+  rerouted nets and took 20 minutes at 4 threads; the runs were stopped for the top's, so the bank was laid out
+  without the ECO.

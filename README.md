@@ -10,9 +10,9 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 
 The picture is the bank of run P6, drawn from its GDS by `scripts/gds_picture.py`.
 
-**The design is not signed off.** The bank went through its first full pass to GDS and its whole `signoff run`, which
-ends in FAIL on one check (gatesim) and leaves four open. The top reached detailed routing. What is open is listed here
-and in `signoff/pending`.
+**The design is not signed off.** The bank went through its first full pass to GDS and its whole `signoff run`. That
+run failed gatesim on a fault of the reference model, since mended, and leaves four checks open. The top reached
+detailed routing. What is open is listed here and in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,7 +56,10 @@ Done and landed:
 - Constraints by mode at both levels and the partition constraint set; the flow to GDS at both levels: synthesis,
   floorplan with scan swap, power grid, placement with chain stitching, clock tree, global and detailed route, an ECO
   stage, fill and GDS, and the bank's views one corner a session.
-- The bank's first full pass (run P6) and its whole sign-off run.
+- The bank's first full pass (run P6) and its whole sign-off run. Its gatesim failure on the final netlist (`stress`
+  seed 2) came from the reference model, which checked a victim against a directory that missed an earlier
+  allocation whose response still waited in a response FIFO. With the model mended, gatesim passes on both netlists
+  from every start (`signoff run --only lock,design,bench,gatesim` with the model of commit 05ecf81).
 - Own checks: the floorplan and scan-target check, the scan shift simulation through every chain, the four-state reset
   check, flat timing across the levels with the partition budget table, the clock report, and the SLVT and utilization
   check, each seen to fail on a bad input.
@@ -72,9 +75,8 @@ Open:
   for (`u_bank1` at 348 ps against 246 ps), and the path has about 615 ps of top logic ending at clock gates that are
   clocked about 110 ps ahead of the registers. It needs a registered copy of the banks' ready signals at the top and a
   clock trunk of its own for the bank pins.
-- Bank (run P6): the whole sign-off run fails gatesim on the final netlist (one run, `stress` seed 2, from every start,
-  while the synthesized netlist and the RTL pass), and leaves open the IR drop at the tag-directory SRAMs (1.81% against
-  0.5%), the RTL comparison (Yosys re-encodes two state machines, and `cln_op[0]` comes from a clean-queue entry
+- Bank (run P6): the whole sign-off run leaves open the IR drop at the tag-directory SRAMs (1.81% against 0.5%), the
+  RTL comparison (Yosys re-encodes two state machines, and `cln_op[0]` comes from a clean-queue entry
   without reset), setup by 2.1 ps at 4 endpoints, one net of `scan_en`'s tree over the slew limit and `scan_in[7]`
   without a port buffer. The ECO stage (`flow/scripts/eco.tcl`) repairs the last three but was not applied to this
   layout.
