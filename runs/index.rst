@@ -100,11 +100,11 @@ hold at FF, extracted), its cell area and its DRC deck's result.
    * - P7
      - 75afa6d
      - ``slc_tag_engine``
-     - detailed route, not finished
+     - detailed route, stopped in its second iteration
      - -204.6 (global route)
      - -95,809
      - +4.7 (FF)
      - 0.0988 / 0
-     - not routed
+     - 17,728 (router, iteration 0)
      - 6,062.5 (placement)
      - "Top: first full pass"

@@ -60,6 +60,12 @@ Three faults of the flow showed first at the top and were fixed on the way:
 - The tree stage moved every clock gate onto the nearest leaf of ``clk``'s tree, ``hclk`` gates too. It now rebuilds
   only the tree of ``clk``.
 
+Detailed routing started from the globally routed database (``5_1_grt.odb``). Its first iteration took 43 minutes
+at 8 threads and ended with 17,728 markers; the second stood at 13,261 markers at 30% when the run was stopped, so
+the top has no routed database, no GDS and no sign-off run yet. The router's start is far worse than the bank's (8,291
+markers on 30,260 cells) although only 14% of the routing capacity is in use. The markers were not read before the
+stop, so the cause is not known.
+
 The hold repair after global route took about an hour: 1,258 endpoints, most of them scan inputs, missed by up to
 55.6 ps once global-route parasitics replaced the tree stage's estimates.
 

@@ -67,7 +67,8 @@ Done and landed:
 Open:
 
 - The top's first full pass (run P7) reached detailed routing: placement, clock tree and global route are done, with no
-  overflow, but detailed routing had not ended when this was written. So the top has no GDS and no whole sign-off run,
+  overflow, but detailed routing started from 17,728 markers and was stopped in its second iteration (13,261 markers
+  at 30%). So the top has no GDS and no whole sign-off run,
   and flat timing, the partition budget table, the top's clock report and its IR analysis with the bumps have not run.
   Their rows stand in `signoff/pending`.
 - Top setup misses by 204.6 ps after global route (run P7), on paths from a bank's `req_ready` through the router to the
