@@ -62,7 +62,8 @@ Done and landed:
   from every start (`signoff run --only lock,design,bench,gatesim` with the model of commit 05ecf81).
 - Own checks: the floorplan and scan-target check, the scan shift simulation through every chain, the four-state reset
   check, flat timing across the levels with the partition budget table, the clock report, and the SLVT and utilization
-  check, each seen to fail on a bad input.
+  check, each seen to fail on a bad input. Flat timing and the budget table have run only on trial inputs (placed
+  databases with estimated parasitics), since the top is not routed yet.
 
 Open:
 
