@@ -104,8 +104,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, places the bank through global and
 detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes the top against them, runs
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
-the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 4c5d52f took
-28 minutes on 8 threads while other runs shared the machine.
+the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 359589c took
+27 minutes on 8 threads.
 
 Other targets:
 
