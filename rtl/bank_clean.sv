@@ -201,11 +201,20 @@ module bank_clean
     end
   end
 
+  // The command has a reset: only the codes 01 and 11 are queued, so synthesis would
+  // otherwise tie its bit 0 to 1 against an unknown first value in the RTL.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cln_op <= '0;
+    end else if (fifo_pop) begin
+      cln_op <= fifo_op[fifo_head];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       cln_line <= {pend_tag[head_tag], pend_set[head_tag] ^ pend_tag[head_tag][7:0]};
       cln_way  <= pend_way[head_tag];
-      cln_op   <= fifo_op[fifo_head];
       cln_tag  <= head_tag;
     end
   end

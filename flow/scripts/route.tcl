@@ -1,7 +1,19 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $project_root flow $level route_settings.tcl]
 
-read_db [file join $build_dir 5_cts.odb]
+# RESTART
+# ROUTE_FROM=5_1_grt starts from the globally routed and repaired database (its guides
+# are stored in it) and runs only detailed routing and the reports. ROUTE_END_ITER bounds
+# the detailed router's iterations (default: its own limit).
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : ""}]
+if {$route_from ni {"" 5_1_grt}} {
+  error "route: ROUTE_FROM must be empty or 5_1_grt, not $route_from"
+}
+if {$route_from eq "5_1_grt"} {
+  read_db [file join $build_dir 5_1_grt.odb]
+} else {
+  read_db [file join $build_dir 5_cts.odb]
+}
 
 # CORNERS
 # read_corner_liberty loads into every defined corner, so read_liberty is bound to
@@ -57,6 +69,7 @@ proc count_cells {} {
 }
 
 # GLOBAL ROUTE
+if {$route_from eq ""} {
 file delete [file join $report_dir grt_summary.rpt] [file join $report_dir route_summary.rpt]
 utl::teeStringBegin
 global_route -congestion_iterations 30 -allow_congestion -verbose \
@@ -91,12 +104,18 @@ puts "grt: cells [count_cells]"
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir grt_setup.rpt]
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir grt_hold.rpt]
 write_db [file join $build_dir 5_1_grt.odb]
+}
 
 # DETAILED ROUTE
+file delete [file join $report_dir route_summary.rpt]
+set end_iter_args {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter_args [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
 utl::teeStringBegin
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
   -output_maze [file join $report_dir route_maze.log] \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$end_iter_args
 set router_log [utl::teeStringEnd]
 set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $router_log] end]
 puts "route: router DRC count $violations"

@@ -10,7 +10,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMS
-# Their supply pins are M4 bars across the macro, reached from the M5 straps above.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $row_macro $way_macro] \
+# Their supply pins are M4 bars across the macro, reached from M5 straps above. The
+# core's straps at 5.4 um met a tag-directory SRAM (6.08 um wide) with one pair, whose
+# few V4 cuts read 1.8% of drop (run P6): over each SRAM, its own M5 pairs stand at
+# 0.768 um and join the M6 straps.
+define_pdn_grid -name sram_way -voltage_domains CORE -macro -cells [list $way_macro] \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_stripe -grid sram_way -layer M5 -width 0.12 -spacing 0.072 -pitch 0.768 -offset 0.3
+add_pdn_connect -grid sram_way -layers {M4 M5}
+add_pdn_connect -grid sram_way -layers {M5 M6}
+
+define_pdn_grid -name sram_row -voltage_domains CORE -macro -cells [list $row_macro] \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid sram_row -layers {M4 M5}
