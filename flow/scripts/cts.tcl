@@ -42,6 +42,13 @@ foreach pin $sram_pins {
   disconnect_pin clk $pin
 }
 
+# LEVEL HOOKS
+# A level's route settings may define pre_clock_tree and post_clock_tree, run before the
+# tree builder and after the branches are balanced.
+if {[llength [info procs pre_clock_tree]]} {
+  pre_clock_tree
+}
+
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
@@ -232,6 +239,9 @@ foreach {pin sram_pin} $sram_buffers lead $sram_leads {
   set branch [expr {[clock_arrival $sram_pin] - [clock_arrival $pin]}]
   set net [move_up $pin [expr {$mean - $lead - $branch}]]
   puts [format "cts: %s branch %.1f ps, on %s" [get_full_name $sram_pin] $branch $net]
+}
+if {[llength [info procs post_clock_tree]]} {
+  post_clock_tree
 }
 
 detailed_placement
