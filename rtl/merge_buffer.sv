@@ -213,8 +213,11 @@ module merge_buffer
   end
 
   // ENTRIES
+  // An entry's clock opens for any accepted write that hits it or may allocate it. The
+  // drain grant, which comes late from the banks' ready, only selects between load and hold.
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic                entry_clk;
+    logic                candidate;
     logic                write;
     logic                from_port1;
     logic                fresh;
@@ -226,10 +229,12 @@ module merge_buffer
     assign fresh      = allocate[0][e] | allocate[1][e];
     assign new_gmask  = from_port1 ? port_gmask[1] : port_gmask[0];
     assign new_tags   = from_port1 ? port_tags[1] : port_tags[0];
+    assign candidate  = (port_accept[0] & (hit[0][e] | free_first[e] | free_second[e])) |
+                        (port_accept[1] & (hit[1][e] | free_first[e] | free_second[e]));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write),
+      .enable      (candidate),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -240,10 +245,12 @@ module merge_buffer
 
     // Granules named by the new mask take the new tags, the rest keep theirs.
     always_ff @(posedge entry_clk) begin
-      stored_line  <= from_port1 ? port_line[1] : port_line[0];
-      stored_gmask <= new_gmask | (fresh ? '0 : stored_gmask);
-      for (int g = 0; g < GMASK_W; g++)
-        stored_tags[4*g +: 4] <= new_gmask[g] ? new_tags[4*g +: 4] : stored_tags[4*g +: 4];
+      if (write) begin
+        stored_line  <= from_port1 ? port_line[1] : port_line[0];
+        stored_gmask <= new_gmask | (fresh ? '0 : stored_gmask);
+        for (int g = 0; g < GMASK_W; g++)
+          stored_tags[4*g +: 4] <= new_gmask[g] ? new_tags[4*g +: 4] : stored_tags[4*g +: 4];
+      end
     end
 
     assign line[e]  = stored_line;

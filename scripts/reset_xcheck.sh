@@ -44,14 +44,27 @@ done
 # turns each if into a mux, whose X select gives X, so the check is no more
 # lenient than the RTL. The macros and the clock gate stay black boxes here and
 # take their own models in the simulation.
+# The SRAM models share a package of fault variables with the bench, which read_slang
+# does not elaborate, so the elaboration reads stubs with their ports.
 cat > "$work/black_boxes.sv" <<'EOF'
 (* blackbox *)
 module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
 endmodule
+(* blackbox *)
+module fakeram_256x128 (input logic clk, input logic ce_in, input logic we_in, input logic [7:0] addr_in,
+                        input logic [127:0] wd_in, output logic [127:0] rd_out);
+endmodule
+(* blackbox *)
+module fakeram_32x46 (input logic clk, input logic ce_in, input logic we_in, input logic [4:0] addr_in,
+                      input logic [45:0] wd_in, output logic [45:0] rd_out);
+endmodule
+(* blackbox *)
+module fakeram7_64x256 (input logic clk, input logic ce_in, input logic we_in, input logic [5:0] addr_in,
+                        input logic [255:0] wd_in, output logic [255:0] rd_out);
+endmodule
 EOF
 cat > "$work/elaborate.ys" <<EOF
-read_slang --top slc_tag_engine ${rtl[*]} $root/tb/macros/fakeram_256x128.sv $root/tb/macros/fakeram_32x46.sv $root/tb/macros/fakeram7_64x256.sv $work/black_boxes.sv
-blackbox fakeram_256x128 fakeram_32x46 fakeram7_64x256
+read_slang --top slc_tag_engine ${rtl[*]} $work/black_boxes.sv
 hierarchy -check -top slc_tag_engine
 proc
 memory -nomap
