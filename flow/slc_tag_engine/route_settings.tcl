@@ -23,6 +23,7 @@ if {![file exists $bank_latency_file]} {
 }
 set bank_latency [string trim [read [open $bank_latency_file]]]
 set macro_clock_leads [list fakeram* 60 tag_bank $bank_latency]
+source [file join $project_root flow $level clock_tree.tcl]
 
 # TIMING REPAIR
 set setup_margin 10
