@@ -19,9 +19,14 @@ set view_dir [file join $build_dir views]
 file mkdir $view_dir
 set role [dict get {SS slow TT typical FF fast} $corner]
 set ::env(BANK_ABSTRACT) 1
+# A final database made from the routed stage (FINAL_SOURCE) has that stage's parasitics.
+set spef_stage 6_eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set spef_stage $::env(FINAL_SOURCE)
+}
 if {$source_stage eq "6_final"} {
   set ::clock_tree_built 1
-  read_spef [file join $build_dir 6_eco.spef]
+  read_spef [file join $build_dir $spef_stage.spef]
   read_constraints 0
   set_propagated_clock [all_clocks]
 } else {

@@ -3,8 +3,8 @@ source [file join $project_root flow $level route_settings.tcl]
 
 # RESTART
 # ROUTE_FROM=5_1_grt starts from the globally routed and repaired database (its guides
-# are stored in it) and runs only detailed routing and the reports. ROUTE_END_ITER bounds
-# the detailed router's iterations (default: its own limit).
+# are stored in it) and runs only detailed routing and the reports. ROUTE_END_ITER is the
+# detailed router's last iteration, counted from 0 (default: its own limit).
 set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : ""}]
 if {$route_from ni {"" 5_1_grt}} {
   error "route: ROUTE_FROM must be empty or 5_1_grt, not $route_from"
