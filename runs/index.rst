@@ -108,3 +108,25 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 17,728 (router, iteration 0)
      - 6,062.5 (placement)
      - "Top: first full pass"
+   * - P8
+     - d63ffd3 (route stage); P7 before it
+     - ``slc_tag_engine``
+     - GDS from two router iterations, sign-off run
+     - -156.5 (sign-off, func, SS)
+     - -56,190
+     - -10.7 (sign-off, shift, SS)
+     - 0.0988 / 0
+     - 3,158 (router, iteration 1)
+     - 6,857 (routed, ``vt_share.tcl``)
+     - "Top: routed pass"
+   * - P9
+     - 731c2cb (RTL of 8d3da7c)
+     - ``tag_bank``
+     - GDS, whole sign-off
+     - -6.4 (sign-off, func, SS)
+     - -19.4
+     - +3.1 (sign-off)
+     - 0.0984 / 0
+     - 0 (router); deck clean
+     - 4,378 (sign-off)
+     - "Bank: pass at RTL freeze"

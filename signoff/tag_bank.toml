@@ -46,11 +46,6 @@ load_ff = 5.0
 
 # STRUCTURE
 [[allow]]
-what = "constant_output"
-names = ["cln_op[0]"]
-reason = "the bank sends only the clean (01) and clean-and-invalidate (11) codes of the two-bit clean command, so bit 0 is always 1"
-
-[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the bank resets synchronously from the top's synchronized reset, so it has no reset bypass for test_mode to select; the port keeps the bank's pins equal to the plan's"

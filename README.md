@@ -6,19 +6,23 @@ buffers between them. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as 
 hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc_tag_engine`. The specification is in
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Routed bank from its GDS: M2 to M6 wiring; the SRAMs are abstracts, drawn empty](doc/layout_bank.png)
+![Routed top from its GDS with the four banks of run P6 merged; the SRAMs are abstracts, drawn empty](doc/layout_top.png)
 
-The picture is the bank of run P6, drawn from its GDS by `scripts/gds_picture.py`.
+![Routed bank of run P9 from its GDS: M2 to M6 wiring; the SRAMs are abstracts, drawn empty](doc/layout_bank.png)
 
-**The design is not signed off.** The bank went through its first full pass to GDS and its whole `signoff run`. That
-run failed gatesim on a fault of the reference model, since mended, and leaves four checks open. The top reached
-detailed routing. What is open is listed here and in `signoff/pending`.
+The pictures are the top of run P8 and the bank of run P9, drawn from their GDS by `scripts/gds_picture.py`.
+
+**The design is not signed off.** Both levels have been to GDS with a whole `signoff run`. The bank at RTL freeze
+(run P9) passes 22 checks and misses setup by 6.4 ps, the slew limit on three scan enables by 0.5 ps and one register
+of the RTL comparison. The top (run P8, the RTL before the freeze) was routed with two router iterations and keeps
+3,158 routing markers, misses setup by 156.5 ps and has no clean sign-off. What is open is listed here and in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/index.rst` lists the runs and their records. Bench figures come from the bank's
-whole sign-off run of run P6 (the bench of commit 55838a3, the workload run); the bench's twelve runs pass at both levels and
-take about 15 s together.
+whole sign-off run of run P9 (the frozen RTL, the workload run); the bench's twelve runs pass at both levels and take
+about 15 s together.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,20 +30,21 @@ take about 15 s together.
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| setup and hold in every mode at SS and FF, flat, extracted | met | flat timing not run (no routed top yet); bank alone: setup -2.1 ps at SS at 4 endpoints, hold +1.6 ps | P6 sign-off |
-| top setup at SS | met | -204.6 ps after global route, 1,446 endpoints (bank outputs to the merge buffer) | P7, global route |
-| SLVT share of cells | at most 25% | bank 7.1% (routed), top 19.8% (placed) | P6, P7 |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 1.81% at the tag-directory SRAMs, cells within 0.43%; top not run | P6 sign-off |
-| power on the workload | | bank 54.5 mW | P6 sign-off |
-| top aspect ratio | 2:1 | 524.34 x 262.17 um | P7 |
-| bank utilization | 54% at the floorplan | 54.4% at the floorplan, 55.6% routed (cells, taps, macros over the core) | P6 |
-| bank outline at 54% of the measured cell area | | 203.472 x 91.8 um (4,128.8 um2 of cells with scan flops) | P6 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | empty; 14.18 um above the south row | P7 placement, `scripts/check_floorplan.tcl` |
+| setup and hold in every mode at SS and FF, flat, extracted | met | flat: setup -150.0 ps at SS in func (1,310 endpoints, 16 inside banks), hold -6.5 ps at FF in func and -3.5 ps in shift; bank alone: setup -6.4 ps, hold +3.1 ps | P8 flat timing (`runs/flat_timing_p8.txt`); P9 sign-off |
+| top setup at SS | met | -156.5 ps, 1,126 of 14,702 endpoints (bank outputs to the merge buffer's gates) | P8 sign-off |
+| SLVT share of cells | at most 25% | bank 9.3%, top 16.1% (54,687 cells, taps included) | P9, P8 (`scripts/vt_share.tcl`) |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% (VDD) and 0.487% (VSS); top 3.52% and 3.47%, worst at the banks' supply pins | P9 sign-off; P8 sign-off |
+| power on the workload | | bank 54.5 mW; top 243.6 mW, each bank counted at its own run's 54.5 mW | P9 sign-off; P8 sign-off |
+| top aspect ratio | 2:1 | 524.34 x 262.17 um | P8 |
+| bank utilization | 54% at the floorplan | 54.4% at the floorplan, 55.7% routed (cells, taps, macros over the core) | P9 |
+| bank outline at 54% of the measured cell area | | 203.472 x 91.8 um (4,130.2 um2 of cells with scan flops, frozen RTL) | P9 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | empty at placement; 14.18 um above the south row | P7 placement, `scripts/check_floorplan.tcl` |
 | channels between banks | at most 12 um | 12.00 um | P7 placement |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 426; top 14 `clk` of at most 440 and 2 `hclk`; shift simulation passes on the routed bank | P6, P7 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,618 synthesized, 33,095 routed; top 39,646 synthesized, 46,567 after global route | P6, P7 |
-| mutants, coverage | 26 of 30; 90% of lines and branches | 28 of 30 at both levels; bank 97.9% and 97.4%, top 98.6% and 97.9% | P6 sign-off; `build/cov` runs of commit 55838a3 |
-| one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc`; bank GDS of run P6 | P6 |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 426; top 14 `clk` of at most 440 and 2 `hclk`; shift simulation passes through all 12 bank chains (P9) and all 64 top chains (P8), routed | P9, P8 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,718 synthesized, 30,498 routed; top 39,646 synthesized, 46,567 routed | P9, P8 |
+| mutants, coverage | 26 of 30; 90% of lines and branches | 28 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 97.9% | P9 sign-off; `make test` on commit 8d3da7c |
+| one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc`; the top of P8 merges run P6's bank GDS four times | P8 |
+| partition budgets held in all four placements | every port | 39 of 48 ports in func; 9 bank outputs not held (`req_ready`, `rsp_valid`, `rsp_src`, `fillreq_*`, `fill_ready`, `cln_valid`, `evict_valid`) | P8 flat timing (`runs/budget_table_p8_func.rst`) |
 
 ## Status
 
@@ -50,50 +55,62 @@ Done and landed:
   M1 to M4 and the floorplan finding F1).
 - Two Murphi models (`make model`) that check ownership, data, order and deadlock at the smallest colliding sizes, each
   with planted faults that it catches.
-- The full RTL at the planned size (34 SRAMs), the reference model and the self-checking bench with twelve runs.
-  Mutants: 28 of 30 at both levels (bar 26), with the control-logic bar met. Coverage: bank 97.9% of lines and 97.4% of
-  branches, top 98.6% and 97.9%. Both are in CI.
+- The full RTL at the planned size (34 SRAMs), frozen at commit 8d3da7c, the reference model and the self-checking
+  bench with twelve runs. Mutants: 28 of 30 at both levels (bar 26), with the control-logic bar met. Coverage: bank
+  97.9% of lines and 97.5% of branches, top 98.6% and 97.9%. Both are in CI.
 - Constraints by mode at both levels and the partition constraint set; the flow to GDS at both levels: synthesis,
-  floorplan with scan swap, power grid, placement with chain stitching, clock tree, global and detailed route, an ECO
-  stage, fill and GDS, and the bank's views one corner a session.
-- The bank's first full pass (run P6) and its whole sign-off run. Its gatesim failure on the final netlist (`stress`
-  seed 2) came from the reference model, which checked a victim against a directory that missed an earlier
-  allocation whose response still waited in a response FIFO. With the model mended, gatesim passes on both netlists
-  from every start (`signoff run --only lock,design,bench,gatesim` with the model of commit 05ecf81).
+  floorplan with scan swap, power grid, placement with chain stitching, clock tree (at the top with a repeater trunk for
+  each bank's clock pin), global and detailed route, an ECO stage, fill and GDS, and the bank's views one corner a
+  session.
+- The bank at RTL freeze (run P9): GDS, views and the whole sign-off run, with 22 checks passing, gatesim, DRC, IR
+  (0.494%) and the LVS pin trace among them.
+- The top's routed pass (run P8): GDS with the bank of run P6 merged, the sign-off run in parts, flat timing in both
+  modes at SS and FF, the partition budget table and the top's clock report.
 - Own checks: the floorplan and scan-target check, the scan shift simulation through every chain, the four-state reset
   check, flat timing across the levels with the partition budget table, the clock report, and the SLVT and utilization
-  check, each seen to fail on a bad input. Flat timing and the budget table have run only on trial inputs (placed
-  databases with estimated parasitics), since the top is not routed yet.
+  check, each seen to fail on a bad input. The reset check could not elaborate the RTL from commit 55838a3 (the SRAM
+  models' fault package) until commit 8d3da7c; it passes on the frozen RTL.
 
 Open:
 
-- The top's first full pass (run P7) reached detailed routing: placement, clock tree and global route are done, with no
-  overflow, but detailed routing started from 17,728 markers and was stopped in its second iteration (13,261 markers
-  at 30%). So the top has no GDS and no whole sign-off run,
-  and flat timing, the partition budget table, the top's clock report and its IR analysis with the bumps have not run.
-  Their rows stand in `signoff/pending`.
-- Top setup misses by 204.6 ps after global route (run P7), on paths from a bank's `req_ready` through the router to the
-  merge buffer's clock gates and registers. The banks' clock pins come 6 to 100 ps later than the lead their views ask
-  for (`u_bank1` at 348 ps against 246 ps), and the path has about 615 ps of top logic ending at clock gates that are
-  clocked about 110 ps ahead of the registers. It needs a registered copy of the banks' ready signals at the top and a
-  clock trunk of its own for the bank pins.
-- Bank (run P6): the whole sign-off run leaves open the IR drop at the tag-directory SRAMs (1.81% against 0.5%), the
-  RTL comparison (Yosys re-encodes two state machines, and `cln_op[0]` comes from a clean-queue entry
-  without reset), setup by 2.1 ps at 4 endpoints, one net of `scan_en`'s tree over the slew limit and `scan_in[7]`
-  without a port buffer. The ECO stage (`flow/scripts/eco.tcl`) repairs the last three but was not applied to this
-  layout.
-- RTL freeze is not declared. The first full pass calls for RTL changes (the clean queue's reset, the top's ready path)
-  and for synthesis without state-machine re-encoding, which lay both levels out again. The bank's outline at 54% of
-  its measured cell area is 203.472 x 91.8 um (run P6), and the top follows it at 524.34 x 262.17 um.
-- Both levels are larger than estimated: the bank has 28,618 cells against 24,000 (5,107 flops, of which 1,792 are the
+- The top (run P8) is the RTL before the freeze, on the bank of run P6. Its detailed route ran two iterations and
+  left 3,158 markers, since the router's iterations at the top take 35 to 90 minutes each. Setup misses by 156.5 ps at
+  SS (1,126 endpoints), flat by 150.0 ps, nearly all on paths from the banks' outputs to the merge buffer's clock gates
+  and registers; hold misses by 10.7 ps in shift at SS and by 6.5 ps at FF. The frozen RTL and the tree stage's bank trunks address the setup paths
+  (on run P7's placement the trunks took the tree's setup from -183.8 to -109.1 ps); neither is in a routed top yet.
+  Every miss of the top's sign-off run stands in `signoff/pending`.
+- Bank (run P9): setup by 6.4 ps at 6 endpoints, three scan enables 0.5 ps over the slew limit at SS (26 at FF), and
+  `cln_op[0]` in the RTL comparison, because the clean queue's entries have no reset. The ECO stage repairs the first
+  two, but its router pass takes as long as the bank's whole detailed route and was stopped.
+- Both levels are larger than estimated: the bank has 28,718 cells against 24,000 (5,106 flops, of which 1,792 are the
   data-line PLRU), the top 39,646 against 16,000 (the 64-entry write-back address table, response FIFOs and crossing
   registers). `MERGE_ENTRIES` stays at 8, since 4 would save about 240 flops, under 1% of the top.
 - The lookup takes 8 cycles, exactly its bound, since the bank's timing restructure took the plan's spare cycle.
-- Mutant survivors at seed 0, with the bar met: bank 4 (replay age bit of entry 7, not reached by the bench) and 24
-  (install ID, which reaches no output); top 16 and 28, which change only timing.
+- Mutant survivors at seed 0, with the bar met: bank 4 and 24 (replay age order, install ID) and control 109; top 16
+  and 28, which change only timing, and control 94 and 105.
 - The bench's case for a tag line replaced during its clean read-out (M1) did not catch a planted fault, and the
   bank-pipeline model still describes the pipeline before the timing restructure (a directory write at b+3 and one
   bypass).
+
+## RTL freeze
+
+The RTL is frozen at commit 8d3da7c. The first full passes (runs P6 and P7) called for two RTL changes, both made
+before it, and for one synthesis setting:
+
+- The clean queue's command register has a reset, so synthesis no longer ties `cln_op[0]` against an unknown first
+  value in the RTL (run P6, RTL comparison).
+- Each merge-buffer entry's clock gate opens on any accepted write that hits the entry or may allocate it, and the
+  drain grant, which comes late from the banks' ready signals, only selects between load and hold (run P7, the worst
+  setup endpoints). The behaviour is unchanged, and the bench, coverage and mutants pass at both levels.
+- Synthesis runs without Yosys's state-machine re-encoding (`-nofsm`), which had changed two state registers' codes
+  (run P6, RTL comparison).
+
+Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
+
+The bank's outline at 54% of its measured cell area is **203.472 x 91.8 um** (18,678.7 um2). The frozen RTL
+synthesizes to 28,718 cells, 4,130.2 um2 with scan flops; with the SRAMs' 5,890.3 um2 that fills 54% of a core
+203.34 um wide at the fixed core height of 91.26 um, rounded up to the 0.432 um outline grid (run P9). The top
+follows at 524.34 x 262.17 um.
 
 ## Building and testing
 
@@ -104,7 +121,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, places the bank through global and
 detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes the top against them, runs
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
-the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 359589c took
+the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
 27 minutes on 8 threads.
 
 Other targets:
@@ -112,7 +129,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, power grid and placement with chain stitching, at both levels; bank views in between |
-| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement |
+| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement; `FINAL_SOURCE=6_route` makes the final stage (and the views) take the routed database |
 | `make views` | the routed bank's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make final` | both levels to GDS, the top on the bank's views and with the bank's GDS |
 | `make signoff` | the whole `signoff run` of the bank, then of the top |
