@@ -12,7 +12,8 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 
 The pictures are the top of run P8 and the bank of run P9, drawn from their GDS by `scripts/gds_picture.py`.
 
-**The design is not signed off.** Both levels have been to GDS with a whole `signoff run`. The bank at RTL freeze
+**The design is not signed off.** Both levels have been to GDS. The bank has had a whole `signoff run`, and the top a
+run in parts whose DRC deck was stopped unfinished. The bank at RTL freeze
 (run P9) passes 22 checks and misses setup by 6.4 ps, the slew limit on three scan enables by 0.5 ps and one register
 of the RTL comparison. The top (run P8, the RTL before the freeze) was routed with two router iterations and keeps
 3,158 routing markers, misses setup by 156.5 ps and has no clean sign-off. What is open is listed here and in
