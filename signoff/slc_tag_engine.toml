@@ -41,3 +41,73 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "tag-line addresses are 64 B aligned, so the byte offset within the line is always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst"]
+reason = "every burst is four 16 B beats of incrementing addresses (lengths 3, sizes 4, bursts INCR)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_wstrb"]
+reason = "write-backs use the single write ID 0 and always write whole beats"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "all write-backs use write ID 0, so the response ID carries no information"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "only bit 1 separates SLVERR and DECERR from OKAY and EXOKAY, and the engine treats both error codes alike"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_addr[0]", "req0_addr[1]", "req0_addr[2]", "req0_addr[3]", "req0_addr[4]", "req0_addr[5]",
+         "req1_addr[0]", "req1_addr[1]", "req1_addr[2]", "req1_addr[3]", "req1_addr[4]", "req1_addr[5]"]
+reason = "the engine works on 64 B lines, so the byte offset of a request address is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are whole 32-bit words, and NONSEQ and SEQ both start a transfer, so only htrans[1] is read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["banks_ready", "u_config_cdc.request", "u_status_cdc.acknowledge"]
+reason = "levels and handshake toggles into two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_cdc.request", "u_config_cdc.acknowledge"]
+gated_by = ["u_banks_ready_sync.q"]
+reason = "handshake toggles into two-stage synchronizers on hclk, held in reset until the banks are ready as seen on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_hclk_reset.stage2"]
+reason = "the hclk domain's synchronized reset reaches the clk domain only through the synchronizer of fabric_up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.dst_data", "u_config_cdc.dst_data"]
+reason = "words held in the source domain until the far side has answered the toggle, read only while dst_valid is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.cln_op"]
+reason = "the bank's clean queue sends only the operation codes 01 and 11, so bit 0 is a constant 1 in its netlist and has no timing arc"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "rst_n"]
+reason = "each reset asserts at once through the AND behind its synchronizer and releases two edges later; registers that sample the assertion metastably are reset on the following edges, since the reset stays low for at least two cycles"

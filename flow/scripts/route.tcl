@@ -4,7 +4,8 @@ source [file join $project_root flow $level route_settings.tcl]
 # RESTART
 # ROUTE_FROM=5_1_grt starts from the globally routed and repaired database (its guides
 # are stored in it) and runs only detailed routing and the reports. ROUTE_END_ITER is the
-# detailed router's last iteration, counted from 0 (default: its own limit).
+# detailed router's last iteration, counted from 0 (default: its own limit). ROUTE_STOP=5_1_grt
+# ends the run once the globally routed database is written.
 set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : ""}]
 if {$route_from ni {"" 5_1_grt}} {
   error "route: ROUTE_FROM must be empty or 5_1_grt, not $route_from"
@@ -104,6 +105,9 @@ puts "grt: cells [count_cells]"
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir grt_setup.rpt]
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir grt_hold.rpt]
 write_db [file join $build_dir 5_1_grt.odb]
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "5_1_grt"} {
+  exit
+}
 }
 
 # DETAILED ROUTE
@@ -137,4 +141,6 @@ close $file
 puts "route: cells [count_cells]"
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir route_setup.rpt]
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir route_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir route_electrical.rpt]
+sta::redirect_file_begin [file join $report_dir route_electrical.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end

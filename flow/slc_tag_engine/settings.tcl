@@ -42,7 +42,9 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 # PLACEMENT
-set place_density 0.60
+# Run P8 packed the logic to 40-59% in the spine's west half and left the east half
+# empty; its router kept 3,158 markers there, most of them M2 end-of-line keep-outs.
+set place_density 0.40
 set place_repair_timing 1
 set place_hold_test_controls 1         ;# scan_en is buffered by the repair after global placement
 set place_legalize_options {-max_displacement {2000 400}}   ;# repeaters of long nets can land over a bank
