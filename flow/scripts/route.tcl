@@ -94,7 +94,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The top's hold repair stopped gaining after about 600 iterations and went on adding
+# a buffer an iteration at -32 ps (a scan input of the write-back buffer), so it is bounded.
+repair_timing -hold -hold_margin $hold_margin -max_iterations 800 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair_timing.rpt]

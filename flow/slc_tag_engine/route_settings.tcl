@@ -10,6 +10,22 @@ proc read_constraints {{free_test_controls 1}} {
 }
 lappend untimed_endpoints */SE
 
+# SCAN INPUT BUFFERS
+# The placement stage holds the scan inputs while it buffers the ports, so buffer_ports
+# passes them by, and run P8's scan_in[41] drove 400 um of wire at 943 ps of slew in
+# shift. Each gets a buffer at its pin here, and the repair after the tree sizes the rest.
+proc pre_clock_tree {} {
+  set block [ord::get_db_block]
+  foreach port [get_ports {scan_in[*]}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$bterm getNet] getName] -location $location \
+      -buffer_name scan_in_buffer
+  }
+  puts "cts: [llength [get_ports {scan_in[*]}]] scan input buffers"
+}
+
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
