@@ -94,9 +94,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-# The top's hold repair stopped gaining after about 600 iterations and went on adding
-# a buffer an iteration at -32 ps (a scan input of the write-back buffer), so it is bounded.
-repair_timing -hold -hold_margin $hold_margin -max_iterations 800 -verbose
+# The top's hold repair stopped gaining after about 1,170 buffers and went on adding one
+# a pass at -32 ps (a scan input of the write-back buffer); neither -max_passes nor
+# -max_iterations ended it, so the buffer count bounds it.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  puts "route: hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair_timing.rpt]

@@ -8,6 +8,7 @@ set macro_clock_leads {fakeram* 60}   ;# macro clock ahead of the registers' mea
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 8                     ;# flat timing read hold inside a block 4 to 6 ps worse
+set hold_buffer_percent 20                ;# the resizer's default
 
 # ROUTING
 # Capacity held back from the global router per layer. At a flat 0.25, detailed routing
