@@ -185,9 +185,19 @@ module bank_clean
     end
   end
 
+  // The entries' commands have a reset too: with none, synthesis ties their bit 0 to the 1 that
+  // every queued code carries, and the port register's bit 0 takes a value that the RTL leaves
+  // unknown (run P9, RTL comparison of cln_op[0]).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_op <= '0;
+    end else if (push_valid) begin
+      fifo_op[fifo_tail] <= push_op;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      fifo_op[fifo_tail]  <= push_op;
       fifo_tag[fifo_tail] <= push_tag;
     end
   end

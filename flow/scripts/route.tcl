@@ -88,7 +88,12 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # REPAIR AFTER GLOBAL ROUTE
-repair_design
+# The slew margin (percent, from the level's route settings) leaves room for what detailed
+# routing adds to the global route's wire estimate.
+if {![info exists design_slew_margin]} {
+  set design_slew_margin 0
+}
+repair_design -slew_margin $design_slew_margin -cap_margin $design_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_repair_design.rpt]

@@ -45,6 +45,7 @@ source [file join $project_root flow $level clock_tree.tcl]
 set setup_margin 10
 set hold_margin 8
 set hold_buffer_percent 2.6          ;# of the cells, about 1,230 buffers
+set design_slew_margin 10             ;# run P8: 269 pins over the 320 ps slew limit after routing
 
 # ROUTING
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}

@@ -6,7 +6,8 @@ set cts_cluster_diameter 50
 set macro_clock_leads {fakeram* 60}   ;# macro clock ahead of the registers' mean, ps
 
 # TIMING REPAIR
-set setup_margin 10
+set setup_margin 20                   ;# run P9 read setup 8 ps worse in sign-off than the router's +2.0 ps
+set design_slew_margin 10             ;# run P9: three scan enables 0.5 ps over the 320 ps limit after routing
 set hold_margin 8                     ;# flat timing read hold inside a block 4 to 6 ps worse
 set hold_buffer_percent 20                ;# the resizer's default
 
