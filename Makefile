@@ -98,8 +98,14 @@ build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl
 	STAGE_INPUTS="build/$(BANK)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) eco $@ -- env LEVEL=$(BANK) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/eco.log flow/scripts/eco.tcl
 
-build/$(BANK)/6_final.odb: build/$(BANK)/6_eco.odb flow/scripts/final.tcl
-	STAGE_INPUTS="build/$(BANK)/stamps/eco.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) final $@ -- env LEVEL=$(BANK) \
+# The final stage takes the routed database (FINAL_SOURCE=6_route), or the ECO stage's with
+# FINAL_SOURCE=6_eco: the ECO stage's router pass takes as long as a whole detailed route.
+FINAL_SOURCE ?= 6_route
+export FINAL_SOURCE
+FINAL_STAGE := $(if $(filter 6_eco,$(FINAL_SOURCE)),eco,route)
+
+build/$(BANK)/6_final.odb: build/$(BANK)/$(FINAL_SOURCE).odb flow/scripts/final.tcl
+	STAGE_INPUTS="build/$(BANK)/stamps/$(FINAL_STAGE).sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) final $@ -- env LEVEL=$(BANK) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/final.log flow/scripts/final.tcl
 
 bank-final: build/$(BANK)/6_final.odb
@@ -114,29 +120,44 @@ build/$(BANK)/views/$(BANK).lef: build/$(BANK)/6_final.odb flow/scripts/abstract
 	      -log build/$(BANK)/logs/abstract_$$corner.log flow/scripts/abstract.tcl || exit 1; \
 	  done'
 
+# The bank's views after its tree, one corner a session, with placement parasitics: the top's
+# synthesis, floorplan and placement read them, so that the top starts while the bank routes.
+# Its tree and later stages read the routed bank's views.
+BANK_CTS_VIEWS := $(CURDIR)/build/$(BANK)/views_cts
+
+build/$(BANK)/views_cts/$(BANK).lef: build/$(BANK)/5_cts.odb flow/scripts/abstract.tcl
+	STAGE_INPUTS="build/$(BANK)/stamps/cts.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) views_cts $@ -- bash -c '\
+	  for corner in SS TT FF; do \
+	    LEVEL=$(BANK) CORNER=$$corner ABSTRACT_SOURCE=5_cts VIEW_DIR=views_cts openroad -no_splash -exit -threads $(THREADS) \
+	      -log build/$(BANK)/logs/abstract_cts_$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	  done'
+
 # TOP LEVEL
 top: build/$(TOP)/4_place.odb
 
-build/$(TOP)/1_synth.v: $(TOP_RTL) flow/$(TOP)/config.mk constraints/$(TOP).sdc build/$(BANK)/views/$(BANK).lef
-	STAGE_INPUTS="build/$(BANK)/stamps/views.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) synth $@ -- bash -c '\
-	  make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk NUM_CORES=$(THREADS) synth && \
+build/$(TOP)/1_synth.v: $(TOP_RTL) flow/$(TOP)/config.mk constraints/$(TOP).sdc build/$(BANK)/views_cts/$(BANK).lef
+	STAGE_INPUTS="build/$(BANK)/stamps/views_cts.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) synth $@ -- bash -c '\
+	  make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk NUM_CORES=$(THREADS) BANK_VIEWS=$(BANK_CTS_VIEWS) synth && \
 	  cp $(call ORFS_RESULTS,$(TOP))/1_2_yosys.v $@'
 
 build/$(TOP)/2_floorplan.odb: build/$(TOP)/1_synth.v $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
                               flow/$(TOP)/settings.tcl flow/$(TOP)/floorplan.tcl
 	STAGE_INPUTS="build/$(TOP)/stamps/synth.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) floorplan $@ -- env LEVEL=$(TOP) \
-	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/floorplan.log flow/scripts/floorplan.tcl
+	  BANK_VIEWS=$(BANK_CTS_VIEWS) openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/floorplan.log flow/scripts/floorplan.tcl
 
 build/$(TOP)/3_pdn.odb: build/$(TOP)/2_floorplan.odb flow/scripts/pdn.tcl flow/$(TOP)/pdn.tcl
 	STAGE_INPUTS="build/$(TOP)/stamps/floorplan.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) pdn $@ -- env LEVEL=$(TOP) \
-	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/pdn.log flow/scripts/pdn.tcl
+	  BANK_VIEWS=$(BANK_CTS_VIEWS) openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/pdn.log flow/scripts/pdn.tcl
 
 build/$(TOP)/4_place.odb: build/$(TOP)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/$(TOP)/pins.tcl
 	STAGE_INPUTS="build/$(TOP)/stamps/pdn.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) place $@ -- env LEVEL=$(TOP) \
-	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/place.log flow/scripts/place.tcl
+	  BANK_VIEWS=$(BANK_CTS_VIEWS) openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/place.log flow/scripts/place.tcl
 
-build/$(TOP)/5_cts.odb: build/$(TOP)/4_place.odb flow/scripts/cts.tcl flow/$(TOP)/route_settings.tcl
-	STAGE_INPUTS="build/$(TOP)/stamps/place.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) cts $@ -- env LEVEL=$(TOP) \
+# The top's database holds the LEF of the bank's views after its tree; the routed bank's LEF must
+# be the same, or the top's router would not see the bank's wiring.
+build/$(TOP)/5_cts.odb: build/$(TOP)/4_place.odb flow/scripts/cts.tcl flow/$(TOP)/route_settings.tcl build/$(BANK)/views/$(BANK).lef
+	cmp build/$(BANK)/views/$(BANK).lef build/$(BANK)/views_cts/$(BANK).lef
+	STAGE_INPUTS="build/$(TOP)/stamps/place.sum build/$(BANK)/stamps/views.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) cts $@ -- env LEVEL=$(TOP) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/cts.log flow/scripts/cts.tcl
 
 build/$(TOP)/6_route.odb: build/$(TOP)/5_cts.odb flow/scripts/route.tcl flow/$(TOP)/route_settings.tcl
@@ -147,8 +168,8 @@ build/$(TOP)/6_eco.odb: build/$(TOP)/6_route.odb flow/scripts/eco.tcl
 	STAGE_INPUTS="build/$(TOP)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) eco $@ -- env LEVEL=$(TOP) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/eco.log flow/scripts/eco.tcl
 
-build/$(TOP)/6_final.odb: build/$(TOP)/6_eco.odb flow/scripts/final.tcl build/$(BANK)/6_final.odb
-	STAGE_INPUTS="build/$(TOP)/stamps/eco.sum build/$(BANK)/stamps/final.sum flow/scripts/final.tcl" \
+build/$(TOP)/6_final.odb: build/$(TOP)/$(FINAL_SOURCE).odb flow/scripts/final.tcl build/$(BANK)/6_final.odb
+	STAGE_INPUTS="build/$(TOP)/stamps/$(FINAL_STAGE).sum build/$(BANK)/stamps/final.sum flow/scripts/final.tcl" \
 	  scripts/stage.sh $(TOP) final $@ -- env LEVEL=$(TOP) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/final.log flow/scripts/final.tcl
 
@@ -184,8 +205,8 @@ flat-timing: final
 
 # Clock arrival and skew of each routed level, the top's with each bank placement from flat timing.
 clock-report: flat-timing
-	ODB=build/$(BANK)/6_final.odb SPEF=build/$(BANK)/6_eco.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
-	ODB=build/$(TOP)/6_final.odb SPEF=build/$(TOP)/6_eco.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+	ODB=build/$(BANK)/6_final.odb SPEF=build/$(BANK)/$(FINAL_SOURCE).spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+	ODB=build/$(TOP)/6_final.odb SPEF=build/$(TOP)/$(FINAL_SOURCE).spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
 
 # SLVT share of cells and utilization of each routed level.
 vt-share: final

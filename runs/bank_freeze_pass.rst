@@ -94,3 +94,11 @@ no longer constant. Both entries are gone. What stays open:
 - Setup misses by 6.4 ps at 6 endpoints (19.4 ps in all), on paths from ``req_line`` inside the 550 ps input budget.
 - ``scan_en``'s tree leaves 3 PLRU scan enables over the 320 ps slew limit at SS (320.5 ps) and 26 at FF (343.8 ps).
   These and the setup paths are what the ECO stage repairs, once its router pass fits the run.
+
+Second sign-off run
+-------------------
+
+The whole run was made again on the same layout with the configuration and pending list of commit 5b38b48
+(``signoff run signoff/tag_bank.toml -j 3 --record``, 51 minutes at low priority beside the top's run P10). It ends
+in ``SIGNOFF OPEN``: 24 checks pass, structure and ir among them, and the three open checks (rtl, slack, electrical)
+fail only on their listed rows, with the figures above. The top's ``levels`` check reads this run.

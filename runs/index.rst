@@ -130,3 +130,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 4,378 (sign-off)
      - "Bank: pass at RTL freeze"
+   * - P10
+     - eb28ecc (route stage); b61a036 and 5b38b48 before it (RTL of 8d3da7c)
+     - ``slc_tag_engine``
+     - global route with repair
+     - -112.6 (global route)
+     - -48,107
+     - -33.5 (FF, global route)
+     - 0.0990 / 0
+     - not routed
+     - 6,165.7 (placement)
+     - "Top: pass on the frozen RTL"

@@ -15,7 +15,12 @@ read_corner_liberty $corner
 
 # TIMING VIEW
 # The bank's constraints without drivers, so the top adds its own.
+# The views of the bank after its tree (ABSTRACT_SOURCE=5_cts) go to a folder of their own
+# (VIEW_DIR), for the top's synthesis, floorplan and placement.
 set view_dir [file join $build_dir views]
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir [file join $build_dir $::env(VIEW_DIR)]
+}
 file mkdir $view_dir
 set role [dict get {SS slow TT typical FF fast} $corner]
 set ::env(BANK_ABSTRACT) 1
@@ -29,6 +34,12 @@ if {$source_stage eq "6_final"} {
   read_spef [file join $build_dir $spef_stage.spef]
   read_constraints 0
   set_propagated_clock [all_clocks]
+} elseif {$source_stage eq "5_cts"} {
+  set ::clock_tree_built 1
+  read_constraints 0
+  set_propagated_clock [all_clocks]
+  set_estimate_rc
+  estimate_parasitics -placement
 } else {
   read_constraints 0
   set_estimate_rc

@@ -12,12 +12,11 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 
 The pictures are the top of run P8 and the bank of run P9, drawn from their GDS by `scripts/gds_picture.py`.
 
-**The design is not signed off.** Both levels have been to GDS. The bank has had a whole `signoff run`, and the top a
-run in parts whose DRC deck was stopped unfinished. The bank at RTL freeze
-(run P9) passes 22 checks and misses setup by 6.4 ps, the slew limit on three scan enables by 0.5 ps and one register
-of the RTL comparison. The top (run P8, the RTL before the freeze) was routed with two router iterations and keeps
-3,158 routing markers, misses setup by 156.5 ps and has no clean sign-off. What is open is listed here and in
-`signoff/pending`.
+**The design is not signed off.** Both levels have been to GDS. The bank at RTL freeze (run P9) has had two whole
+`signoff run`s; the second ends OPEN, with 24 checks passing and setup (6.4 ps), the slew limit on three scan enables
+(0.5 ps) and one register of the RTL comparison listed as misses. The routed top (run P8) is of the RTL before the
+freeze, keeps 3,158 routing markers, misses setup by 156.5 ps and had its sign-off run in parts. The top on the frozen
+RTL and the bank of run P9 (run P10) has reached global route. What is open is listed here and in `signoff/pending`.
 
 ## Targets and results
 
@@ -63,8 +62,8 @@ Done and landed:
   floorplan with scan swap, power grid, placement with chain stitching, clock tree (at the top with a repeater trunk for
   each bank's clock pin), global and detailed route, an ECO stage, fill and GDS, and the bank's views one corner a
   session.
-- The bank at RTL freeze (run P9): GDS, views and the whole sign-off run, with 22 checks passing, gatesim, DRC, IR
-  (0.494%) and the LVS pin trace among them.
+- The bank at RTL freeze (run P9): GDS, views and two whole sign-off runs. The second ends OPEN with 24 checks
+  passing, gatesim, DRC, IR (0.494%) and the LVS pin trace among them, and only the listed misses open.
 - The top's routed pass (run P8): GDS with the bank of run P6 merged, the sign-off run in parts, flat timing in both
   modes at SS and FF, the partition budget table and the top's clock report.
 - Own checks: the floorplan and scan-target check, the scan shift simulation through every chain, the four-state reset
@@ -80,6 +79,11 @@ Open:
   and registers; hold misses by 10.7 ps in shift at SS and by 6.5 ps at FF. The frozen RTL and the tree stage's bank trunks address the setup paths
   (on run P7's placement the trunks took the tree's setup from -183.8 to -109.1 ps); neither is in a routed top yet.
   Every miss of the top's sign-off run stands in `signoff/pending`.
+- The top on the frozen RTL with the bank of run P9 and the tree's bank trunks (run P10, record "Top: pass on the frozen RTL")
+  has reached global route with repair: setup -112.6 ps at SS, hold -33.5 ps at FF, overflow 0. Its placement density
+  is 0.40, and its mesh has M7 to M9 straps at half run P8's pitch for the IR drop; neither is judged yet, since the
+  layout has no detailed route, GDS or sign-off run. The register tree's spread costs 130 ps of setup at the tree, and
+  one leaf buffer leaves a scan input of the write-back buffer 32 ps short of hold after repair.
 - Bank (run P9): setup by 6.4 ps at 6 endpoints, three scan enables 0.5 ps over the slew limit at SS (26 at FF), and
   `cln_op[0]` in the RTL comparison, because the clean queue's entries have no reset. The ECO stage repairs the first
   two, but its router pass takes as long as the bank's whole detailed route and was stopped.
