@@ -97,3 +97,11 @@ The hold repair after it took hold TNS from -7.7 ns to -0.29 ns in about 670 pas
 past 1,000 passes: the first with no bound, the second with ``-max_passes 700 -max_iterations 700``, neither of which
 ended the loop. The third bounds it by the buffer count (``hold_buffer_percent``, 2.6% of the cells at the top): it stopped at 1,440
 hold buffers with the resizer's RSZ-0060, which the stage catches, and left hold at -33.5 ps (TNS -0.30 ns) at FF.
+
+End of the run
+--------------
+
+Detailed routing started from the repaired global route (``ROUTE_FROM=5_1_grt``, 14 threads) and had reached 70% of
+its first iteration with 9,823 markers when the machine stopped; its build folder did not survive, so run P10 ends
+at global route, with no detailed route, GDS, flat timing or sign-off run. Runs P11 (the bank) and P12 (the top)
+rebuild both levels from the same flow with the changes that run P10 and the bank's second sign-off run called for.
