@@ -141,3 +141,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - not routed
      - 6,165.7 (placement)
      - "Top: pass on the frozen RTL"
+   * - P11
+     - 1ae2768 (RTL of ba11768: the frozen RTL with the clean queue's entries reset)
+     - ``tag_bank``
+     - GDS, whole sign-off
+     - +28.4 (sign-off, func, SS)
+     - 0
+     - +2.4 (sign-off)
+     - 0.0991 / 0
+     - 0 (router); deck clean
+     - 4,383.8 (sign-off)
+     - "Bank: rebuild with the entries' reset"

@@ -103,11 +103,6 @@ from = ["u_status_cdc.dst_data", "u_config_cdc.dst_data"]
 reason = "words held in the source domain until the far side has answered the toggle, read only while dst_valid is high"
 
 [[crossing]]
-scheme = "static"
-from = ["u_bank*.cln_op"]
-reason = "the bank's clean queue sends only the operation codes 01 and 11, so bit 0 is a constant 1 in its netlist and has no timing arc"
-
-[[crossing]]
 scheme = "other"
 from = ["hresetn", "rst_n"]
 reason = "each reset asserts at once through the AND behind its synchronizer and releases two edges later; registers that sample the assertion metastably are reset on the following edges, since the reset stays low for at least two cycles"

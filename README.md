@@ -110,12 +110,18 @@ before it, and for one synthesis setting:
 - Synthesis runs without Yosys's state-machine re-encoding (`-nofsm`), which had changed two state registers' codes
   (run P6, RTL comparison).
 
-Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
+Later RTL changes need a reason from a report, a review or a failing test, written in the commit. One has been made:
+
+- Commit ba11768 gives the clean queue's entries a reset, since run P9's RTL comparison failed on `cln_op[0]`: with
+  no reset, synthesis tied the entries' bit 0 to the 1 that every queued code carries. The bench, coverage and mutants
+  pass on it, and the RTL comparison of run P11 passes.
 
 The bank's outline at 54% of its measured cell area is **203.472 x 91.8 um** (18,678.7 um2). The frozen RTL
 synthesizes to 28,718 cells, 4,130.2 um2 with scan flops; with the SRAMs' 5,890.3 um2 that fills 54% of a core
 203.34 um wide at the fixed core height of 91.26 um, rounded up to the 0.432 um outline grid (run P9). The top
-follows at 524.34 x 262.17 um.
+follows at 524.34 x 262.17 um. The flow still derives the width from the cell area rather than fixing it: after the
+entries' reset (8.4 um2 more) the width for 54% is 203.51 um, so run P11's bank is **203.904 x 91.8 um**
+(18,718.4 um2, 54.3% at the floorplan), one grid step wider, and run P12's top is 524.88 x 262.44 um.
 
 ## Building and testing
 
@@ -134,9 +140,9 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, power grid and placement with chain stitching, at both levels; bank views in between |
-| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement; `FINAL_SOURCE=6_route` makes the final stage (and the views) take the routed database |
+| `make bank-final` | the bank from synthesis to GDS: clock tree, route and final stages after placement; the final stage (and the views) take the routed database, or with `FINAL_SOURCE=6_eco` the ECO stage's, whose router pass takes as long as the bank's whole detailed route |
 | `make views` | the routed bank's LEF and one Liberty view a corner, each corner in a session of its own |
-| `make final` | both levels to GDS, the top on the bank's views and with the bank's GDS |
+| `make final` | both levels to GDS, the top with the bank's GDS: the top's synthesis, floorplan and placement read the bank's views after its tree (`views_cts`), so that they can run while the bank routes, and its tree and later stages the routed bank's views |
 | `make signoff` | the whole `signoff run` of the bank, then of the top |
 | `make flat-timing` | flat timing in sta across the levels, both modes at SS and FF, and the partition budget table |
 | `make clock-report`, `make vt-share` | clock arrival and skew of each level and bank placement; SLVT share and utilization |
@@ -146,7 +152,8 @@ Other targets:
 | `make model` | the two Murphi protocol models and (`make -C formal faults`) their planted faults; outside CI |
 
 A stage is redone when the content of its inputs changes (`scripts/stage.sh` keeps a digest of them in
-`build/LEVEL/stamps/`). `build/` is never committed.
+`build/LEVEL/stamps/`). `build/` is never committed. The route stage takes `ROUTE_FROM=5_1_grt` to start again from
+its saved global route, and `ROUTE_END_ITER=N` to stop the detailed router after iteration N.
 
 ## Tools
 
