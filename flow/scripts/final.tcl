@@ -28,7 +28,21 @@ check_placement -verbose
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# global_connect skips cells marked do-not-touch, such as the top's clock trunk buffers, whose
+# 1,456 supply pins run P12 left unconnected here; the mark is lifted while the supplies are
+# connected and set again after.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "final: [llength $held] do-not-touch cells connected to the supplies"
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
