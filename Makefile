@@ -154,10 +154,10 @@ build/$(TOP)/4_place.odb: build/$(TOP)/3_pdn.odb flow/scripts/place.tcl flow/scr
 	  BANK_VIEWS=$(BANK_CTS_VIEWS) openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/place.log flow/scripts/place.tcl
 
 # The top's database holds the LEF of the bank's views after its tree; the routed bank's LEF must
-# have the same outline and pins. Their obstructions differ in extent, and the tree stage blocks
-# the bank's whole outline on each layer that they block.
+# be the same (both block the whole outline on each occupied layer), or sign-off's macros check
+# fails and the top's router would not see the bank's wiring.
 build/$(TOP)/5_cts.odb: build/$(TOP)/4_place.odb flow/scripts/cts.tcl flow/$(TOP)/route_settings.tcl build/$(BANK)/views/$(BANK).lef
-	diff <(sed '/^ *OBS/,$$d' build/$(BANK)/views/$(BANK).lef) <(sed '/^ *OBS/,$$d' build/$(BANK)/views_cts/$(BANK).lef)
+	cmp build/$(BANK)/views/$(BANK).lef build/$(BANK)/views_cts/$(BANK).lef
 	STAGE_INPUTS="build/$(TOP)/stamps/place.sum build/$(BANK)/stamps/views.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) cts $@ -- env LEVEL=$(TOP) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/cts.log flow/scripts/cts.tcl
 

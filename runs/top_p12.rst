@@ -7,7 +7,11 @@ build/slc_tag_engine/4_place.odb THREADS=6``, beside the bank's detailed route),
 the routed bank's views (``make build/slc_tag_engine/6_route.odb THREADS=12``). The make run was stopped once global
 route and its repair had written their database, and the route stage was started again from it with a bound on the
 detailed router (``make build/slc_tag_engine/6_route.odb THREADS=13 ROUTE_FROM=5_1_grt ROUTE_END_ITER=19``), so that a
-router that did not converge could not run past the time left for sign-off.
+router that did not converge could not run past the time left for sign-off. That bound (19) was then cut to the
+router's first iteration (``ROUTE_END_ITER=0``, 14 threads), since the second iteration ran at about an hour's pace.
+The final stage ran as ``make -o build/tag_bank/6_final.odb -o build/tag_bank/views/tag_bank.lef -o
+build/slc_tag_engine/6_route.odb build/slc_tag_engine/6_final.odb THREADS=14`` after its fix (below), so that the
+bank's final database and GDS, which the bank's sign-off run had read, were not written again.
 
 Changes from run P10
 --------------------
@@ -64,3 +68,33 @@ Stages
      - -128.9 / -26,129.4
      - +8.0 / 0
      - 545 hold buffers; the setup repair alone ended at -85.1 ps (977 endpoints), and the hold repair on the input paths from ``cln_cmd_ready`` took setup there to -128.9 ps
+   * - detailed route
+     - 47,077
+     - -50.5 / -7,497.3
+     - -14.9 / -82.9
+     - one iteration, 16,931 markers, 31 minutes at 14 threads; the stage's own extraction
+
+Global route and detailed route
+-------------------------------
+
+Global route again needed 28 extra iterations to reach overflow 0. Its setup repair reached -85.1 ps at 977
+endpoints; the hold repair then buffered the input paths from ``cln_cmd_ready``, so the worst setup after it,
+-128.9 ps, runs from that input through the clean queue's ready logic to its command registers. The bank paths
+that led run P10 (a bank's ``req_ready`` through the router to the merge buffer) follow at about -70 ps.
+
+The detailed router's first iteration took 31 minutes and left 16,931 markers, the same count in both attempts (the
+router is deterministic at a fixed input). The second iteration had done 20% of the die in 12 minutes, at 12,905
+markers, when the first attempt was stopped to bound the run. After the one iteration, the route stage's own
+extraction reads setup -50.5 ps (the same ``cln_cmd_ready`` paths), hold -14.9 ps from ``scan_in[57]`` into the
+write-back buffer's chain, and 70 pins over the slew limit at the loads of response FIFO 1 in ``u_rsp_xbar`` (up to
+544 ps). These figures come from a layout with markers, so opens and shorts stand in them.
+
+Final stage
+-----------
+
+The final stage's check on supply pins stopped the first attempt: ``final: 1456 supply pins are unconnected``. They
+belong to the tree stage's 728 trunk buffers, which the stage marks do-not-touch so that repair keeps them, and
+``global_connect`` skips such cells (ODB-0383). The final stage now lifts the mark while it connects the supplies
+and sets it again (``final: 728 do-not-touch cells connected to the supplies``). The bank's routed database has no
+do-not-touch cell (counted in ``6_route.odb``), so the fix leaves its final stage as it ran. The GDS is 140.8 MB with the bank's GDS merged four times and no
+stream errors.

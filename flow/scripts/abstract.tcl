@@ -25,7 +25,7 @@ file mkdir $view_dir
 set role [dict get {SS slow TT typical FF fast} $corner]
 set ::env(BANK_ABSTRACT) 1
 # A final database made from the routed stage (FINAL_SOURCE) has that stage's parasitics.
-set spef_stage 6_eco
+set spef_stage 6_route
 if {[info exists ::env(FINAL_SOURCE)]} {
   set spef_stage $::env(FINAL_SOURCE)
 }
@@ -52,6 +52,38 @@ close $latency_file
 write_timing_model -library_name ${level}_$role -cell_name $level [file join $view_dir ${level}_$role.lib]
 
 # PHYSICAL VIEW
+# Each occupied layer is blocked over the whole outline. The abstract's own obstructions end at
+# the extent of the shapes, which grows from the tree to the routed bank (91.553 to 91.667 um in
+# run P11), and the top's layout, begun on the views after the tree, must hold the routed bank's
+# LEF (run P12's sign-off: macros, 12 differences in the obstructions).
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+  set lef_file [file join $view_dir $level.lef]
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDefUnits]
+  set outline [format "RECT  0 0 %g %g ;" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  set file [open $lef_file r]
+  set lines [split [read $file] \n]
+  close $file
+  set in_obstructions 0
+  set written {}
+  set blocked 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr blocked
+    }
+    lappend written $line
+  }
+  if {!$blocked} {
+    error "abstract: no obstruction in $lef_file"
+  }
+  set file [open $lef_file w]
+  puts -nonewline $file [join $written \n]
+  close $file
 }

@@ -10,37 +10,12 @@ proc read_constraints {{free_test_controls 1}} {
 }
 lappend untimed_endpoints */SE
 
-# BANK OBSTRUCTIONS
-# The database holds the LEF of the bank's views after its tree, whose obstructions end at the
-# extent of the shapes then (91.553 um high in run P12), while the routed bank's reach 91.667 um.
-# Each layer that the bank blocks is blocked over its whole outline, so the router stays clear of
-# the routed bank's wiring.
-proc block_bank_outline {} {
-  set db [ord::get_db]
-  set master [$db findMaster tag_bank]
-  set layers {}
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [lsearch -exact $layers $layer] < 0} {
-      lappend layers $layer
-    }
-  }
-  if {![llength $layers]} {
-    error "cts: the bank's LEF has no obstructions"
-  }
-  foreach layer $layers {
-    odb::dbBox_create $master $layer 0 0 [$master getWidth] [$master getHeight]
-  }
-  puts "cts: the bank's outline blocked on [llength $layers] layers"
-}
-
 # SCAN INPUT BUFFERS
 # The placement stage holds the scan inputs while it buffers the ports, so buffer_ports
 # passes them by, and run P8's scan_in[41] drove 400 um of wire at 943 ps of slew in
 # shift. Each gets a buffer at its pin here, and the repair after the tree sizes the rest.
 proc pre_clock_tree {} {
   set block [ord::get_db_block]
-  block_bank_outline
   foreach port [get_ports {scan_in[*]}] {
     set bterm [$block findBTerm [get_full_name $port]]
     set box [$bterm getBBox]
