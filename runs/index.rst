@@ -152,3 +152,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 4,383.8 (sign-off)
      - "Bank: rebuild with the entries' reset"
+   * - P12
+     - 82221d7 (final stage); a397419 before it (RTL of ba11768)
+     - ``slc_tag_engine``
+     - GDS from one router iteration, whole sign-off
+     - -45.5 (sign-off, func, SS)
+     - -7,077
+     - -18.4 (sign-off, shift, FF)
+     - 0.0980 / 0
+     - 16,931 (router, iteration 0); 11,631 (sign-off)
+     - 6,936 (routed, ``vt_share.tcl``)
+     - "Top: routed pass on the frozen RTL"

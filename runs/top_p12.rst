@@ -98,3 +98,66 @@ belong to the tree stage's 728 trunk buffers, which the stage marks do-not-touch
 and sets it again (``final: 728 do-not-touch cells connected to the supplies``). The bank's routed database has no
 do-not-touch cell (counted in ``6_route.odb``), so the fix leaves its final stage as it ran. The GDS is 140.8 MB with the bank's GDS merged four times and no
 stream errors.
+
+Own checks
+----------
+
+On the final databases of runs P12 and P11:
+
+- Flat timing in sta with both netlists and each bank's SPEF by ``-path`` (``runs/flat_timing_p12.txt``): setup
+  -33.4 ps at SS in func, 332 endpoints, none inside the banks and 253 on paths that cross a bank's boundary; hold
+  -17.7 ps at FF in func (41 endpoints); in shift, hold -21.9 ps at SS and -32.4 ps at FF (99). The script fails on
+  these endpoints, as it should.
+- Partition budget table (``runs/budget_table_p12_func.rst``, ``runs/budget_table_p12_shift.rst``): in func at SS,
+  35 of the 48 bank ports are held in all four placements, 5 are untimed (scan and test ports, ``busy``) and 8 are not
+  held: ``req_ready`` (worst -33.4 ps at ``u_bank1``), ``rsp_valid``, ``rsp_src``, ``fillreq_valid``, ``fill_ready``,
+  ``cln_valid``, ``fill_data`` and ``rst_n``. Run P8 had 9 not held.
+- Clock report (``scripts/clock_report.tcl``): the top's ``clk`` registers arrive at 401.6 to 563.1 ps at SS (mean
+  489.7 ps, spread 161.5 ps) and 264.4 to 372.3 ps at FF; ``hclk`` registers spread 18.9 ps. The bank clock pins arrive
+  at 238.5 to 262.2 ps at SS in the routed layout, against the tree stage's 297.2 to 301.4 ps on placement parasitics,
+  and the banks' registers at 413.8 to 546.5 ps (means 462.7 to 485.8 ps), 4 to 27 ps ahead of the top's mean.
+- SLVT share (``scripts/vt_share.tcl``): 8,712 of 55,209 cells, 15.8%; utilization 61.8% (cells, taps and fill with
+  the macros over the core).
+- Scan shift simulation through every chain of the routed layout with the bank of run P11 (``make scan-sim``'s
+  script on ``6_final.odb``): 64 chains, 3,209 ``scan_out`` bits over 472 shift cycles, PASS (6 minutes).
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/slc_tag_engine.toml -j 13 --record``, 63 minutes, most of it the DRC deck's 287
+windows) was made from the checkout of commit 82221d7, whose RTL, configuration and pending list match this layout.
+It ends::
+
+    SIGNOFF FAIL slc_tag_engine (not signed off): 20 passed; failed: macros, ir; open: routing, drc, lvs, slack,
+    clocks, electrical, levels
+
+- Pass: lock, size, design, structure (with the ``[[allow]]`` entries), placement, grid, equiv, parasitics, corners,
+  crossings (the static entry for the banks' ``cln_op`` was taken out before the run, since the entries' reset gives
+  its bit 0 a timing arc), bench (16 of 16), coverage (98.6% of lines, 97.9% of branches), gatesim on the final
+  netlist, power (243.8 mW on the workload, each bank at its own run's 54.5 mW), mutants (28 of 30), constrained,
+  exceptions, sdc, rtl and goals (aspect ratio 2.000 and the bench's four goals).
+- IR drop with the bump pattern passes at 1.70% on VDD (11.9 mV at ``u_bank0``) and 2.34% on VSS (16.4 mV at
+  ``u_bank1``) against 2.5%, down from run P8's 3.52% with the M7 to M9 straps at half the pitch. The check fails only
+  on its pending row, written from run P8 before the run; the row is gone.
+- Macros fails: ``lef/tag_bank: 12 differences from the LEF that the layout was made with``. The top's database holds
+  the LEF of the bank's views after its tree, with the tree stage's outline blocks added, and the configuration names
+  the routed bank's LEF. The views now block the whole outline on each occupied layer, so both LEFs are the same; the
+  next top layout takes that change.
+- Timing: setup -45.5 ps at SS in func (431 of 14,702 endpoints, -7.08 ns in all), from ``cln_cmd_ready`` to the
+  clean queue's command registers; hold -11.3 ps at FF in func (27 endpoints, ``axi_rdata`` inputs into the AXI
+  manager's read data), -2.4 ps at TT, and in shift -18.4 ps at FF (30 endpoints), -9.6 ps at TT and -4.0 ps at SS,
+  from ``scan_in[57]`` into the write-back buffer's chain. Run P8 read -156.5 ps of setup at 1,126 endpoints.
+- Electrical: 65 pins over the 320 ps slew limit at SS, 56 at TT and 58 at FF, worst at the loads of response FIFO 1
+  in ``u_rsp_xbar`` (501.6 ps at SS, 544.4 ps at FF). Run P8 had 269, with ``scan_in[41]`` at 943.6 ps.
+- Clocks: port-register skew 88.1 ps at SS against 50 ps (363 of 963 port registers), 68.5 ps at TT and 57.7 ps at
+  FF; clock slew 96.2 ps at TT at ``u_wb_buffer/beat_number[0]`` against 60 ps (9 pins).
+- Routing: 11,631 rule violations in sign-off's count (6,183 M2 end-of-line keep-outs, 1,013 M2 end-of-line spacings,
+  935 M2 shorts), and no open net (0 of 49,133).
+- DRC deck on 287 of the die's 1,431 windows: 991 markers in 19 rules, the most ``M4 may not bend`` (250), M4
+  spacing (230 and 140) and V4 spacing (170).
+- LVS pin trace: 731 shorts, some of them between VDD and VSS.
+- Levels: the bank's report says OPEN (its IR drop), so the top stays open.
+
+Every miss stands in ``signoff/pending`` with its figure. The router's later iterations are the first step of the
+next run: most markers, the shorts and part of the slew and timing figures come from one iteration of detailed
+routing.

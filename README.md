@@ -6,45 +6,48 @@ buffers between them. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as 
 hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc_tag_engine`. The specification is in
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Routed top from its GDS with the four banks of run P6 merged; the SRAMs are abstracts, drawn empty](doc/layout_top.png)
+![Routed top of run P12 from its GDS, with the bank of run P11 merged four times; the SRAMs are abstracts, drawn empty](doc/layout_top.png)
 
-![Routed bank of run P9 from its GDS: M2 to M6 wiring; the SRAMs are abstracts, drawn empty](doc/layout_bank.png)
+![Routed bank of run P11 from its GDS: M2 to M6 wiring; the SRAMs are abstracts, drawn empty](doc/layout_bank.png)
 
-The pictures are the top of run P8 and the bank of run P9, drawn from their GDS by `scripts/gds_picture.py`.
+The pictures are the top of run P12 and the bank of run P11, drawn from their GDS by `scripts/gds_picture.py`.
 
-**The design is not signed off.** Both levels have been to GDS. The bank at RTL freeze (run P9) has had two whole
-`signoff run`s; the second ends OPEN, with 24 checks passing and setup (6.4 ps), the slew limit on three scan enables
-(0.5 ps) and one register of the RTL comparison listed as misses. The routed top (run P8) is of the RTL before the
-freeze, keeps 3,158 routing markers, misses setup by 156.5 ps and had its sign-off run in parts. The top on the frozen
-RTL and the bank of run P9 (run P10) has reached global route. What is open is listed here and in `signoff/pending`.
+**The design is not signed off.** Both levels have been to GDS from one commit's flow, and each has had a whole
+`signoff run`. The bank (run P11, the frozen RTL with the clean queue's entries reset) ends OPEN: 26 checks pass,
+setup (+28.4 ps), hold, electrical and the RTL comparison among them, and its IR drop of 0.504% on VDD against 0.5%
+is the one miss. The top (run P12) was routed with one iteration of the detailed router, so that its sign-off run fit
+the session, and keeps 16,931 router markers; its whole run ends FAIL with 20 checks passing (power, gatesim, equiv,
+rtl, crossings, structure, bench, coverage and mutants among them). It fails on macros (the LEF that its layout holds
+is not the routed bank's) and on ir, whose one failing item is a pending row written before the run: the drop itself
+passes, 1.70% on VDD and 2.34% on VSS against 2.5%. It stays open on routing, DRC, LVS, slack, clocks, electrical and
+levels. What is open is listed here and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named; `runs/index.rst` lists the runs and their records. Bench figures come from the bank's
-whole sign-off run of run P9 (the frozen RTL, the workload run); the bench's twelve runs pass at both levels and take
-about 15 s together.
+Figures come from the runs named; `runs/index.rst` lists the runs and their records. Bench figures come from the
+whole sign-off runs of runs P11 and P12 (the workload run); the bench's twelve runs pass at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` |
+| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P11 and P12 sign-off) |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| setup and hold in every mode at SS and FF, flat, extracted | met | flat: setup -150.0 ps at SS in func (1,310 endpoints, 16 inside banks), hold -6.5 ps at FF in func and -3.5 ps in shift; bank alone: setup -6.4 ps, hold +3.1 ps | P8 flat timing (`runs/flat_timing_p8.txt`); P9 sign-off |
-| top setup at SS | met | -156.5 ps, 1,126 of 14,702 endpoints (bank outputs to the merge buffer's gates) | P8 sign-off |
-| SLVT share of cells | at most 25% | bank 9.3%, top 16.1% (54,687 cells, taps included) | P9, P8 (`scripts/vt_share.tcl`) |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% (VDD) and 0.487% (VSS); top 3.52% and 3.47%, worst at the banks' supply pins | P9 sign-off; P8 sign-off |
-| power on the workload | | bank 54.5 mW; top 243.6 mW, each bank counted at its own run's 54.5 mW | P9 sign-off; P8 sign-off |
-| top aspect ratio | 2:1 | 524.34 x 262.17 um | P8 |
-| bank utilization | 54% at the floorplan | 54.4% at the floorplan, 55.7% routed (cells, taps, macros over the core) | P9 |
-| bank outline at 54% of the measured cell area | | 203.472 x 91.8 um (4,130.2 um2 of cells with scan flops, frozen RTL) | P9 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | empty at placement; 14.18 um above the south row | P7 placement, `scripts/check_floorplan.tcl` |
-| channels between banks | at most 12 um | 12.00 um | P7 placement |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 426; top 14 `clk` of at most 440 and 2 `hclk`; shift simulation passes through all 12 bank chains (P9) and all 64 top chains (P8), routed | P9, P8 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,718 synthesized, 30,498 routed; top 39,646 synthesized, 46,567 routed | P9, P8 |
-| mutants, coverage | 26 of 30; 90% of lines and branches | 28 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 97.9% | P9 sign-off; `make test` on commit 8d3da7c |
-| one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc`; the top of P8 merges run P6's bank GDS four times | P8 |
-| partition budgets held in all four placements | every port | 39 of 48 ports in func; 9 bank outputs not held (`req_ready`, `rsp_valid`, `rsp_src`, `fillreq_*`, `fill_ready`, `cln_valid`, `evict_valid`) | P8 flat timing (`runs/budget_table_p8_func.rst`) |
+| setup and hold in every mode at SS and FF, flat, extracted | met | flat: setup -33.4 ps at SS in func (332 endpoints, none inside the banks, 253 crossing a bank's boundary), hold -17.7 ps at FF in func (41), -21.9 ps at SS and -32.4 ps at FF in shift (99); bank alone: setup +28.4 ps, hold +2.4 ps | P12 flat timing (`runs/flat_timing_p12.txt`); P11 sign-off |
+| top setup and hold at SS and FF | met | setup -45.5 ps at SS in func, 431 of 14,702 endpoints (from the input `cln_cmd_ready` to the clean queue's command registers); hold -11.3 ps at FF in func (27 endpoints, AXI read data inputs), -18.4 ps at FF in shift (30, `scan_in[57]`) | P12 sign-off |
+| SLVT share of cells | at most 25% | bank 7.6% (33,603 cells), top 15.8% (55,209 cells, taps and fill included) | P11, P12 (`scripts/vt_share.tcl`) |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.504% on VDD (at a clock tree buffer) and 0.487% on VSS; top 1.70% on VDD and 2.34% on VSS, worst at the banks' supply pins (run P8: 3.52% and 3.47%) | P11 sign-off; P12 sign-off |
+| power on the workload | | bank 54.5 mW; top 243.8 mW, each bank counted at its own run's 54.5 mW | P11 sign-off; P12 sign-off |
+| top aspect ratio | 2:1 | 524.88 x 262.44 um | P12 |
+| bank utilization | 54% at the floorplan | 54.3% at the floorplan, 55.7% routed (cells, taps, macros over the core) | P11 |
+| bank outline at 54% of the measured cell area | | reported at the freeze: 203.472 x 91.8 um (P9); run P11 after the entries' reset: 203.904 x 91.8 um (4,138.6 um2 of cells with scan flops) | P9, P11 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | placed at (302.928, 106.098), 14.30 um above the south row; empty at placement | P12 floorplan; `scripts/check_floorplan.tcl` in CI |
+| channels between banks | at most 12 um | 12.00 um | P12 floorplan |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 440 and 2 `hclk` of 235; the shift simulation passes through all 12 bank chains (P11) and all 64 top chains (P12), routed | P11, P12 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 30,768 routed; top 40,075 at the floorplan, 47,077 routed | P11, P12 |
+| mutants, coverage | 26 of 30; 90% of lines and branches | 28 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 97.9% | P11 and P12 sign-off |
+| one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc`; the top of P12 merges run P11's bank GDS four times | P12 |
+| partition budgets held in all four placements | every port | 35 of 48 ports in func at SS; 8 not held and 5 untimed | P12 flat timing (`runs/budget_table_p12_func.rst`) |
 
 ## Status
 
@@ -62,10 +65,11 @@ Done and landed:
   floorplan with scan swap, power grid, placement with chain stitching, clock tree (at the top with a repeater trunk for
   each bank's clock pin), global and detailed route, an ECO stage, fill and GDS, and the bank's views one corner a
   session.
-- The bank at RTL freeze (run P9): GDS, views and two whole sign-off runs. The second ends OPEN with 24 checks
-  passing, gatesim, DRC, IR (0.494%) and the LVS pin trace among them, and only the listed misses open.
-- The top's routed pass (run P8): GDS with the bank of run P6 merged, the sign-off run in parts, flat timing in both
-  modes at SS and FF, the partition budget table and the top's clock report.
+- The bank (run P11): GDS, views one corner a session, and a whole sign-off run that ends OPEN with 26 checks passing
+  (setup +28.4 ps, hold +2.4 ps, electrical, the RTL comparison, gatesim, DRC and the LVS pin trace among them) and
+  its IR drop the one miss.
+- The top (run P12): GDS with the bank of run P11 merged, its whole sign-off run, flat timing in both modes at SS and
+  FF, the partition budget table, the clock report, the SLVT share and the scan shift simulation on the routed layout.
 - Own checks: the floorplan and scan-target check, the scan shift simulation through every chain, the four-state reset
   check, flat timing across the levels with the partition budget table, the clock report, and the SLVT and utilization
   check, each seen to fail on a bad input. The reset check could not elaborate the RTL from commit 55838a3 (the SRAM
@@ -73,26 +77,30 @@ Done and landed:
 
 Open:
 
-- The top (run P8) is the RTL before the freeze, on the bank of run P6. Its detailed route ran two iterations and
-  left 3,158 markers, since the router's iterations at the top take 35 to 90 minutes each. Setup misses by 156.5 ps at
-  SS (1,126 endpoints), flat by 150.0 ps, nearly all on paths from the banks' outputs to the merge buffer's clock gates
-  and registers; hold misses by 10.7 ps in shift at SS and by 6.5 ps at FF. The frozen RTL and the tree stage's bank trunks address the setup paths
-  (on run P7's placement the trunks took the tree's setup from -183.8 to -109.1 ps); neither is in a routed top yet.
-  Every miss of the top's sign-off run stands in `signoff/pending`.
-- The top on the frozen RTL with the bank of run P9 and the tree's bank trunks (run P10, record "Top: pass on the frozen RTL")
-  has reached global route with repair: setup -112.6 ps at SS, hold -33.5 ps at FF, overflow 0. Its placement density
-  is 0.40, and its mesh has M7 to M9 straps at half run P8's pitch for the IR drop; neither is judged yet, since the
-  layout has no detailed route, GDS or sign-off run. The register tree's spread costs 130 ps of setup at the tree, and
-  one leaf buffer leaves a scan input of the write-back buffer 32 ps short of hold after repair.
-- Bank (run P9): setup by 6.4 ps at 6 endpoints, three scan enables 0.5 ps over the slew limit at SS (26 at FF), and
-  `cln_op[0]` in the RTL comparison, because the clean queue's entries have no reset. The ECO stage repairs the first
-  two, but its router pass takes as long as the bank's whole detailed route and was stopped.
-- Both levels are larger than estimated: the bank has 28,718 cells against 24,000 (5,106 flops, of which 1,792 are the
-  data-line PLRU), the top 39,646 against 16,000 (the 64-entry write-back address table, response FIFOs and crossing
-  registers). `MERGE_ENTRIES` stays at 8, since 4 would save about 240 flops, under 1% of the top.
+- The top (run P12) keeps 16,931 router markers: its detailed route ran one iteration (31 minutes) and was bounded
+  there so that the whole sign-off run fit the session, since the second iteration ran at about an hour's pace. The
+  markers fail routing, DRC and the LVS pin trace (731 shorts), and stand behind some of its timing and slew figures.
+  The next step is the router's later iterations on the same global route (`ROUTE_FROM=5_1_grt`).
+- Top timing (run P12 sign-off): setup -45.5 ps at SS in func (431 endpoints), nearly all from the input
+  `cln_cmd_ready` to the clean queue's command registers, where the hold repair at global route buffered the input
+  and cost 44 ps; hold -11.3 ps at FF in func (AXI read data inputs) and -18.4 ps in shift (`scan_in[57]`). Flat:
+  setup -33.4 ps, hold -17.7 ps at FF in func and -32.4 ps in shift, none inside the banks.
+- Top electrical and clocks (run P12): 65 pins over the slew limit at SS (the loads of response FIFO 1, up to
+  502 ps); port-register skew 88.1 ps at SS against 50 ps (363 of 963 port registers); clock slew 96.2 ps at TT at a
+  write-back buffer register against 60 ps. The top's registers spread 161.5 ps at SS (401.6 to 563.1 ps).
+- The top's layout holds the LEF of the bank's views after its tree, whose obstructions end 0.114 um lower than the
+  routed bank's; sign-off's macros check fails on these 12 differences (the tree stage had blocked the bank's whole
+  outline, so the router kept clear). The views now block the whole outline on every occupied layer, so both LEFs are
+  the same for the next top layout; the top of run P12 was not made with that change.
+- Bank (run P11): IR drop 0.504% on VDD against 0.5%, at a clock tree buffer of the register tree.
+- The bank's outline is derived from the cell area at each run rather than fixed: run P11's is one 0.432 um step wider
+  than the outline reported at the freeze.
+- Both levels are larger than estimated: the bank has 28,726 cells against 24,000 (5,109 flops, of which 1,792 are
+  the data-line PLRU), the top 40,075 at its floorplan against 16,000 (the 64-entry write-back address table, response
+  FIFOs and crossing registers). `MERGE_ENTRIES` stays at 8, since 4 would save about 240 flops, under 1% of the top.
 - The lookup takes 8 cycles, exactly its bound, since the bank's timing restructure took the plan's spare cycle.
-- Mutant survivors at seed 0, with the bar met: bank 4 and 24 (replay age order, install ID) and control 109; top 16
-  and 28, which change only timing, and control 94 and 105.
+- Mutant survivors at seed 0, with the bar met: bank 4 and 24 (replay age order, install ID), with every control
+  mutant caught (run P11); top 16 and 28, which change only timing, and control 94 and 105 (run P12).
 - The bench's case for a tag line replaced during its clean read-out (M1) did not catch a planted fault, and the
   bank-pipeline model still describes the pipeline before the timing restructure (a directory write at b+3 and one
   bypass).
