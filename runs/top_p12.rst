@@ -118,6 +118,13 @@ On the final databases of runs P12 and P11:
   and the banks' registers at 413.8 to 546.5 ps (means 462.7 to 485.8 ps), 4 to 27 ps ahead of the top's mean.
 - SLVT share (``scripts/vt_share.tcl``): 8,712 of 55,209 cells, 15.8%; utilization 61.8% (cells, taps and fill with
   the macros over the core).
+- Floorplan and scan targets (``scripts/check_floorplan.tcl`` on ``6_final.odb``): 38 of 39 items pass (banks,
+  channels of 12.00 um, pins, keep-out empty of cells, macros and supply wiring, routing blockages on M1 to M7, 16
+  chains of at most 440 flops); it fails on 24 signal wire shapes below M8 inside the keep-out. Its wire test first
+  stopped on ``dbWire getGeometry``, which this OpenROAD lacks, since it had only run on placed databases; it now reads
+  each wire along its paths.
+- Four-state reset check (``make reset-check``) on the RTL with the entries' reset: no X or Z on 13 control outputs in
+  724 samples, PASS.
 - Scan shift simulation through every chain of the routed layout with the bank of run P11 (``make scan-sim``'s
   script on ``6_final.odb``): 64 chains, 3,209 ``scan_out`` bits over 472 shift cycles, PASS (6 minutes).
 

@@ -255,16 +255,24 @@ if {$level eq "slc_tag_engine"} {
     }
   }
   expect {![llength $missing]} "routing blockages over the keep-out on M1 to M7 (missing: $missing)"
+  # A routed net's wire is read shape by shape along its paths (dbWire has no geometry list).
   set wired 0
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach box [$wire getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL" || [$layer getRoutingLevel] >= 8} continue
-      lassign [box_um $box] x0 y0 x1 y1
-      if {$x1 > $keep_x0 && $x0 < $keep_x1 && $y1 > $keep_y0 && $y0 < $keep_y1} {
-        incr wired
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set box [$path_shape cget -shape]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] >= 8} continue
+        lassign [box_um $box] x0 y0 x1 y1
+        if {$x1 > $keep_x0 && $x0 < $keep_x1 && $y1 > $keep_y0 && $y0 < $keep_y1} {
+          incr wired
+        }
       }
     }
   }

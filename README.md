@@ -41,7 +41,7 @@ whole sign-off runs of runs P11 and P12 (the workload run); the bench's twelve r
 | top aspect ratio | 2:1 | 524.88 x 262.44 um | P12 |
 | bank utilization | 54% at the floorplan | 54.3% at the floorplan, 55.7% routed (cells, taps, macros over the core) | P11 |
 | bank outline at 54% of the measured cell area | | reported at the freeze: 203.472 x 91.8 um (P9); run P11 after the entries' reset: 203.904 x 91.8 um (4,138.6 um2 of cells with scan flops) | P9, P11 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | placed at (302.928, 106.098), 14.30 um above the south row; empty at placement | P12 floorplan; `scripts/check_floorplan.tcl` in CI |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | placed at (302.928, 106.098), 14.30 um above the south row; empty of cells, macros and supply wiring, with routing blockages on M1 to M7, but the routed top has 24 signal wire shapes below M8 in it | P12 (`scripts/check_floorplan.tcl` on the final database); the placed bank and floorplanned top in CI |
 | channels between banks | at most 12 um | 12.00 um | P12 floorplan |
 | scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 440 and 2 `hclk` of 235; the shift simulation passes through all 12 bank chains (P11) and all 64 top chains (P12), routed | P11, P12 |
 | cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 30,768 routed; top 40,075 at the floorplan, 47,077 routed | P11, P12 |
@@ -92,6 +92,10 @@ Open:
   routed bank's; sign-off's macros check fails on these 12 differences (the tree stage had blocked the bank's whole
   outline, so the router kept clear). The views now block the whole outline on every occupied layer, so both LEFs are
   the same for the next top layout; the top of run P12 was not made with that change.
+- The keep-out of the routed top (run P12) holds 24 signal wire shapes below M8, despite its routing blockages on M1
+  to M7; they come from a router left after one iteration, and the floorplan check fails on them. The check's
+  wire test had never run on a routed database and stopped on a method that this OpenROAD lacks; it now reads wires
+  shape by shape.
 - Bank (run P11): IR drop 0.504% on VDD against 0.5%, at a clock tree buffer of the register tree.
 - The bank's outline is derived from the cell area at each run rather than fixed: run P11's is one 0.432 um step wider
   than the outline reported at the freeze.
