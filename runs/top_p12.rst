@@ -120,7 +120,9 @@ On the final databases of runs P12 and P11:
   the macros over the core).
 - Floorplan and scan targets (``scripts/check_floorplan.tcl`` on ``6_final.odb``): 38 of 39 items pass (banks,
   channels of 12.00 um, pins, keep-out empty of cells, macros and supply wiring, routing blockages on M1 to M7, 16
-  chains of at most 440 flops); it fails on 24 signal wire shapes below M8 inside the keep-out. Its wire test first
+  chains of at most 440 flops); it fails on 24 signal wire shapes below M8 inside the keep-out, all within 0.5 um of its edges: 19 M2 to M4 stubs of
+  ``net17679`` along the south edge, 2 of ``evict_east_data[131]`` at the east edge and 3 of a clean-queue net at the
+  west edge. Its wire test first
   stopped on ``dbWire getGeometry``, which this OpenROAD lacks, since it had only run on placed databases; it now reads
   each wire along its paths.
 - Four-state reset check (``make reset-check``) on the RTL with the entries' reset: no X or Z on 13 control outputs in

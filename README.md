@@ -93,7 +93,7 @@ Open:
   outline, so the router kept clear). The views now block the whole outline on every occupied layer, so both LEFs are
   the same for the next top layout; the top of run P12 was not made with that change.
 - The keep-out of the routed top (run P12) holds 24 signal wire shapes below M8, despite its routing blockages on M1
-  to M7; they come from a router left after one iteration, and the floorplan check fails on them. The check's
+  to M7, all within 0.5 um of its edges (19 of one net along the south edge); the floorplan check fails on them. The check's
   wire test had never run on a routed database and stopped on a method that this OpenROAD lacks; it now reads wires
   shape by shape.
 - Bank (run P11): IR drop 0.504% on VDD against 0.5%, at a clock tree buffer of the register tree.
