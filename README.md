@@ -58,7 +58,8 @@ Done and landed:
   M1 to M4 and the floorplan finding F1).
 - Two Murphi models (`make model`) that check ownership, data, order and deadlock at the smallest colliding sizes, each
   with planted faults that it catches.
-- The full RTL at the planned size (34 SRAMs), frozen at commit 8d3da7c, the reference model and the self-checking
+- The full RTL at the planned size (34 SRAMs), frozen at commit 8d3da7c with one change since (the clean queue's
+  entries' reset, commit ba11768), the reference model and the self-checking
   bench with twelve runs. Mutants: 28 of 30 at both levels (bar 26), with the control-logic bar met. Coverage: bank
   97.9% of lines and 97.5% of branches, top 98.6% and 97.9%. Both are in CI.
 - Constraints by mode at both levels and the partition constraint set; the flow to GDS at both levels: synthesis,
@@ -73,7 +74,7 @@ Done and landed:
 - Own checks: the floorplan and scan-target check, the scan shift simulation through every chain, the four-state reset
   check, flat timing across the levels with the partition budget table, the clock report, and the SLVT and utilization
   check, each seen to fail on a bad input. The reset check could not elaborate the RTL from commit 55838a3 (the SRAM
-  models' fault package) until commit 8d3da7c; it passes on the frozen RTL.
+  models' fault package) until commit 8d3da7c; it passes on the frozen RTL and on the RTL with the entries' reset.
 
 Open:
 
