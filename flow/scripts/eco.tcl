@@ -91,6 +91,64 @@ set eco_setup_margin 5
 set eco_hold_margin [dict get {tag_bank 5 slc_tag_engine 0} $level]
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
+
+# LOAD SPLIT
+# The resizer judges slew on its own wire estimates, which read run P14's scan-enable net of
+# the PLRU groups 11 and 12 under the limit, while its routed parasitics gave 326 ps at FF
+# against 320 at 12 loads of a BUFx24 already. A net whose loads read within the slew margin
+# of the limit on the routed parasitics gets a second buffer of its driver's size, at the
+# middle of its farther half of loads, which then drives that half. The limit is the
+# library's default max_transition.
+set slew_limit 320.0
+set slew_threshold [expr {$slew_limit * 0.95}]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $slew_threshold && [llength $loads] >= 4} {
+    lappend split_nets [list $net $driver $loads $worst]
+  }
+}
+set split_index 0
+foreach entry $split_nets {
+  lassign $entry net driver loads worst
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set keyed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach item $far {
+    lassign $item -> iterm x y
+    lappend pins [get_pins [$iterm getName]]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set cell [expr {[string match BUF* $master] ? $master : "BUFx12f_ASAP7_75t_SL"}]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+    -buffer_name eco_split_$split_index -net_name eco_split_net_$split_index \
+    -location [list [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]]
+  puts [format "eco: %s at %.1f ps of slew, %d of its %d loads moved to eco_split_%d (%s)" [$net getName] \
+    $worst [llength $far] [llength $loads] $split_index $cell]
+  incr split_index
+}
+puts "eco: $split_index nets split"
 # The bank's setup repair here worked on wire-load estimates for the nets it made, and its
 # clones and rebuffers read -11.1 ps after rerouting against the routed bank's -3.8 ps (run
 # P14), so the bank's ECO leaves setup to the route stage.
