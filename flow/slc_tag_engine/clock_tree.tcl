@@ -138,8 +138,83 @@ proc build_trunk {pin tap cell spacing} {
   return [get_pins $input]
 }
 
+# SHARED TREE NETS
+# In run P13 the branch balancing hung 44 of the write-back buffer's clock gates on one net of
+# the tree's fourth level (clkbuf_4_4_0_clk_regs: 60 pins, 163 fF, 189 ps of slew at SS). The
+# leaf buffer behind it then took 234 ps, and the AXI manager's read-data registers below it
+# arrived 131 ps later on global route parasitics than on placement's, which missed hold by
+# 134 ps. Each tree net that more than max_group of the moved gates and SRAM buffers share
+# keeps its other loads, and the moved ones go to copies of its driver on the driver's own
+# input net, one copy for each group of up to max_group of them, at the group's middle, so
+# that they keep about the arrival that the balancing chose for them.
+proc split_groups {items max_group} {
+  if {[llength $items] <= $max_group} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_group] \
+            [split_groups [lrange $sorted $half end] $max_group]]
+}
+
+proc split_shared_nets {max_group} {
+  global block
+  set moved [dict create]
+  foreach pin $::gate_pins {
+    dict lappend moved [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  foreach {pin sram_pin} $::sram_buffers {
+    dict lappend moved [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set copies 0
+  dict for {net_name pins} $moved {
+    if {[llength $pins] <= $max_group} continue
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set input_net [[$driver_inst findITerm A] getNet]
+    set items {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      lappend items [list $pin $x $y]
+    }
+    set groups [split_groups $items $max_group]
+    foreach group $groups {
+      set name clkbuf_share_$copies
+      make_instance $name [lindex [get_lib_cells */[$master getName]] 0]
+      odb::dbNet_create $block clknet_share_$copies
+      connect_pin clknet_share_$copies $name/Y
+      connect_pin [get_nets [$input_net getName]] $name/A
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item pin x y
+        disconnect_pin [get_nets $net_name] $pin
+        connect_pin clknet_share_$copies $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set copy [$block findInst $name]
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    puts "clock tree: $net_name shared by [llength $pins] gates and SRAM buffers, [llength $groups] copies of [$driver_inst getName] ([$master getName])"
+  }
+  puts "clock tree: $copies driver copies for shared tree nets"
+}
+
 proc post_clock_tree {} {
   global block macro_clock_leads
+
+  split_shared_nets $::max_shared_gates
 
   source [file join $::flow_scripts balance_leaves.tcl]
   balance_leaves $::balance_quantile $::balance_tolerance

@@ -41,6 +41,7 @@ set bank_latency [string trim [read [open $bank_latency_file]]]
 set macro_clock_leads [list fakeram* 60 tag_bank $bank_latency]
 set balance_quantile 0.85             ;# leaves are delayed up to this share of registers' arrival
 set balance_tolerance 10
+set max_shared_gates 8               ;# moved gates and SRAM buffers on one tree net
 source [file join $project_root flow $level clock_tree.tcl]
 
 # TIMING REPAIR
