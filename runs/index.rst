@@ -196,3 +196,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 4,526.2 (sign-off)
      - "Bank: leaf balancing and the ECO stage"
+   * - P15
+     - fc78445 (ECO, final, views); run P14's route (RTL of ba11768)
+     - ``tag_bank``
+     - GDS from the ECO stage with load split, whole sign-off: SIGNOFF PASS
+     - +4.8 (sign-off, func, SS)
+     - 0
+     - +4.1 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck clean
+     - 4,527 (sign-off)
+     - "Bank: load split in the ECO stage"

@@ -12,10 +12,9 @@ the notes for chip integration in `doc/integration.rst`.
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**The design is not signed off.** The bank (run P14) passes 28 checks of its whole sign-off run and fails one, electrical: 12 scan-enable pins up to 6.0 ps over the slew limit at FF. The top (run P13) went
-through placement, clock tree and global route on the new budgets and was stopped in the hold repair after global
-route at the session's end; run P12 (the previous top) remains the last whole sign-off run of the top. What is open is
-listed here and in `signoff/pending`.
+**The design is not signed off.** The bank is: its whole sign-off run on run P15's layout ends `SIGNOFF PASS tag_bank:
+30 passed` (commit 57a54c1). The top is not: run P12 remains the last whole sign-off run of the top, and a top on the
+new budgets and the bank of run P15 has not been routed yet. What is open is listed here and in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,22 +22,22 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P14 bank sign-off) |
+| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P15 bank sign-off) |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +4.8 ps at SS, hold +4.1 ps at FF (run P13: +22.4 / +0.4 ps) | P14 sign-off |
+| bank setup and hold, SS and FF, both modes | met | setup +4.8 ps at SS, hold +4.1 ps at FF, both modes; slew 276.8 ps at worst (run P14: 12 pins over 320 ps at FF) | P15 sign-off (SIGNOFF PASS) |
 | top setup and hold at SS and FF | met | not measured on a routed top since run P12: setup -45.5 ps at SS (from `cln_cmd_ready`, now restructured), hold -11.3 ps at FF in func, -18.4 ps in shift; run P13 after its tree: setup -5.8 ps, hold +7.9 ps (placement parasitics) | P12 sign-off; P13 tree stage |
 | setup and hold, flat, extracted | met | run P12: setup -33.4 ps at SS in func, hold -17.7 ps at FF in func and -32.4 ps in shift; not run since, for want of a routed top | P12 flat timing (`runs/flat_timing_p12.txt`) |
-| SLVT share of cells | at most 25% | bank 7.6% (P11), top 15.8% (P12); at placement bank 8.3% (P14), top 18.5% (P13) | `scripts/vt_share.tcl`; placement stage |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD (at a tag-directory SRAM) and 0.487% on VSS (runs P13 and P14); top 1.70% on VDD and 2.34% on VSS | P14 sign-off; P12 sign-off |
-| power on the workload | | bank 56.8 mW; top 243.8 mW (P12) | P14 sign-off; P12 sign-off |
+| SLVT share of cells | at most 25% | bank 7.6% of 34,741 cells (P15 final), top 15.8% (P12); at placement top 18.0% (P15) | `scripts/vt_share.tcl`; placement stage |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD (at a tag-directory SRAM) and 0.487% on VSS (runs P13 to P15); top 1.70% on VDD and 2.34% on VSS | P15 sign-off; P12 sign-off |
+| power on the workload | | bank 56.8 mW; top 243.8 mW (P12) | P15 sign-off; P12 sign-off |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
 | bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.5% at the floorplan | P13, P14 |
 | keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row, empty after placement; routing blockages grown by 0.5 um; not yet checked on a routed top (run P12: 24 edge shapes) | P13 |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
 | scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 440 and 2 `hclk` of 235; shift simulation through every chain passes on the routed layouts of P11 (bank) and P12 (top) | P11, P12 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 31,904 final final; top 40,118 at the floorplan, 48,403 after its tree | P14, P13 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,741 in the final layout with taps, without fill (P15); top 40,118 at the floorplan, 45,868 after its tree (P15) | P15, P13 |
 | mutants, coverage | 26 of 30; 90% of lines and branches | 29 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 98.1% | function checks on commit e9d5808 |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
 | partition budgets held in all four placements | every port | run P12 under the new budgets: all but `req_ready`, `rsp_src` and `rsp_valid`; not measured on a routed top since | `runs/budget_table_p12_rebudget.rst` |
@@ -70,11 +69,9 @@ Closed:
 
 Open:
 
-- Bank (run P14): electrical fails on 12 scan-enable pins of PLRU groups 11 and 12, up to 6.0 ps over the 320 ps
-  slew limit at FF. Their driver is the largest SLVT buffer already, so the wire is too long for its load, and the
-  load must be split by an ECO that reroutes. Attempts: the route stage's repair at a 10% margin on the global route's
-  estimate; the ECO stage's repair_design at 5% (which fixed 2 nets and 8 of the 20 pins); a threshold swap of the
-  driver, which had no faster flavour.
+- Bank utilization on the final layout (run P15): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
+  specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.5% at the floorplan, and the tree and
+  hold repair add the rest. Not worked on yet.
 - Top: no routed layout on the new budgets yet. Run P13's global route read hold -134.1 ps at FF: 44 of the
   write-back buffer's clock gates had been hung on one tree net, which then drove 163 fF at 189 ps of slew. A cap of 8
   such pins a net made the tree worse on the same placement and was taken out again (commits 2b32c29 and 2ca636d); the
