@@ -6,9 +6,11 @@ The chip takes ``slc_tag_engine`` as one hard block. It holds four placements of
 (one GDS, one constraint set) and the top logic between them, and it is delivered as the top's GDS with the bank's GDS
 merged four times. What the block does at its ports is specified in "Tajumulco-SLC interface".
 
-Figures come from the runs that made them: run P11 for the bank and run P12 for the top (the top of run P12 holds the
-bank of run P11). Anything else is stated as a target. Neither level is signed off yet, and what is open is listed at
-the end.
+Figures come from the runs that made them: run P15 for the bank and run P12 for the top. The top has not been routed
+since run P12, which holds the bank of run P11, so the top's figures are still those of run P12. Anything else is
+stated as a target. The bank's whole sign-off run on the layout of run P15 passes, with
+``SIGNOFF PASS tag_bank: 30 passed`` (commit 57a54c1). The top is not signed off, and what is open is listed at the
+end.
 
 Outline and layers
 ==================
@@ -24,7 +26,7 @@ Outline and layers
      - Supply pins
    * - ``tag_bank``
      - 203.472 x 91.8 um (18,678.7 um2), fixed at RTL freeze
-     - 203.904 x 91.8 um (run P11)
+     - 203.472 x 91.8 um (run P15)
      - M2 to M6
      - M6 straps
    * - ``slc_tag_engine``
@@ -34,9 +36,10 @@ Outline and layers
      - M9 straps
 
 Runs P11 and P12 were made while the flow still derived the bank's width from its cell area, so their bank is one
-0.432 um grid step wider than the outline fixed at RTL freeze, and their top is wider and taller to match. The next
-layouts take the fixed outline. The positions below that are marked as targets follow from the floorplan stage's rules
-for the fixed outline and have not been built yet. The others are measured on the layouts of runs P11 and P12.
+0.432 um grid step wider than the outline fixed at RTL freeze, and their top is wider and taller to match. The bank
+has been built on the fixed outline in runs P13 to P15. The top on the fixed outline was placed in runs P13 and P15
+but has not been routed, so the top's positions below that are marked as targets follow from the floorplan stage's
+rules for the fixed outline and are not taken from a routed layout. The others are measured on the layout of run P12.
 
 The bank's LEF blocks its outline on every layer that it occupies (M1 to M6). Over a bank the top routes on M7
 only, and its supply mesh on M8 and M9 crosses everything.
@@ -90,7 +93,7 @@ Pins
 
 The flow places pins by region and lets the pin placer choose the tracks, at least two tracks apart. Exact positions
 can move from one layout to the next, so the chip should take them from the LEF or DEF of the layout that it receives.
-The spans below are those of run P12.
+The top's spans below are those of run P12, and the bank's those of run P15.
 
 .. list-table:: Top pins, run P12
    :header-rows: 1
@@ -128,11 +131,10 @@ short of the western banks for the north and south edges. In run P12 ``clk`` is 
 ``rst_n`` at 95.29 um and ``hresetn`` at 85.40 um on the north edge. The unread AXI inputs (``axi_bid`` and bit 0 of
 ``axi_bresp`` and ``axi_rresp``) were placed at the west end of the south edge, near x = 2 um.
 
-The bank's 505 signal pins all lie on M5 in the middle 64 um of its south edge, which faces the spine in R0. In run P11
-they span x = 69.95 to 133.88 um of the 203.904 um edge. On the fixed outline the span starts at x = 69.714 um
-(target).
+The bank's 505 signal pins all lie on M5 in the middle 64 um of its south edge, which faces the spine in R0. In run P15
+their centres span x = 69.76 to 133.69 um of the 203.472 um edge (``handoff/tag_bank/tag_bank.lef``).
 
-.. list-table:: Bank pins by group, run P11 (x along the south edge)
+.. list-table:: Bank pins by group, run P15 (pin centres, x along the south edge)
    :header-rows: 1
    :widths: 40 15 45
 
@@ -141,28 +143,28 @@ they span x = 69.95 to 133.88 um of the 203.904 um edge. On the fixed outline th
      - Span
    * - ``req_*``, ``req_ready``
      - 68
-     - 99.52 to 115.55 um
+     - 99.80 to 115.64 um
    * - ``rsp_*``
      - 35
-     - 91.07 to 102.11 um
+     - 89.82 to 101.72 um
    * - ``cln_*``, ``cpl_*``
      - 46
-     - 71.10 to 89.24 um
+     - 70.72 to 88.96 um
    * - ``fillreq_*``
      - 31
-     - 69.95 to 85.69 um
+     - 69.76 to 84.64 um
    * - ``fill_*``
      - 135
-     - 89.44 to 133.31 um
+     - 88.00 to 133.60 um
    * - ``evict_*``
      - 159
-     - 71.20 to 133.88 um (data 116.32 to 133.88 um)
+     - 71.48 to 133.69 um (data 116.60 to 133.69 um)
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 28
-     - 77.44 to 113.05 um
+     - 77.44 to 114.40 um
    * - ``init_done``, ``parity_err``, ``busy``
      - 3
-     - 90.78 to 96.06 um
+     - 90.59 to 96.73 um
 
 Clocks
 ======
@@ -249,9 +251,12 @@ run P12), which is open.
 
 The banks are clocked from the top's own tree. Each bank's ``clk`` pin has its own repeater trunk, aimed so that the
 bank's registers arrive at the top's mean. In run P12 the bank pins are reached at 238.5 to 262.2 ps at SS, and the
-banks' registers arrive at means of 462.7 to 485.8 ps, 4 to 27 ps ahead of the top's 489.7 ps. The bank's own insertion
-delay, the mean register arrival from its ``clk`` pin in its timing views of run P11, is 218.8 ps at SS, 166.7 ps at TT
-and 137.8 ps at FF.
+banks' registers arrive at means of 462.7 to 485.8 ps, 4 to 27 ps ahead of the top's 489.7 ps.
+
+The bank's own insertion delay, the mean register arrival from its ``clk`` pin in its timing views of run P15, is 251.9
+ps at SS, 191.9 ps at TT and 158.3 ps at FF. Its port registers lie within 16.7 ps of its mean at SS (run P15's
+sign-off, which allows 50 ps). The top of run P12 holds the bank of run P11, whose views gave 218.8 ps at SS, 166.7 ps
+at TT and 137.8 ps at FF.
 
 Resets
 ======
@@ -401,20 +406,25 @@ both sides.
      - inputs 550, outputs 600
      - as above
 
-The session that writes the bank's timing views leaves the drivers out, since the top adds its own. Before the
-rebudget, with 550 ps in and 600 ps out for every port, run P12's flat timing held 35 of 48 ports in all four
-placements (``runs/budget_table_p12_func.rst``). Under the new budgets the same layouts hold all but ``req_ready``,
-``rsp_src`` and ``rsp_valid`` (``runs/budget_table_p12_rebudget.rst``), which the next layouts must close.
+The session that writes the bank's timing views leaves the drivers out, since the top adds its own. The bank's sign-off
+run times its ports against these budgets, and on the layout of run P15 it reads setup +4.8 ps at SS in ``func`` and
+hold +4.1 ps at FF in both modes.
+
+Before the rebudget, with 550 ps in and 600 ps out for every port, run P12's flat timing held 35 of 48 ports in all
+four placements (``runs/budget_table_p12_func.rst``). Under the new budgets the same layouts, with the bank of run P11,
+hold all but ``req_ready``, ``rsp_src`` and ``rsp_valid`` (``runs/budget_table_p12_rebudget.rst``), which the next
+layouts must close. No flat timing has been run on the bank of run P15, since no top has been routed on it.
 
 Power
 =====
 
-The bank has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um), each rail at a 5.4 um pitch. Its supply
-pins are the M6 straps across its whole width, 17 of VDD and 17 of VSS (run P11, in the bank's own coordinates: VDD
-centred at y = 1.167 + 5.4k um, VSS at y = 0.783 + 5.4k um).
+The bank has M1 and M2 rails, M5 straps (0.12 um, each rail at a 2.7 um pitch) and M6 straps (0.288 um, each rail at
+a 5.4 um pitch), as in run P15's final layout. Its supply pins are the M6 straps across its whole width, 17 of VDD and
+17 of VSS (run P15, in the bank's own coordinates: VDD centred at y = 1.167 + 5.4k um, VSS at y = 0.783 + 5.4k um).
 
-The top has the same grid below M7. Its M7 straps (0.544 um wide, 5.4 um pitch) join the M6 straps, the banks' M6 pins
-among them, to the mesh on M8 and M9, which carries the supply from the bumps:
+The top has the same grid below M7, except that its M5 straps stand at a 5.4 um pitch. Its M7 straps (0.544 um wide,
+5.4 um pitch) join the M6 straps, the banks' M6 pins among them, to the mesh on M8 and M9, which carries the supply
+from the bumps:
 
 .. list-table:: Top mesh (``flow/slc_tag_engine/pdn.tcl``; positions from run P12)
    :header-rows: 1
@@ -456,25 +466,28 @@ bank and 2.5% for the top, as in the plan and in both levels' limits:
 
    * - Level
      - Share
-     - At 0.63 V
+     - At 0.7 V
      - VDD measured
      - VSS measured
    * - ``tag_bank``
      - 0.5%
-     - 3.15 mV
-     - 0.504%, 3.53 mV, at a clock tree buffer (run P11, open)
-     - 0.487%, 3.41 mV (run P11)
+     - 3.5 mV
+     - 0.494%, 3.45 mV, at the tag-line directory SRAM of way 2 (``u_tdir.g_way[2].u_sram.u_macro``, run P15)
+     - 0.487%, 3.41 mV, at the same SRAM (run P15)
    * - ``slc_tag_engine``
      - 2.5%
-     - 15.75 mV
+     - 17.5 mV
      - 1.70%, 11.9 mV, at ``u_bank0`` (run P12)
      - 2.34%, 16.4 mV, at ``u_bank1`` (run P12)
+
+The limits judge the percentages. The IR analysis runs at the typical corner's supply of 0.7 V (sign-off's log of run
+P15 reads that voltage), so the millivolts are of 0.7 V.
 
 The analysis feeds each rail at the bumps' points, so the 3% counts from the bumps inward, and the drop in the package
 and the chip ahead of the bumps is not part of it. The analysis uses the specification's macro powers (5 mW for
 each 256x128, 1 mW for each 32x46, 6 mW for each 64x256) and the workload run's activity. Run P12's power on the
-workload is 243.8 mW, each bank counted at run P11's 54.5 mW. These figures rest on typical-only SRAM views and are
-estimates.
+workload is 243.8 mW, each bank counted at run P11's 54.5 mW. The bank of run P15 draws 56.8 mW on the workload at TT
+in its own sign-off run. These figures rest on typical-only SRAM views and are estimates.
 
 Keep-out
 ========
@@ -522,7 +535,7 @@ shifted in.
      - Ports
      - Flops a chain
      - Inverting
-   * - Bank b (b = 0 to 3), 12 chains (run P11)
+   * - Bank b (b = 0 to 3), 12 chains (run P15)
      - ``clk``
      - ``scan_in[12b+11:12b]``, ``scan_out[12b+11:12b]``
      - 426 (chains 0 to 8), 425 (9 to 11); 5,109 in all
@@ -538,9 +551,10 @@ shifted in.
      - 235 each; 470 in all
      - 62 and 63
 
-The lengths come from the scan stitch's chain lists of the two runs (``build/*/scan_chains.txt``). The shift simulation
-passes through all 64 chains of run P12's routed layout (3,209 ``scan_out`` bits over 472 shift cycles) and through all
-12 chains of run P11's bank.
+The lengths come from the scan stitch's chain lists of runs P15 and P12 (``build/*/scan_chains.txt``). The shift
+simulation passes through all 64 chains of run P12's routed layout, which holds the bank of run P11 (3,209 ``scan_out``
+bits over 472 shift cycles), and through all 12 chains of run P15's bank (399 ``scan_out`` bits over 458 shift
+cycles).
 
 In the ``shift`` mode both clocks run at 10 ns (100 MHz), with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is the
 shift enable of every scan flop and the test enable of every clock gate. ``test_mode`` makes the reset pins drive their
@@ -701,10 +715,12 @@ only the read-back can find the damage, and requires the check to fail and to na
    * - cell ``tag_bank`` deleted from ``slc_tag_engine.gds``
      - run only once the top's views exist
 
-On the bank's final layout of run P13 the check passed, and it failed on each damaged bank view as listed.
-It read 505 signal pins in the LEF, each Liberty corner and the netlist, 701 timing arc sets in each corner, 30,930
-instances with 5,109 scan flops on 12 chains, and 31,805 SPEF nets that left 37 drivers unannotated, none of them with
-a load. The GDS held all 147 masters of the netlist. Its two SRAMs were empty cells.
+The damaged views were made from the bank's final layout of run P13, and the check failed on each as listed. On the
+bank's final layout of run P15 (``make handoff-bank``) the check passed. It read 505 signal pins in the LEF, each
+Liberty corner and the netlist, 701 timing arc sets in each corner, 31,914 instances with 5,109 scan flops on 12
+chains, and 32,789 SPEF nets that left 37 drivers unannotated, none of them with a load. The GDS held all 149 masters
+of the netlist, with its two SRAMs as empty cells. The committed LEF, Liberty and SDC of the bank are those of run P15,
+and sign-off's ``rebuilt`` check of run P15 held them equal to the views just built.
 
 The top's views have not been built, since its final layout does not exist yet. The top's LEF, Liberty and SDC sessions
 ran only on its placed database, and its GDS check only on a stand-in GDS.
@@ -715,9 +731,13 @@ Open items
 
 These stand in ``signoff/pending`` with the run that measured them:
 
-- ``tag_bank``, electrical: 12 scan-enable pins of PLRU groups 11 and 12 up to 6.0 ps over the 320 ps slew limit at
-  FF, in both modes (run P14). The bank's IR drop now passes (0.494% on VDD, runs P13 and P14). The top's ``levels``
-  check stays open until the bank passes and a top is routed on it.
+- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P15 (4,610 um2 of cells and 5,890
+  um2 of SRAMs on 18,569 um2 of core) against the script's bar of 56.0%, the specification's 54% plus the 2 points
+  that the floorplan check allows a placed bank. The bank stood at 54.5% at its floorplan, and the clock tree, its
+  balancing buffers and the hold repair add the rest. This is one of the project's own checks and not part of the
+  bank's sign-off run, which passes. The bank's SLVT share, 7.6% of 34,741 cells, passes.
+- ``slc_tag_engine``, levels: the top of run P12 holds the bank of run P11, and no top has been routed on the bank of
+  run P15.
 - ``slc_tag_engine``, slack: setup -45.5 ps at SS in ``func`` from ``cln_cmd_ready``, hold -11.3 ps at FF in
   ``func`` at the ``axi_rdata`` inputs and -18.4 ps at FF in ``shift`` from ``scan_in[57]`` (run P12). The clean
   queue has been restructured since, and the top has not been routed again.
@@ -733,11 +753,12 @@ These stand in ``signoff/pending`` with the run that measured them:
   them between VDD and VSS (run P12).
 - Flat timing across both levels: setup -33.4 ps at SS in ``func`` (332 endpoints, none inside the banks), hold
   -17.7 ps at FF in ``func`` and -32.4 ps at FF in ``shift`` (run P12).
-- Partition budgets: under the budgets derived from run P12, its layouts hold all bank ports but ``req_ready``,
-  ``rsp_src`` and ``rsp_valid``.
+- Partition budgets: under the budgets derived from run P12, its layouts (with the bank of run P11) hold all bank
+  ports but ``req_ready``, ``rsp_src`` and ``rsp_valid``.
 - Clock report: the top's ``clk`` registers spread 161.5 ps at SS (run P12).
 - Floorplan check: 24 signal wire shapes below M8 in the keep-out (run P12).
 
 Beyond that list, the top of run P12 is one grid step wider than the fixed outline, since it holds the bank of run
-P11; the bank of run P14 and the floorplan of run P13 have the fixed outline. The top's hand-off views have not been
-built, since no final top layout exists on the new budgets.
+P11. The bank has had the fixed outline since run P13, and the top on the fixed outline was placed in runs P13 and P15
+but has not been routed. The top's hand-off views have not been built, since no final top layout exists on the new
+budgets.
