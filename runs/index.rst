@@ -207,3 +207,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 4,527 (sign-off)
      - "Bank: load split in the ECO stage"
+   * - P15
+     - 44d6cb9 to placement, d943e15 for the tree and route stage (RTL of 28cde18); final from the routed database
+     - ``slc_tag_engine``
+     - GDS from the routed database (0 router markers), sign-off without DRC and function checks: SIGNOFF FAIL
+     - -28.0 (sign-off, func, SS)
+     - -4,550
+     - -6.8 (FF, func); -20.2 (SS, shift)
+     - 0.0997 / 0
+     - 0 (router); deck not run
+     - 6,716.8 (sign-off)
+     - "Top: shared tree nets split, on the bank of run P15"

@@ -7,14 +7,16 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for chip integration in `doc/integration.rst`.
 
-![The top of run P13 after its clock tree: the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
+![The routed top of run P15 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
 
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
 **The design is not signed off.** The bank is: its whole sign-off run on run P15's layout ends `SIGNOFF PASS tag_bank:
-30 passed` (commit 57a54c1). The top is not: run P12 remains the last whole sign-off run of the top, and a top on the
-new budgets and the bank of run P15 has not been routed yet. What is open is listed here and in `signoff/pending`.
+30 passed` (commit 57a54c1). The top is not. Run P15 routed it on the new budgets and the bank of run P15 to 0 router
+markers; its sign-off run without the DRC deck and the function checks passes routing, LVS, macros, levels, IR, the
+port-register skew and 12 other checks, and misses setup by 28.0 ps, hold by 6.8 ps (func) and 20.2 ps (shift), the
+slew limit on 130 pins and the clock slew limit on 4. What is open is listed here and in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,16 +29,16 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
 | bank setup and hold, SS and FF, both modes | met | setup +4.8 ps at SS, hold +4.1 ps at FF, both modes; slew 276.8 ps at worst (run P14: 12 pins over 320 ps at FF) | P15 sign-off (SIGNOFF PASS) |
-| top setup and hold at SS and FF | met | not measured on a routed top since run P12: setup -45.5 ps at SS (from `cln_cmd_ready`, now restructured), hold -11.3 ps at FF in func, -18.4 ps in shift; run P13 after its tree: setup -5.8 ps, hold +7.9 ps (placement parasitics) | P12 sign-off; P13 tree stage |
+| top setup and hold at SS and FF | met | **missed**: setup -28.0 ps at SS in func (399 endpoints, from `u_bank1/req_ready`), hold -6.8 ps at FF in func, -20.2 ps at SS in shift (run P12: -45.5 / -11.3 / -18.4 ps) | P15 sign-off (without DRC and function checks) |
 | setup and hold, flat, extracted | met | run P12: setup -33.4 ps at SS in func, hold -17.7 ps at FF in func and -32.4 ps in shift; not run since, for want of a routed top | P12 flat timing (`runs/flat_timing_p12.txt`) |
 | SLVT share of cells | at most 25% | bank 7.6% of 34,741 cells (P15 final), top 15.8% (P12); at placement top 18.0% (P15) | `scripts/vt_share.tcl`; placement stage |
 | static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD (at a tag-directory SRAM) and 0.487% on VSS (runs P13 to P15); top 1.70% on VDD and 2.34% on VSS | P15 sign-off; P12 sign-off |
 | power on the workload | | bank 56.8 mW; top 243.8 mW (P12) | P15 sign-off; P12 sign-off |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
 | bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.5% at the floorplan | P13, P14 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row, empty after placement; routing blockages grown by 0.5 um; not yet checked on a routed top (run P12: 24 edge shapes) | P13 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row, no cell, macro, signal or supply wire below M8 in it on the routed top (run P12: 24 edge shapes) | P15 floorplan check on the routed top |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 440 and 2 `hclk` of 235; shift simulation through every chain passes on the routed layouts of P11 (bank) and P12 (top) | P11, P12 |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 440 and 2 `hclk` of 235; shift simulation through every chain passes on the routed layouts of P15 (bank, 12 chains; top, 64 chains) | P15 |
 | cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,741 in the final layout with taps, without fill (P15); top 40,118 at the floorplan, 45,868 after its tree (P15) | P15, P13 |
 | mutants, coverage | 26 of 30; 90% of lines and branches | 29 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 98.1% | function checks on commit e9d5808 |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
@@ -72,21 +74,25 @@ Open:
 - Bank utilization on the final layout (run P15): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
   specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.5% at the floorplan, and the tree and
   hold repair add the rest. Not worked on yet.
-- Top: no routed layout on the new budgets yet. Run P13's global route read hold -134.1 ps at FF: 44 of the
-  write-back buffer's clock gates had been hung on one tree net, which then drove 163 fF at 189 ps of slew. A cap of 8
-  such pins a net made the tree worse on the same placement and was taken out again (commits 2b32c29 and 2ca636d); the
-  gates that share a net need a buffer of their own. Detailed routing of a top with the padding and routability mode
-  has not been reached, so the router's convergence is unjudged.
-- Top sign-off items from run P12 stay open until a new top is routed: routing, DRC, LVS, slack, clocks, electrical,
-  macros, levels; flat timing and the budget table.
-- The write-back buffer's scan chains cross gated branches, so their shift paths took most of the tree's 3,091 hold
-  buffers (run P13).
+- Top (run P15, routed to 0 router markers, final from the routed database): its sign-off run without the DRC deck
+  and the function checks fails on setup -28.0 ps at SS (399 endpoints, `u_bank1/req_ready` through the router into
+  the merge buffer's entries), hold -6.8 ps at FF in func (11 endpoints) and -20.2 ps at SS in shift (3 endpoints; 16 at FF), 130 pins
+  over the slew limit (up to 388.9 ps) and clock slew 75.5 ps at TT on 4 write-back buffer pins against 60 ps. The ECO
+  stage that repairs these on the routed database stopped on an overlap: its legalization held resized cells in place.
+  Its fix (only cells of unchanged master are held) was tried on a copy and is not committed yet, because it changes
+  the ECO stage of the signed-off bank too.
+- Top DRC: the deck has not run on run P15's GDS.
+- The write-back buffer's scan chains cross gated branches: in run P15, 1,539 of the 2,383 scan inputs that the hold
+  repair buffered after the tree were reached from a flop under another clock gate. Chains that take each gate's flops
+  together cut the crossings from 2,385 to 100 of 6,618 hops (5% more chain wire) and the tree stage's hold buffers
+  from 2,322 to 806, on a copy of run P15's top from placement; this is not committed yet, for the same reason (the
+  stitcher serves the bank too).
 - Mutant survivors: top 15 (`write_soon` in `bank_tagstore.sv`, a one-cycle delay of an internal read-out that no
   check at the ports can see) and bank 24 (equivalent).
 - RTL weaknesses found while checking the interface, kept as software rules since the RTL is frozen: ERR_STATUS
   clears bit by bit, and a clear written after `hresetn` alone sends the reset configuration to the `clk` side.
-- Hand-off of the top: `make handoff` stops on the missing final top; its views, their read-back and their
-  `[[rebuilt]]` entries have run only on the placed top. The hand-over budget table in `doc/` needs signed-off layouts
+- Hand-off of the top: its views, their read-back and their `[[rebuilt]]` entries have run only on the placed top,
+  not on run P15's final top, which is not signed off. The hand-over budget table in `doc/` needs signed-off layouts
   of both levels and is not made; the last table is run P12's under the new budgets.
 - Release 1.0 has not been declared.
 
