@@ -286,3 +286,32 @@ Open after this run
 
 The top's picture in the README (``doc/layout_top.png``) is drawn from this run's final database by
 ``scripts/floorplan_picture.tcl`` and ``scripts/floorplan_picture.py`` (800 pixels wide).
+
+Flat timing and the budget table
+--------------------------------
+
+``scripts/flat_timing.sh`` (``THREADS=4``, both modes at SS and FF, 23 minutes) on the final netlists, with the top's
+routed parasitics and the bank's ECO-stage parasitics in each of the four placements (``runs/flat_timing_p15.txt``,
+``runs/budget_table_p15_func.rst``, ``runs/budget_table_p15_shift.rst``) ended ``flat_timing: FAIL  235 failing
+endpoints``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Run P12
+     - Run P15
+   * - func SS setup
+     - -33.4 ps, 332 endpoints
+     - -18.1 ps, 217 endpoints, all crossing a bank's boundary, none inside a bank
+   * - func FF hold
+     - -17.7 ps, 41 endpoints
+     - -3.8 ps, 6 endpoints
+   * - shift hold, SS / FF
+     - -21.9 / -32.4 ps
+     - -5.5 / -5.9 ps (1 and 11 endpoints)
+   * - bank ports not held in every placement (func, SS)
+     - 8 of 48
+     - 5 of 48, all at ``u_bank1``: ``req_ready``, ``rsp_valid``, ``rsp_src``, ``fillreq_valid``, ``fill_ready``
+
+The sessions read full parasitics for every loaded driver; 165 drivers without a load have none.

@@ -30,7 +30,7 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
 | bank setup and hold, SS and FF, both modes | met | setup +4.8 ps at SS, hold +4.1 ps at FF, both modes; slew 276.8 ps at worst (run P14: 12 pins over 320 ps at FF) | P15 sign-off (SIGNOFF PASS) |
 | top setup and hold at SS and FF | met | **missed**: setup -28.0 ps at SS in func (399 endpoints, from `u_bank1/req_ready`), hold -6.8 ps at FF in func, -20.2 ps at SS in shift (run P12: -45.5 / -11.3 / -18.4 ps) | P15 sign-off (without DRC and function checks) |
-| setup and hold, flat, extracted | met | run P12: setup -33.4 ps at SS in func, hold -17.7 ps at FF in func and -32.4 ps in shift; not run since, for want of a routed top | P12 flat timing (`runs/flat_timing_p12.txt`) |
+| setup and hold, flat, extracted | met | **missed**, run P15: setup -18.1 ps at SS in func (217 endpoints, all crossing a bank's boundary, none inside a bank), hold -3.8 ps at FF in func, -5.5 / -5.9 ps at SS / FF in shift (run P12: -33.4 / -17.7 / -32.4 ps) | P15 flat timing (`runs/flat_timing_p15.txt`) |
 | SLVT share of cells | at most 25% | bank 7.6% of 34,741 cells (P15 final), top 15.8% (P12); at placement top 18.0% (P15) | `scripts/vt_share.tcl`; placement stage |
 | static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD (at a tag-directory SRAM) and 0.487% on VSS (runs P13 to P15); top 1.70% on VDD and 2.34% on VSS | P15 sign-off; P12 sign-off |
 | power on the workload | | bank 56.8 mW; top 243.8 mW (P12) | P15 sign-off; P12 sign-off |
@@ -42,7 +42,7 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,741 in the final layout with taps, without fill (P15); top 40,118 at the floorplan, 45,868 after its tree (P15) | P15, P13 |
 | mutants, coverage | 26 of 30; 90% of lines and branches | 29 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 98.1% | function checks on commit e9d5808 |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
-| partition budgets held in all four placements | every port | run P12 under the new budgets: all but `req_ready`, `rsp_src` and `rsp_valid`; not measured on a routed top since | `runs/budget_table_p12_rebudget.rst` |
+| partition budgets held in all four placements | every port | run P15 in func at SS: 38 of 48 held, 5 untimed in func (`busy` and the test ports), 5 not held, all at `u_bank1`: `req_ready`, `rsp_valid`, `rsp_src`, `fillreq_valid`, `fill_ready` | `runs/budget_table_p15_func.rst`, `runs/budget_table_p15_shift.rst` |
 
 ## Status
 
@@ -54,6 +54,17 @@ Closed:
   into the top's part, the bank's part and the clock arrival difference (`scripts/budget_components.tcl`,
   `scripts/rebudget.py`, `doc/budget_derivation.rst`, reasoning by port group in `doc/budgets.rst`).
   `constraints/tag_bank_budget.sdc` and the bank's port budgets in `signoff/tag_bank.toml` have not changed since.
+- The bank is signed off: the whole sign-off run of run P15's layout ends `SIGNOFF PASS tag_bank: 30 passed` (commit
+  57a54c1). Its last miss, 12 scan-enable pins up to 6.0 ps over the slew limit at FF (run P14), went with a load
+  split in the ECO stage (commit fc78445), which gives a second buffer to a net whose loads read within 5% of the limit
+  on the routed parasitics.
+- The top routes: run P15 reached 0 router markers in 5 iterations (16,117, 2,456, 1,670, 45, 0), and its sign-off
+  passes routing (0 violations, 0 shorts, 0 opens) and the LVS pin trace (run P12: 11,631 violations, 731 shorts).
+- The top's clock tree: copies of a tree net's driver for the clock gates that share it (commit d943e15) took the
+  hold after global route from -134.1 ps (run P13) to -20.6 ps before repair, and the port-register skew to 24.8 ps
+  at SS against 50 ps (run P12: 88.1 ps).
+- The keep-out of the routed top holds no signal or supply wire below M8 (run P12: 24 edge shapes), and the top's
+  layout holds the routed bank's LEF (sign-off's macros check).
 - Bank IR drop: the M5 straps at 2.7 um took the worst VDD drop from 0.504% (run P11, at a clock buffer) to 0.494%
   (run P13, at a tag-directory SRAM).
 - Bank port-register skew: leaf balancing (`flow/scripts/balance_leaves.tcl`) took run P13's 55.4 ps at SS to a pass
@@ -93,7 +104,10 @@ Open:
   clears bit by bit, and a clear written after `hresetn` alone sends the reset configuration to the `clk` side.
 - Hand-off of the top: its views, their read-back and their `[[rebuilt]]` entries have run only on the placed top,
   not on run P15's final top, which is not signed off. The hand-over budget table in `doc/` needs signed-off layouts
-  of both levels and is not made; the last table is run P12's under the new budgets.
+  of both levels and is not made; the last table is run P15's (`runs/budget_table_p15_func.rst`), on a top that is
+  not signed off.
+- Flat timing (run P15, `runs/flat_timing_p15.txt`): setup -18.1 ps at SS in func on 217 paths across a bank's
+  boundary, hold -3.8 ps at FF in func and -5.9 ps in shift.
 - Release 1.0 has not been declared.
 
 ## RTL freeze
