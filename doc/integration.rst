@@ -6,8 +6,9 @@ The chip takes ``slc_tag_engine`` as one hard block. It holds four placements of
 (one GDS, one constraint set) and the top logic between them, and it is delivered as the top's GDS with the bank's GDS
 merged four times. What the block does at its ports is specified in "Tajumulco-SLC interface".
 
-Figures come from the runs that made them: run P15 for the bank and run P12 for the top. The top has not been routed
-since run P12, which holds the bank of run P11, so the top's figures are still those of run P12. Anything else is
+Figures come from the runs that made them: run P15 for the bank and, in the sections below, run P12 for the top
+(which holds the bank of run P11). Run P15 routed a new top on the fixed outline and the bank of run P15; it is not
+signed off, and its misses are listed at the end. The sections below take its figures once the top is signed off. Anything else is
 stated as a target. The bank's whole sign-off run on the layout of run P15 passes, with
 ``SIGNOFF PASS tag_bank: 30 passed`` (commit 57a54c1). The top is not signed off, and what is open is listed at the
 end.
@@ -37,9 +38,9 @@ Outline and layers
 
 Runs P11 and P12 were made while the flow still derived the bank's width from its cell area, so their bank is one
 0.432 um grid step wider than the outline fixed at RTL freeze, and their top is wider and taller to match. The bank
-has been built on the fixed outline in runs P13 to P15. The top on the fixed outline was placed in runs P13 and P15
-but has not been routed, so the top's positions below that are marked as targets follow from the floorplan stage's
-rules for the fixed outline and are not taken from a routed layout. The others are measured on the layout of run P12.
+has been built on the fixed outline in runs P13 to P15. The top on the fixed outline was routed in run P15, which
+is not signed off; the top's positions below that are marked as targets follow from the floorplan stage's rules for
+the fixed outline. The others are measured on the layout of run P12.
 
 The bank's LEF blocks its outline on every layer that it occupies (M1 to M6). Over a bank the top routes on M7
 only, and its supply mesh on M8 and M9 crosses everything.
@@ -736,29 +737,16 @@ These stand in ``signoff/pending`` with the run that measured them:
   that the floorplan check allows a placed bank. The bank stood at 54.5% at its floorplan, and the clock tree, its
   balancing buffers and the hold repair add the rest. This is one of the project's own checks and not part of the
   bank's sign-off run, which passes. The bank's SLVT share, 7.6% of 34,741 cells, passes.
-- ``slc_tag_engine``, levels: the top of run P12 holds the bank of run P11, and no top has been routed on the bank of
-  run P15.
-- ``slc_tag_engine``, slack: setup -45.5 ps at SS in ``func`` from ``cln_cmd_ready``, hold -11.3 ps at FF in
-  ``func`` at the ``axi_rdata`` inputs and -18.4 ps at FF in ``shift`` from ``scan_in[57]`` (run P12). The clean
-  queue has been restructured since, and the top has not been routed again.
-- ``slc_tag_engine``, electrical: 65 pins over the 320 ps slew limit at SS, up to 501.6 ps at the loads of response
-  FIFO 1 (run P12).
-- ``slc_tag_engine``, clocks: port-register skew 88.1 ps at SS against 50 ps, clock slew 96.2 ps at TT against 60 ps
-  (run P12).
-- ``slc_tag_engine``, macros: the layout holds the LEF of the bank's views after its tree, whose obstructions differ
-  from the routed bank's LEF in 12 places (run P12). The views now block the whole outline on each occupied layer, so
-  the next top layout takes a LEF equal to the routed bank's.
-- ``slc_tag_engine``, routing, DRC and LVS: the detailed router ran one iteration, leaving 11,631 rule violations in
-  sign-off's count, 991 DRC markers on 287 of the die's 1,431 windows and 731 shorts in the LVS pin trace, some of
-  them between VDD and VSS (run P12).
-- Flat timing across both levels: setup -33.4 ps at SS in ``func`` (332 endpoints, none inside the banks), hold
-  -17.7 ps at FF in ``func`` and -32.4 ps at FF in ``shift`` (run P12).
-- Partition budgets: under the budgets derived from run P12, its layouts (with the bank of run P11) hold all bank
-  ports but ``req_ready``, ``rsp_src`` and ``rsp_valid``.
-- Clock report: the top's ``clk`` registers spread 161.5 ps at SS (run P12).
-- Floorplan check: 24 signal wire shapes below M8 in the keep-out (run P12).
+- ``slc_tag_engine``, slack (run P15, routed to 0 router markers): setup -28.0 ps at SS in ``func`` (399 endpoints,
+  from ``u_bank1/req_ready`` into the merge buffer), hold -6.8 ps at FF in ``func`` (from ``req1_addr[13]``) and
+  -20.2 ps at SS in ``shift`` (from ``scan_in[57]``).
+- ``slc_tag_engine``, electrical: 130 pins over the 320 ps slew limit at SS, up to 388.9 ps (run P15).
+- ``slc_tag_engine``, clocks: clock slew 75.5 ps at TT against 60 ps on 4 write-back buffer pins (run P15); the
+  port-register skew passes (24.8 ps at SS).
+- ``slc_tag_engine``, DRC: the deck has not run on run P15's GDS. Routing and the LVS pin trace pass on it.
+- Flat timing across both levels (run P15): setup -18.1 ps at SS in ``func`` (217 endpoints, all crossing a bank's
+  boundary, none inside the banks), hold -3.8 ps at FF in ``func`` and -5.9 ps at FF in ``shift``.
+- Partition budgets (run P15, ``func`` at SS): 5 of 48 bank ports are not held at ``u_bank1``: ``req_ready``,
+  ``rsp_valid``, ``rsp_src``, ``fillreq_valid`` and ``fill_ready``.
 
-Beyond that list, the top of run P12 is one grid step wider than the fixed outline, since it holds the bank of run
-P11. The bank has had the fixed outline since run P13, and the top on the fixed outline was placed in runs P13 and P15
-but has not been routed. The top's hand-off views have not been built, since no final top layout exists on the new
-budgets.
+The top's hand-off views have not been built from a signed-off top.

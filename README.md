@@ -31,15 +31,15 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | bank setup and hold, SS and FF, both modes | met | setup +4.8 ps at SS, hold +4.1 ps at FF, both modes; slew 276.8 ps at worst (run P14: 12 pins over 320 ps at FF) | P15 sign-off (SIGNOFF PASS) |
 | top setup and hold at SS and FF | met | **missed**: setup -28.0 ps at SS in func (399 endpoints, from `u_bank1/req_ready`), hold -6.8 ps at FF in func, -20.2 ps at SS in shift (run P12: -45.5 / -11.3 / -18.4 ps) | P15 sign-off (without DRC and function checks) |
 | setup and hold, flat, extracted | met | **missed**, run P15: setup -18.1 ps at SS in func (217 endpoints, all crossing a bank's boundary, none inside a bank), hold -3.8 ps at FF in func, -5.5 / -5.9 ps at SS / FF in shift (run P12: -33.4 / -17.7 / -32.4 ps) | P15 flat timing (`runs/flat_timing_p15.txt`) |
-| SLVT share of cells | at most 25% | bank 7.6% of 34,741 cells (P15 final), top 15.8% (P12); at placement top 18.0% (P15) | `scripts/vt_share.tcl`; placement stage |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD (at a tag-directory SRAM) and 0.487% on VSS (runs P13 to P15); top 1.70% on VDD and 2.34% on VSS | P15 sign-off; P12 sign-off |
-| power on the workload | | bank 56.8 mW; top 243.8 mW (P12) | P15 sign-off; P12 sign-off |
+| SLVT share of cells | at most 25% | bank 7.6% of 34,741 cells, top 16.2% of 54,388 cells (P15 final layouts) | `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD (at a tag-directory SRAM) and 0.487% on VSS (runs P13 to P15); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P15 sign-off at both levels |
+| power on the workload | | bank 56.8 mW; top 254.5 mW with the four banks (estimates: typical-only SRAM views) | P15 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
 | bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.5% at the floorplan | P13, P14 |
 | keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row, no cell, macro, signal or supply wire below M8 in it on the routed top (run P12: 24 edge shapes) | P15 floorplan check on the routed top |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
 | scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 440 and 2 `hclk` of 235; shift simulation through every chain passes on the routed layouts of P15 (bank, 12 chains; top, 64 chains) | P15 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,741 in the final layout with taps, without fill (P15); top 40,118 at the floorplan, 45,868 after its tree (P15) | P15, P13 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,741 in the final layout with taps, without fill (P15); top 40,117 synthesized, 46,260 placed in the final layout (P15) | P15 sign-off |
 | mutants, coverage | 26 of 30; 90% of lines and branches | 29 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 98.1% | function checks on commit e9d5808 |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
 | partition budgets held in all four placements | every port | run P15 in func at SS: 38 of 48 held, 5 untimed in func (`busy` and the test ports), 5 not held, all at `u_bank1`: `req_ready`, `rsp_valid`, `rsp_src`, `fillreq_valid`, `fill_ready` | `runs/budget_table_p15_func.rst`, `runs/budget_table_p15_shift.rst` |
