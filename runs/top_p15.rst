@@ -315,3 +315,16 @@ endpoints``:
      - 5 of 48, all at ``u_bank1``: ``req_ready``, ``rsp_valid``, ``rsp_src``, ``fillreq_valid``, ``fill_ready``
 
 The sessions read full parasitics for every loaded driver; 165 drivers without a load have none.
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` on the final top with its routed parasitics (mode func) ends ``clock_report: PASS``:
+
+- ``clk`` registers 495.5 to 553.7 ps at SS (mean 516.1, spread 58.2 ps; run P12: 401.6 to 563.1 ps, spread 161.5 ps),
+  324.7 to 366.9 ps at FF; ``hclk`` registers 192.9 to 210.3 ps at SS.
+- Bank clock pins 238.1 (``u_bank0``) to 280.1 ps (``u_bank1``) at SS; the banks' registers arrive, flat, at a mean of
+  494.0 (``u_bank0``), 536.5 (``u_bank1``), 515.4 (``u_bank2``) and 527.1 ps (``u_bank3``) against the top's 516.1
+  ps. ``u_bank1``, 20.4 ps late, is the bank whose ports miss in the flat budget table; ``u_bank0`` is 22.1 ps early.
+  The tree stage had placed the pins within 12 ps of their target on placement parasitics.
+- The write-back buffer's SRAM clock pins at 474.1 and 474.8 ps at SS, 42 ps ahead of the register mean.
