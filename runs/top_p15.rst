@@ -326,5 +326,6 @@ Clock report
 - Bank clock pins 238.1 (``u_bank0``) to 280.1 ps (``u_bank1``) at SS; the banks' registers arrive, flat, at a mean of
   494.0 (``u_bank0``), 536.5 (``u_bank1``), 515.4 (``u_bank2``) and 527.1 ps (``u_bank3``) against the top's 516.1
   ps. ``u_bank1``, 20.4 ps late, is the bank whose ports miss in the flat budget table; ``u_bank0`` is 22.1 ps early.
-  The tree stage had placed the pins within 12 ps of their target on placement parasitics.
+  The tree stage had placed the pins within 8 ps of their target of 287.8 ps, before its repair and on placement
+  parasitics.
 - The write-back buffer's SRAM clock pins at 474.1 and 474.8 ps at SS, 42 ps ahead of the register mean.
