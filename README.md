@@ -14,8 +14,9 @@ bank's is in `doc/layout_bank.png`.
 
 **The design is not signed off.** The bank is: its whole sign-off run on run P15's layout ends `SIGNOFF PASS tag_bank:
 30 passed` (commit 57a54c1). The top is not. Run P15 routed it on the new budgets and the bank of run P15 to 0 router
-markers; its sign-off run without the DRC deck and the function checks passes routing, LVS, macros, levels, IR, the
-port-register skew and 12 other checks, and misses setup by 28.0 ps, hold by 6.8 ps (func) and 20.2 ps (shift), the
+markers; its sign-off run without the DRC deck and the function checks passes 16 checks (IR among them), passes
+routing, LVS, macros and levels but for their pending rows from run P12 (since removed), passes the port-register
+skew, and misses setup by 28.0 ps, hold by 6.8 ps (func) and 20.2 ps (shift), the
 slew limit on 130 pins and the clock slew limit on 4. What is open is listed here and in `signoff/pending`.
 
 ## Targets and results
