@@ -148,9 +148,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes the top against them, runs
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
 the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
-27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes and one of commit 2b32c29 26 minutes on 8 threads (`bash
-.ci/run` on a clean clone, an empty HOME; the commits after 2b32c29 change only the ECO and tree stages, which CI does
-not run, and documents, records and committed views).
+27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes and one of commit 2d6c0ae 36 minutes (beside
+other runs) on 8 threads (`bash .ci/run` on a clean clone, an empty HOME; "test: 7 passed, 0 failed"; the commits after
+2d6c0ae change only documents, records and the pending list).
 
 Other targets:
 
