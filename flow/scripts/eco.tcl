@@ -79,7 +79,7 @@ foreach net [$block getNets] {
 }
 set old_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] 1
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
 }
 
 # REPAIR
@@ -177,10 +177,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # LEGALIZATION
-# Only new and resized cells move.
+# Only new and resized cells move. An old cell is held in place unless the repair changed its
+# master: a larger master held in place overlapped its neighbour in run P15's top (DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]
+      && [dict get $old_insts [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
