@@ -62,8 +62,8 @@ module merge_buffer
   logic                         accept_first;
   logic                         accept_second;
   logic [N-1:0]                 draining;
-  logic [1:0][N-1:0]            merge_into;
   logic [1:0]                   merging;
+  logic [1:0][N-1:0]            reserve;
   logic [1:0][N-1:0]            allocate;
   logic [N-1:0]                 urgent;
   logic [NUM_BANKS-1:0][N-1:0]  in_bank;
@@ -102,7 +102,8 @@ module merge_buffer
   // ACCEPTANCE
   // Every accepted write holds a free entry even when it merges, so that a
   // merge into an entry leaving this cycle can fall back to a new entry. Two
-  // writes to one line in one cycle take turns.
+  // writes to one line in one cycle take turns. The port that is served first
+  // reserves the first free entry, the other the next.
   assign first_port    = write_priority;
   assign second_port   = ~write_priority;
   assign accept_first  = is_write[first_port] & free_one;
@@ -154,19 +155,18 @@ module merge_buffer
   end
 
   // MERGE OR ALLOCATE
+  // An accepted write goes both into the entry that holds its line, if any, and
+  // into its reserved entry. The drain grant, which comes late from the banks'
+  // ready, then decides only which of the two is valid after the edge: the held
+  // entry, unless it leaves in this cycle, in which case the reserved entry takes
+  // its place. The entries' data and write enables do not depend on the grant.
   always_comb begin
+    reserve                = '0;
+    reserve[first_port]    = accept_first ? free_first : '0;
+    reserve[second_port]   = accept_second ? (accept_first ? free_second : free_first) : '0;
     for (int p = 0; p < 2; p++) begin
-      merge_into[p] = hit[p] & ~draining;
-      merging[p]    = |merge_into[p];
-    end
-    allocate = '0;
-    if (accept_first && !merging[first_port])
-      allocate[first_port] = free_first;
-    if (accept_second && !merging[second_port])
-      allocate[second_port] = (accept_first && !merging[first_port]) ? free_second : free_first;
-    for (int p = 0; p < 2; p++) begin
-      if (!port_accept[p])
-        merge_into[p] = '0;
+      merging[p]  = |(hit[p] & ~draining);
+      allocate[p] = merging[p] ? '0 : reserve[p];
     end
     valid_next = (valid & ~draining) | allocate[0] | allocate[1];
     count_next = '0;
@@ -213,8 +213,7 @@ module merge_buffer
   end
 
   // ENTRIES
-  // An entry's clock opens for any accepted write that hits it or may allocate it. The
-  // drain grant, which comes late from the banks' ready, only selects between load and hold.
+  // An entry's clock opens for any accepted write that hits it or may allocate it.
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic                entry_clk;
     logic                candidate;
@@ -224,9 +223,10 @@ module merge_buffer
     logic [GMASK_W-1:0]  new_gmask;
     logic [TAGS_W-1:0]   new_tags;
 
-    assign from_port1 = allocate[1][e] | merge_into[1][e];
-    assign write      = allocate[0][e] | allocate[1][e] | merge_into[0][e] | merge_into[1][e];
-    assign fresh      = allocate[0][e] | allocate[1][e];
+    // A reserved entry is free, a held one valid, so an entry is one or the other.
+    assign from_port1 = reserve[1][e] | (port_accept[1] & hit[1][e]);
+    assign fresh      = reserve[0][e] | reserve[1][e];
+    assign write      = fresh | (port_accept[0] & hit[0][e]) | (port_accept[1] & hit[1][e]);
     assign new_gmask  = from_port1 ? port_gmask[1] : port_gmask[0];
     assign new_tags   = from_port1 ? port_tags[1] : port_tags[0];
     assign candidate  = (port_accept[0] & (hit[0][e] | free_first[e] | free_second[e])) |
