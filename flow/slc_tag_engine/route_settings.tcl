@@ -45,13 +45,17 @@ set max_shared_gates 8               ;# moved gates and SRAM buffers on one tree
 source [file join $project_root flow $level clock_tree.tcl]
 
 # TIMING REPAIR
-set setup_margin 10
+# Run P15 lost 14.9 ps of setup from the global route's estimate (-13.1 ps after its repair)
+# to the routed parasitics (-28.0 ps), on the same paths: the repairs aim 20 ps beyond.
+set setup_margin 20
 set hold_margin 8
 # Run P12's hold repair after global route buffered the input cln_cmd_ready, which then
 # missed setup by 45.5 ps at sign-off: hold buffers stay off paths with less setup slack.
 set hold_setup_margin 30
 set hold_buffer_percent 2.6          ;# of the cells, about 1,230 buffers
-set design_slew_margin 10             ;# run P8: 269 pins over the 320 ps slew limit after routing
+# Run P8 left 269 pins over the 320 ps slew limit after routing; run P15, at a margin of 10%,
+# 130 pins up to 388.9 ps, 35% above the global route's target of 288 ps: the margin is 25%.
+set design_slew_margin 25
 
 # ROUTING
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
