@@ -218,3 +218,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck not run
      - 6,716.8 (sign-off)
      - "Top: shared tree nets split, on the bank of run P15"
+   * - P16
+     - 02af00f (RTL of ba11768), rebuilt from RTL on a new machine
+     - ``tag_bank``
+     - GDS from the ECO stage, whole sign-off: SIGNOFF PASS
+     - +1.3 (sign-off, func, SS)
+     - 0
+     - +5.0 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck clean
+     - 4,524.8 (sign-off)
+     - "Bank: rebuilt from RTL on a new machine"
