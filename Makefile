@@ -101,9 +101,10 @@ build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl
 # The final stage takes the routed database (6_route) or the ECO stage's (6_eco), for each level
 # apart. The bank's ECO stage mends the last slew and hold misses of its routed database (run P14:
 # 20 pins 0.5 to 6.7 ps over the slew limit at FF); its router pass takes as long as a whole
-# detailed route.
+# detailed route. The top's takes its routed database's hold misses at the scan, AXI and request
+# inputs (run P16: -14.3 ps at FF) and 12 slew misses to -3.4 ps and 9.
 BANK_FINAL_SOURCE ?= 6_eco
-TOP_FINAL_SOURCE ?= 6_route
+TOP_FINAL_SOURCE ?= 6_eco
 export BANK_FINAL_SOURCE TOP_FINAL_SOURCE
 final_stage = $(if $(filter 6_eco,$(1)),eco,route)
 
