@@ -102,11 +102,12 @@ build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl
 # apart. The bank's ECO stage mends the last slew and hold misses of its routed database (run P14:
 # 20 pins 0.5 to 6.7 ps over the slew limit at FF); its router pass takes as long as a whole
 # detailed route. The top's takes its routed database's hold misses at the scan, AXI and request
-# inputs (run P16: -14.3 ps at FF) and 12 slew misses to -3.4 ps and 9.
+# inputs (run P16: -14.3 ps at FF) and 12 slew misses to -3.4 ps and 9, and the drive stage below
+# the last 9.
 BANK_FINAL_SOURCE ?= 6_eco
-TOP_FINAL_SOURCE ?= 6_eco
+TOP_FINAL_SOURCE ?= 6_drive
 export BANK_FINAL_SOURCE TOP_FINAL_SOURCE
-final_stage = $(if $(filter 6_eco,$(1)),eco,route)
+final_stage = $(if $(filter 6_eco,$(1)),eco,$(if $(filter 6_drive,$(1)),drive,route))
 
 build/$(BANK)/6_final.odb: build/$(BANK)/$(BANK_FINAL_SOURCE).odb flow/scripts/final.tcl
 	STAGE_INPUTS="build/$(BANK)/stamps/$(call final_stage,$(BANK_FINAL_SOURCE)).sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) final $@ -- env LEVEL=$(BANK) FINAL_SOURCE=$(BANK_FINAL_SOURCE) \
@@ -173,6 +174,13 @@ build/$(TOP)/6_route.odb: build/$(TOP)/5_cts.odb flow/scripts/route.tcl flow/$(T
 build/$(TOP)/6_eco.odb: build/$(TOP)/6_route.odb flow/scripts/eco.tcl
 	STAGE_INPUTS="build/$(TOP)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) eco $@ -- env LEVEL=$(TOP) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/eco.log flow/scripts/eco.tcl
+
+# A second repair on the ECO stage's database: stronger drivers for nets whose slew still reads
+# over the limit on the routed parasitics (run P16: 9 single-load nets to bank pins after the ECO
+# stage, up to 339.1 ps at SS).
+build/$(TOP)/6_drive.odb: build/$(TOP)/6_eco.odb flow/scripts/eco_drive.tcl
+	STAGE_INPUTS="build/$(TOP)/stamps/eco.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) drive $@ -- env LEVEL=$(TOP) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/drive.log flow/scripts/eco_drive.tcl
 
 build/$(TOP)/6_final.odb: build/$(TOP)/$(TOP_FINAL_SOURCE).odb flow/scripts/final.tcl build/$(BANK)/6_final.odb
 	STAGE_INPUTS="build/$(TOP)/stamps/$(call final_stage,$(TOP_FINAL_SOURCE)).sum build/$(BANK)/stamps/final.sum flow/scripts/final.tcl" \

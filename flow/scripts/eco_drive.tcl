@@ -1,0 +1,237 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_root flow $level route_settings.tcl]
+
+# DRIVE ECO
+# A second repair on the database of the ECO stage, for nets whose slew still reads over the
+# limit on its routed parasitics. Run P16's top kept 9 such pins after its ECO stage, up to
+# 339.1 ps at SS against 320 ps: each the only load of an INVx3, BUFx3 or BUFx2 in the router's
+# logic, with 49 to 59 fF of wire to a bank pin 110 to 200 um away. repair_design judges those
+# nets on its wire estimates, which read them under the limit, and the load split of the ECO
+# stage takes only nets of four loads or more. Here the driver of each such net gets a master of
+# the same function with at least twice its drive, or, where it has none, a buffer at its output.
+# Then the last hold misses are repaired with a margin (below).
+read_db [file join $build_dir 6_eco.odb]
+
+# CORNERS
+define_corners slow fast
+rename read_liberty read_liberty_all_corners
+foreach {sta_corner lib_corner} {slow SS fast FF} {
+  proc read_liberty {file} "read_liberty_all_corners -corner $sta_corner \$file"
+  read_corner_liberty $lib_corner
+}
+rename read_liberty {}
+rename read_liberty_all_corners read_liberty
+
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set_estimate_rc
+define_process_corner -ext_model_index 0 X
+proc read_parasitics {spef_file} {
+  read_spef -corner slow $spef_file
+  read_spef -corner fast $spef_file
+}
+
+proc report_stage {stage} {
+  global report_dir
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set lines [list \
+    [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    [format "hold WNS %.1f ps, TNS %.1f ps (fast)" [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]] \
+    [format "setup WNS %.1f ps (fast), hold WNS %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_scene $fast max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]]
+  set file [open [file join $report_dir ${stage}_summary.rpt] a]
+  foreach line $lines {
+    puts "$stage: $line"
+    puts $file $line
+  }
+  close $file
+}
+
+file delete [file join $report_dir drive_before_summary.rpt] [file join $report_dir drive_summary.rpt]
+read_parasitics [file join $build_dir 6_eco.spef]
+report_stage drive_before
+report_check_types -max_slew -violators > [file join $report_dir drive_before_electrical.rpt]
+
+# SNAPSHOT
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_state $net]
+}
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+# NETS NEAR THE LIMIT
+# The limit is the library's default max_transition, judged at each net's driver; the
+# threshold leaves 10% for what rerouting the changed nets moves.
+set slew_limit 320.0
+set slew_threshold [expr {$slew_limit * 0.90}]
+set weak_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  # The driver's output, where the library's limit applies: a load pin's slew here includes the
+  # wire's degradation, which the limit checks (report_check_types, sign-off) do not judge, and
+  # taking it chose 284 nets of run P16's top where 9 drivers miss.
+  set worst [get_property [get_pins [$driver getName]] slew_max]
+  if {$worst ne "" && $worst > $slew_threshold} {
+    lappend weak_nets [list $net $driver $worst]
+  }
+}
+
+# STRONGER DRIVERS
+# Buffers and inverters of this kit by drive, in the order tried; the first with at least
+# twice the present drive that the library has and the flow may use is taken.
+set drive_families {
+  BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+  INV {2 3 4 5 6 8 11 13}
+}
+proc drive_of {size} {
+  return [string trimright $size f]
+}
+proc usable {cell_name} {
+  global dont_use_cells
+  if {![llength [get_lib_cells -quiet */$cell_name]]} {
+    return 0
+  }
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $cell_name]} {
+      return 0
+    }
+  }
+  return 1
+}
+set resized 0
+set buffered 0
+global_route -start_incremental
+foreach entry $weak_nets {
+  lassign $entry net driver worst
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    puts [format "drive: %s at %.1f ps, driven by the block %s: no change" [$net getName] $worst [$inst getName]]
+    continue
+  }
+  set new ""
+  if {[regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> family size suffix]} {
+    foreach candidate [dict get $drive_families $family] {
+      if {[drive_of $candidate] >= 2 * [drive_of $size] && [usable ${family}x${candidate}_$suffix]} {
+        set new ${family}x${candidate}_$suffix
+        break
+      }
+    }
+  }
+  if {$new ne ""} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+    puts [format "drive: %s at %.1f ps, %s from %s to %s" [$net getName] $worst [$inst getName] $master $new]
+    incr resized
+  } else {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [$iterm getName]]
+      }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_R \
+      -buffer_name drive_buffer_$buffered -net_name drive_net_$buffered \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "drive: %s at %.1f ps, driver %s (%s) has no stronger master, drive_buffer_%d at its output" \
+      [$net getName] $worst [$inst getName] $master $buffered]
+    incr buffered
+  }
+}
+puts "drive: [llength $weak_nets] nets over [format %.0f $slew_threshold] ps, $resized drivers resized, $buffered buffers"
+
+# HOLD
+# Flat timing of run P16's top from the ECO stage read hold -3.4 ps at FF in shift and -0.9 ps
+# in func, at request-port inputs into the port registers (req1_tags, req0_id, req0_tags), which
+# the ECO stage's repair to 0 ps had left after rerouting (the flow read the same -3.4 ps; the
+# top's sign-off alone passed them). Repair to 6 ps on the routed parasitics, the margin that
+# flat timing reads below the level's own timing inside a bank.
+repair_timing -hold -hold_margin 6 -verbose
+
+# LEGALIZATION
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]
+      && [dict get $old_insts [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "drive: $rerouted nets to reroute"
+global_route -end_incremental -congestion_report_file [file join $report_dir drive_congestion.rpt]
+set violations 0
+if {$rerouted} {
+  utl::teeStringBegin
+  detailed_route -output_drc [file join $report_dir drive_drc.rpt] -verbose 1
+  set router_log [utl::teeStringEnd]
+  set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $router_log] end]
+  if {$violations eq ""} {
+    error "drive: no violation count in the router's log"
+  }
+}
+puts "drive: router DRC count $violations"
+write_db [file join $build_dir 6_drive.odb]
+
+# REPORTS
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir 6_drive.spef]
+read_parasitics [file join $build_dir 6_drive.spef]
+report_stage drive
+set file [open [file join $report_dir drive_summary.rpt] a]
+puts $file "router DRC count $violations"
+puts $file "nets rerouted $rerouted"
+puts $file "drivers resized $resized, buffers $buffered"
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir drive_setup.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir drive_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir drive_electrical.rpt]
+if {$violations > 0} {
+  error "drive: $violations routing violations left, see [file join $report_dir drive_drc.rpt]"
+}
