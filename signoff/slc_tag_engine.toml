@@ -106,3 +106,18 @@ reason = "words held in the source domain until the far side has answered the to
 scheme = "other"
 from = ["hresetn", "rst_n"]
 reason = "each reset asserts at once through the AND behind its synchronizer and releases two edges later; registers that sample the assertion metastably are reset on the following edges, since the reset stays low for at least two cycles"
+
+# HAND-OFF VIEWS
+# The committed views for chip integration (make handoff-commit) must equal those that
+# make handoff builds from this layout.
+[[rebuilt]]
+committed = "handoff/slc_tag_engine/slc_tag_engine.lef"
+built = "build/handoff/slc_tag_engine/slc_tag_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/slc_tag_engine/slc_tag_engine_*.lib"
+built = "build/handoff/slc_tag_engine/slc_tag_engine_*.lib"
+
+[[rebuilt]]
+committed = "handoff/slc_tag_engine/slc_tag_engine_*.sdc"
+built = "build/handoff/slc_tag_engine/slc_tag_engine_*.sdc"
