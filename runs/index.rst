@@ -229,3 +229,14 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 4,524.8 (sign-off)
      - "Bank: rebuilt from RTL on a new machine"
+   * - P16
+     - 9bd8edc to route, f6e0f7e (ECO), 4ed42f3 (drive stage, final), RTL of db75708; the bank of run P16
+     - ``slc_tag_engine``
+     - GDS from the drive stage, whole sign-off: SIGNOFF OPEN (drc only); flat timing met
+     - +11.7 (sign-off, func, SS)
+     - 0
+     - +5.8 (sign-off)
+     - 0.0994 / 0
+     - 0 (router); deck: 16 markers of M4.S.2 inside the banks
+     - 6,820 (sign-off)
+     - "Top: the merge buffer's restructure, on the bank of run P16"

@@ -131,4 +131,86 @@ database (``TOP_FINAL_SOURCE=6_drive``, the default since commit 4ed42f3).
 Sign-off
 --------
 
-SIGNOFF_SECTION
+The final stage took the drive stage's database and merged the bank's GDS of run P16. The hand-off views were built and
+read back (``make handoff THREADS=3``: ``check_handoff: PASS``), and the top's LEF, Liberty and SDC committed under
+``handoff/slc_tag_engine/`` and listed under ``[[rebuilt]]`` (commit 0850f60). The whole sign-off run,
+``signoff run signoff/slc_tag_engine.toml -j 8 --record --out build/signoff/slc_tag_engine`` (26 minutes), ended::
+
+    SIGNOFF OPEN slc_tag_engine (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+
+- slack: setup +11.7 ps at SS in func (``axi_wready`` into the write-back buffer's skid register), hold +5.8 ps at FF
+  in func (into the write-back SRAM's write data), +8.6 ps at SS in both modes; every corner and mode passes.
+- electrical: 0 pins over the slew or capacitance limits.
+- clocks: port-register skew 31.6 ps at SS (limit 50), clock slew 50.5 ps at TT at ``u_wb_buffer/beat_tline[14]``
+  (limit 60; run P15: 75.5 ps).
+- ir: 1.75% on VDD and 2.45% on VSS at ``u_bank0`` (limit 2.5%); power 254.9 mW on the workload at TT, with each bank's
+  56.8 mW from its own run (estimates: typical-only SRAM views).
+- bench 16 of 16, coverage, mutants (survivor 15, ``write_soon`` in ``bank_tagstore.sv``, as before), gatesim, equiv,
+  rtl, lvs (pin trace), routing (0 violations), macros, levels (the bank's passing run on the same GDS and RTL),
+  rebuilt, goals (aspect ratio 2.0 and the bench figures) pass.
+- drc (open): the deck ran on 287 of the die's 1,431 windows and found 16 markers of M4.S.2 (M4 horizontal spacing,
+  40 nm), in two columns at (291.84, 11.7 to 18.6) and (507.31, 20.9 to 27.8) um. Both lie inside the south banks
+  (``u_bank2`` and ``u_bank3``, mirrored) at the same place in the bank: x 186.764 um, y 64 to 80 um. There the bank's
+  core M5 strap pair (VSS 186.54 to 186.66 um, VDD 186.732 to 186.852 um) crosses the west edge of the store SRAM
+  ``u_store.g_half[1]`` (186.752 um), where its signal pins are; pdngen drops a V4 cut from the VDD strap onto each of
+  the SRAM's M4 supply bars there (109 cuts at that edge), and each cut's M4 stands 39 nm from the M4 of the signal pin
+  beside it. The bank's own deck run covers 42 of its 210 windows and did not sample that place, so the bank passes.
+  ``u_dir.g_half[0]``'s pin edge at 16.72 um has a strap pair over it too (16.44 to 16.752 um).
+
+Own checks on the final top
+---------------------------
+
+- Flat timing (``THREADS=3 scripts/flat_timing.sh``, 6 minutes, ``runs/flat_timing_p16.txt``): **PASS**, 0 failing
+  endpoints in both modes at SS and FF (run P15: setup -18.1 ps, hold -3.8 ps in func, -5.9 ps in shift). Worst slack
+  at a bank's boundary: setup 50.1 ps at SS, hold 27.4 ps at FF.
+- Budget table (``runs/budget_table_p16_func.rst``, ``runs/budget_table_p16_shift.rst``): in func at SS, 40 of 48 ports
+  held in all four placements, 5 untimed (``busy`` and the test ports), 3 not held although every flat path meets
+  timing: ``fill_data`` at ``u_bank1`` (644.1 ps outside against a budget of 630), ``rsp_src`` at ``u_bank3`` (705.2
+  against 700) and ``rsp_valid`` at ``u_bank1`` and ``u_bank3`` (692.3 against 660). In shift the scan ports read as not
+  held against their functional budgets, as in run P15.
+- Clock report (``scripts/clock_report.tcl`` with ``6_drive.spef``): PASS; ``clk`` registers 504.2 to 567.9 ps at SS
+  (mean 537.4, spread 63.7 ps), bank clock pins 255.3 (``u_bank0``) to 278.9 ps (``u_bank2``) at SS (run P15: 238.1 to
+  280.1 ps), the write-back SRAMs at 489.1 and 489.4 ps.
+- Scan shift simulation (``scripts/scan_shift_sim.sh slc_tag_engine build/slc_tag_engine/6_final.odb``): PASS, 64
+  chains, 3,266 scan_out bits over 473 shift cycles.
+- SLVT share (``scripts/vt_share.tcl``): 13.9% of cells (at most 25%), utilization 61.9%: PASS.
+- Floorplan check (``scripts/check_floorplan.tcl`` on ``6_final.odb``): PASS, 39 checks.
+
+.. list-table:: Before and after, by violation class
+   :header-rows: 1
+
+   * - Class
+     - Run P15
+     - Run P16
+   * - router markers (last iteration)
+     - 0 after 5 iterations
+     - 0 after 7 iterations (route), 0 (ECO, drive)
+   * - setup at SS / hold at FF, sign-off (worst mode)
+     - -28.0 / -6.8 ps (shift: -20.2 ps at SS)
+     - +11.7 / +5.8 ps
+   * - slew over 320 ps at SS
+     - 130 pins, up to 388.9 ps
+     - 0 (route stage: 12; ECO stage: 9, up to 339.1 ps)
+   * - port-register skew at SS / clock slew at TT
+     - 24.8 / 75.5 ps
+     - 31.6 / 50.5 ps
+   * - IR drop VDD / VSS
+     - 1.75% / 2.45%
+     - 1.75% / 2.45%
+   * - flat setup / hold (worst)
+     - -18.1 / -5.9 ps
+     - met / met
+   * - bank ports not held (func, SS)
+     - 5 of 48
+     - 3 of 48
+   * - DRC deck (sampled windows)
+     - not run
+     - 16 markers of M4.S.2, inside the banks
+
+Open after this run
+-------------------
+
+- The bank's M5 straps over the SRAM pin edges (DRC above): a new bank layout with the core straps moved clear of
+  every SRAM pin edge, then the top again from its tree stage.
+- The budget table's 3 ports.
+- The ECO stage's load split chooses nets by their loads' slew (above).
