@@ -7,17 +7,17 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for chip integration in `doc/integration.rst`.
 
-![The routed top of run P15 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
+![The routed top of run P16 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
 
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**The design is not signed off.** The bank is: its whole sign-off run on run P15's layout ends `SIGNOFF PASS tag_bank:
-30 passed` (commit 57a54c1). The top is not. Run P15 routed it on the new budgets and the bank of run P15 to 0 router
-markers; its sign-off run without the DRC deck and the function checks passes 16 checks (IR among them), passes
-routing, LVS, macros and levels but for their pending rows from run P12 (since removed), passes the port-register
-skew, and misses setup by 28.0 ps, hold by 6.8 ps (func) and 20.2 ps (shift), the
-slew limit on 130 pins and the clock slew limit on 4. What is open is listed here and in `signoff/pending`.
+**The design is not signed off.** The bank is: its whole sign-off run on run P16's layout ends `SIGNOFF PASS tag_bank:
+30 passed` (commit bc458a6). The top is not: the whole sign-off run of run P16 ends `SIGNOFF OPEN slc_tag_engine: 29
+passed; open: drc`. Setup (+11.7 ps), hold (+5.8 ps), slew, clocks, IR, LVS pin trace, routing and the function checks
+pass; the DRC deck finds 16 markers of one M4 spacing rule inside the banks, where the bank's M5 supply strap crosses an
+SRAM's pin edge (the bank's own deck run samples windows that miss it). Flat timing across both levels is met in both
+modes at SS and FF. What is open is listed here and in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,25 +25,25 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P15 bank sign-off) |
+| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P16 sign-off at both levels) |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +4.8 ps at SS, hold +4.1 ps at FF, both modes; slew 276.8 ps at worst (run P14: 12 pins over 320 ps at FF) | P15 sign-off (SIGNOFF PASS) |
-| top setup and hold at SS and FF | met | **missed**: setup -28.0 ps at SS in func (399 endpoints, from `u_bank1/req_ready`), hold -6.8 ps at FF in func, -20.2 ps at SS in shift (run P12: -45.5 / -11.3 / -18.4 ps) | P15 sign-off (without DRC and function checks) |
-| setup and hold, flat, extracted | met | **missed**, run P15: setup -18.1 ps at SS in func (217 endpoints, all crossing a bank's boundary, none inside a bank), hold -3.8 ps at FF in func, -5.5 / -5.9 ps at SS / FF in shift (run P12: -33.4 / -17.7 / -32.4 ps) | P15 flat timing (`runs/flat_timing_p15.txt`) |
-| SLVT share of cells | at most 25% | bank 7.6% of 34,741 cells, top 16.2% of 54,388 cells (P15 final layouts) | `scripts/vt_share.tcl` |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD (at a tag-directory SRAM) and 0.487% on VSS (runs P13 to P15); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P15 sign-off at both levels |
-| power on the workload | | bank 56.8 mW; top 254.5 mW with the four banks (estimates: typical-only SRAM views) | P15 sign-off at both levels |
+| bank setup and hold, SS and FF, both modes | met | setup +1.3 ps at SS, hold +5.0 ps at FF, both modes; slew 290.8 ps at worst (FF) | P16 bank sign-off (SIGNOFF PASS) |
+| top setup and hold at SS and FF | met | setup +11.7 ps at SS, hold +5.8 ps at FF, both modes; 0 pins over the slew limit (run P15: -28.0 / -6.8 ps, 130 pins) | P16 top sign-off |
+| setup and hold, flat, extracted | met | met in both modes at SS and FF: worst slack at a bank boundary 50.1 ps (setup, SS) and 27.4 ps (hold, FF) (run P15: -18.1 / -5.9 ps) | P16 flat timing (`runs/flat_timing_p16.txt`) |
+| SLVT share of cells | at most 25% | bank 7.6% of 34,723 cells, top 13.9% of 55,271 cells (P16 final layouts) | `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P16 sign-off at both levels |
+| power on the workload | | bank 56.8 mW; top 254.9 mW with the four banks (estimates: typical-only SRAM views) | P16 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
 | bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.5% at the floorplan | P13, P14 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row, no cell, macro, signal or supply wire below M8 in it on the routed top (run P12: 24 edge shapes) | P15 floorplan check on the routed top |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P16 floorplan check on the routed top |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 440 and 2 `hclk` of 235; shift simulation through every chain passes on the routed layouts of P15 (bank, 12 chains; top, 64 chains) | P15 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,741 in the final layout with taps, without fill (P15); top 40,117 synthesized, 46,260 placed in the final layout (P15) | P15 sign-off |
-| mutants, coverage | 26 of 30; 90% of lines and branches | 29 of 30 at both levels; bank 97.9% and 97.5%, top 98.6% and 98.1% | function checks on commit e9d5808 |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P16 (bank, 12 chains; top, 64 chains) | P16 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,723 in the final layout with taps, without fill; top 40,320 synthesized, 55,271 in the final layout with taps | P16 |
+| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P16 sign-off at both levels |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
-| partition budgets held in all four placements | every port | run P15 in func at SS: 38 of 48 held, 5 untimed in func (`busy` and the test ports), 5 not held, all at `u_bank1`: `req_ready`, `rsp_valid`, `rsp_src`, `fillreq_valid`, `fill_ready` | `runs/budget_table_p15_func.rst`, `runs/budget_table_p15_shift.rst` |
+| partition budgets held in all four placements | every port | **3 not held**, run P16 in func at SS: 40 of 48 held, 5 untimed in func (`busy` and the test ports); `fill_data` at `u_bank1` (644.1 ps against 630), `rsp_src` at `u_bank3` (705.2 against 700), `rsp_valid` at `u_bank1` and `u_bank3` (692.3 against 660), while every flat path meets timing | `runs/budget_table_p16_func.rst`, `runs/budget_table_p16_shift.rst` |
 
 ## Status
 
@@ -55,21 +55,24 @@ Closed:
   into the top's part, the bank's part and the clock arrival difference (`scripts/budget_components.tcl`,
   `scripts/rebudget.py`, `doc/budget_derivation.rst`, reasoning by port group in `doc/budgets.rst`).
   `constraints/tag_bank_budget.sdc` and the bank's port budgets in `signoff/tag_bank.toml` have not changed since.
-- The bank is signed off: the whole sign-off run of run P15's layout ends `SIGNOFF PASS tag_bank: 30 passed` (commit
-  57a54c1). Its last miss, 12 scan-enable pins up to 6.0 ps over the slew limit at FF (run P14), went with a load
-  split in the ECO stage (commit fc78445), which gives a second buffer to a net whose loads read within 5% of the limit
-  on the routed parasitics.
-- The top routes: run P15 reached 0 router markers in 5 iterations (16,117, 2,456, 1,670, 45, 0), and its sign-off
-  passes routing (0 violations, 0 shorts, 0 opens) and the LVS pin trace (run P12: 11,631 violations, 731 shorts).
-- The top's clock tree: copies of a tree net's driver for the clock gates that share it (commit d943e15) took the
-  hold after global route from -134.1 ps (run P13) to -20.6 ps before repair, and the port-register skew to 24.8 ps
-  at SS against 50 ps (run P12: 88.1 ps).
-- The keep-out of the routed top holds no signal or supply wire below M8 (run P12: 24 edge shapes), and the top's
-  layout holds the routed bank's LEF (sign-off's macros check).
+- The bank is signed off: the whole sign-off run of run P16's layout ends `SIGNOFF PASS tag_bank: 30 passed`
+  (`runs/bank_p16.rst`). Run P16 rebuilt the bank from RTL, because the build folder of runs P11 to P15 was lost; run
+  P15's layout had passed too.
+- Top timing: the merge buffer's restructure (commit db75708) removed run P15's setup miss from `u_bank1/req_ready`;
+  with the ECO stage (commit fa21727's legalization fix) and the drive stage (commit 4ed42f3) the top passes setup
+  (+11.7 ps), hold (+5.8 ps) and the slew limit at sign-off (`runs/top_p16.rst`).
+- Flat timing over all four bank placements, both modes, SS and FF, with the final layouts' extracted parasitics, is
+  met (run P16, `runs/flat_timing_p16.txt`; run P15: -18.1 ps setup, -5.9 ps hold).
+- The top routes to 0 router markers, and its sign-off passes routing (0 violations, 0 shorts, 0 opens) and the LVS pin
+  trace (run P12: 11,631 violations, 731 shorts).
+- The top's clock tree: port-register skew 31.6 ps at SS against 50 ps, clock slew 50.5 ps at TT against 60 ps (run
+  P16; run P12: 88.1 and 96.2 ps).
+- The keep-out of the routed top holds no signal or supply wire below M8, and the top's layout holds the routed bank's
+  LEF (sign-off's macros check).
 - Bank IR drop: the M5 straps at 2.7 um took the worst VDD drop from 0.504% (run P11, at a clock buffer) to 0.494%
-  (run P13, at a tag-directory SRAM).
+  (runs P13 to P16, at a tag-directory SRAM).
 - Bank port-register skew: leaf balancing (`flow/scripts/balance_leaves.tcl`) took run P13's 55.4 ps at SS to a pass
-  in run P14.
+  in run P14 (14.9 ps in run P16).
 - `cln_cmd_ready`: the clean queue was restructured (commit 28cde18) so that the input only selects between prepared
   next states of seven flops; a proof against the previous queue (equal outputs, but for a completion in its
   command's own transfer cycle, which the interface document calls stray) and the bench, coverage and mutants pass.
@@ -77,38 +80,40 @@ Closed:
   mid-traffic, during a walk and in the first cycle after it; mutant survivors bank 4, top 28, 94 and 105 caught by new
   cases, bank 24 shown equivalent; the bank-pipeline model follows the frozen pipeline with 20 planted faults caught
   (`make model`, under five minutes each); every row of `doc/design_review.rst` names its test and status.
-- Hand-off views: `make handoff` builds and reads back every view; the bank's LEF, Liberty and SDC are committed under
-  `handoff/tag_bank/` and held equal to the built ones by sign-off's `rebuilt` check.
+- Hand-off views: `make handoff` builds and reads back every view of both levels from run P16's final layouts; the
+  LEF, Liberty and SDC of both levels are committed under `handoff/` and held equal to the built ones by sign-off's
+  `rebuilt` check (the top's since commit 0850f60).
 - Integration notes (`doc/integration.rst`) and the interface document checked against the frozen RTL.
 
 Open:
 
-- Bank utilization on the final layout (run P15): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
-  specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.5% at the floorplan, and the tree and
-  hold repair add the rest. Not worked on yet.
-- Top (run P15, routed to 0 router markers, final from the routed database): its sign-off run without the DRC deck
-  and the function checks fails on setup -28.0 ps at SS (399 endpoints, `u_bank1/req_ready` through the router into
-  the merge buffer's entries), hold -6.8 ps at FF in func (11 endpoints) and -20.2 ps at SS in shift (3 endpoints; 16 at FF), 130 pins
-  over the slew limit (up to 388.9 ps) and clock slew 75.5 ps at TT on 4 write-back buffer pins against 60 ps. The ECO
-  stage that repairs these on the routed database stopped on an overlap: its legalization held resized cells in place.
-  Its fix (only cells of unchanged master are held) was tried on a copy and is not committed yet, because it changes
-  the ECO stage of the signed-off bank too.
-- Top DRC: the deck has not run on run P15's GDS.
-- The write-back buffer's scan chains cross gated branches: in run P15, 1,539 of the 2,383 scan inputs that the hold
-  repair buffered after the tree were reached from a flop under another clock gate. Chains that take each gate's flops
-  together cut the crossings from 2,385 to 100 of 6,618 hops (5% more chain wire) and the tree stage's hold buffers
-  from 2,322 to 806, on a copy of run P15's top from placement; this is not committed yet, for the same reason (the
-  stitcher serves the bank too).
+- Top DRC (run P16): the deck, on 287 of the top's 1,431 windows, finds 16 markers of M4.S.2 (M4 spacing, 40 nm), all
+  inside the south banks at one place of the bank: the bank's core M5 strap pair stands over the pin edge of the store
+  SRAM `u_store.g_half[1]`, and the V4 cuts that pdngen drops onto the SRAM's M4 supply bars there stand 39 nm from the
+  signal pins' M4 (109 cuts at that edge; `u_dir.g_half[0]`'s pin edge has a strap pair over it too). The bank's own
+  deck run samples 42 of its 210 windows and missed it. The fix moves the bank's M5 straps clear of every SRAM pin
+  edge; it needs a new bank layout and the top again from its tree stage. This is the only check that keeps the top
+  from SIGNOFF PASS.
+- Budget table (run P16, func at SS): 3 of 48 bank ports not held in every placement although every flat path meets
+  timing: `fill_data` at `u_bank1` (644.1 ps outside against 630), `rsp_src` at `u_bank3` (705.2 against 700),
+  `rsp_valid` at `u_bank1` and `u_bank3` (692.3 against 660). Not worked on yet.
+- Bank utilization on the final layout (run P16): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
+  specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
+  repair add the rest. Not worked on yet.
+- The ECO stage's load split chooses nets by the worst slew among all their pins, which for a load includes the wire's
+  degradation that neither the flow's limit report nor sign-off judges; in run P16's top it split 32 nets that were
+  not over the limit at their drivers. The drive stage judges at the driver. Not changed, since the stage serves the
+  signed-off bank too.
+- The write-back buffer's scan chains cross gated branches (run P15: 1,539 of the 2,383 scan inputs that the hold
+  repair buffered after the tree were reached from a flop under another clock gate); chains that take each gate's
+  flops together were tried on a copy of run P15's top (hold buffers after the tree 2,322 to 806) and are not
+  committed.
 - Mutant survivors: top 15 (`write_soon` in `bank_tagstore.sv`, a one-cycle delay of an internal read-out that no
   check at the ports can see) and bank 24 (equivalent).
 - RTL weaknesses found while checking the interface, kept as software rules since the RTL is frozen: ERR_STATUS
   clears bit by bit, and a clear written after `hresetn` alone sends the reset configuration to the `clk` side.
-- Hand-off of the top: its views, their read-back and their `[[rebuilt]]` entries have run only on the placed top,
-  not on run P15's final top, which is not signed off. The hand-over budget table in `doc/` needs signed-off layouts
-  of both levels and is not made; the last table is run P15's (`runs/budget_table_p15_func.rst`), on a top that is
-  not signed off.
-- Flat timing (run P15, `runs/flat_timing_p15.txt`): setup -18.1 ps at SS in func on 217 paths across a bank's
-  boundary, hold -3.8 ps at FF in func and -5.9 ps in shift.
+- The hand-over budget table in `doc/` needs signed-off layouts of both levels and is not made; the last tables are run
+  P16's (`runs/budget_table_p16_func.rst`, `runs/budget_table_p16_shift.rst`).
 - Release 1.0 has not been declared.
 
 ## RTL freeze
@@ -157,7 +162,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, power grid and placement with chain stitching, at both levels; bank views in between |
-| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_eco`; `TOP_FINAL_SOURCE`, default `6_route`), and the ECO stage's router pass takes about as long as a whole detailed route |
+| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_eco`; `TOP_FINAL_SOURCE`, default `6_drive`, the top's drive stage after its ECO stage, which gives stronger drivers to nets whose slew reads near the limit on the routed parasitics and repairs hold to 6 ps); each ECO router pass runs over the whole level |
 | `make views` | the routed bank's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make final` | both levels to GDS, the top with the bank's GDS: the top's synthesis, floorplan and placement read the bank's views after its tree (`views_cts`), so that they can run while the bank routes, and its tree and later stages the routed bank's views |
 | `make signoff` | the whole `signoff run` of the bank, then of the top |
@@ -198,18 +203,3 @@ Nothing from the ASAP7 kit is copied into the repository. The three SRAM macros 
 | `signoff/` | sign-off configurations, the specification's locked limits, the pending list |
 | `handoff/` | the committed hand-off views (LEF, Liberty by corner, SDC by mode) of each level, generated by `make handoff-commit` |
 | `doc/`, `runs/` | specification, interface, review table; the table of runs and their records |
-
-## Changes after run P15, not yet in a layout
-
-- Commit fa21727: the ECO stage's legalization holds only cells whose master is unchanged (run P15's top ECO stage
-  stopped on DPL-0033, a resized cell held over its neighbour). The bank's ECO, final and views stages were rerun on
-  it from run P15's routed bank: the final DEF, netlist, LEF, Liberty and latency views are byte-identical to run
-  P15's (setup +4.8 ps, hold +4.1 ps, as before). The bank's whole sign-off run on it was started and not finished in
-  that session, so the bank's SIGNOFF PASS stands on run P15's run of the same layout.
-- Commit db75708: the merge buffer writes an accepted tag write both into the entry that holds its line and into its
-  reserved free entry, and the banks' late drain grant decides only which of the two is valid after the edge (run
-  P15's setup miss, -28.0 ps on 399 entry bits from `u_bank1/req_ready`, ran 478 ps through the merge buffer's
-  merge-or-allocate logic). The top's bench, coverage and mutants pass on it
-  (`signoff run signoff/slc_tag_engine.toml --only lock,design,bench,coverage,mutants -j 6`: SIGNOFF PARTIAL with
-  these 5 passing, the rest not run). The top has not been synthesized, placed or routed on this RTL yet: every top
-  layout figure in this README is run P15's, on the RTL before it.
