@@ -240,3 +240,15 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck: 16 markers of M4.S.2 inside the banks
      - 6,820 (sign-off)
      - "Top: the merge buffer's restructure, on the bank of run P16"
+   * - P17 (trial)
+     - f6e0f7e with the bank's M5 strap offset at 1.000 um (not committed), in a separate checkout
+     - ``tag_bank``
+     - route (0 markers); ECO stopped (DRT-1231, then 79 markers after a retry); partial sign-off of a final from the
+       routed stage (ir, electrical, slack pass)
+     - +14.5 (sign-off, from the routed stage)
+     - 0
+     - +4.1 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck not run
+     - not measured
+     - "Bank: M5 straps clear of the SRAM pin edges (trial, stopped)"

@@ -93,7 +93,9 @@ Open:
   signal pins' M4 (109 cuts at that edge; `u_dir.g_half[0]`'s pin edge has a strap pair over it too). The bank's own
   deck run samples 42 of its 210 windows and missed it. The fix moves the bank's M5 straps clear of every SRAM pin
   edge; it needs a new bank layout and the top again from its tree stage. This is the only check that keeps the top
-  from SIGNOFF PASS.
+  from SIGNOFF PASS. A trial (run P17, `runs/bank_p17_trial.rst`, not committed) with the straps' offset at 1.000 um
+  left no cut near a pin edge and routed the bank clean (+14.5 ps setup, +4.1 ps hold, IR unchanged), but its ECO
+  stage stopped on a pin without an access point and, once that net was rerouted too, stalled at 79 router markers.
 - Budget table (run P16, func at SS): 3 of 48 bank ports not held in every placement although every flat path meets
   timing: `fill_data` at `u_bank1` (644.1 ps outside against 630), `rsp_src` at `u_bank3` (705.2 against 700),
   `rsp_valid` at `u_bank1` and `u_bank3` (692.3 against 660). Not worked on yet.
@@ -153,9 +155,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes the top against them, runs
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
 the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
-27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes and one of commit 2d6c0ae 36 minutes (beside
-other runs) on 8 threads (`bash .ci/run` on a clean clone, an empty HOME; "test: 7 passed, 0 failed"; the commits after
-2d6c0ae change only documents, records and the pending list).
+27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes, one of commit 2d6c0ae 36 minutes (beside
+other runs) and one of commit 2eef6c7 10 minutes (beside other runs, on a faster machine) on 8 threads (`bash .ci/run`
+on a clean clone, an empty HOME; "test: 7 passed, 0 failed").
 
 Other targets:
 
