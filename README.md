@@ -131,7 +131,7 @@ before it, and for one synthesis setting:
 - Synthesis runs without Yosys's state-machine re-encoding (`-nofsm`), which had changed two state registers' codes
   (run P6, RTL comparison).
 
-Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Two have been made:
+Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Three have been made:
 
 - Commit ba11768 gives the clean queue's entries a reset, since run P9's RTL comparison failed on `cln_op[0]`: with
   no reset, synthesis tied the entries' bit 0 to the 1 that every queued code carries. The bench, coverage and mutants
@@ -141,6 +141,10 @@ Later RTL changes need a reason from a report, a review or a failing test, writt
   through at most 2 cells (258 cells and 107 registers before). A completion taken in its command's own transfer cycle
   is now stray, as the interface document already said. An unbounded proof (`sby`, pdr) holds it equal to the previous
   queue otherwise; the bench (16 of 16), coverage and mutants pass on it.
+- Commit db75708 makes the merge buffer write an accepted tag write both into the entry that holds its line and into
+  its reserved free entry; the banks' late drain grant then decides only which of the two is valid after the edge,
+  since run P15's sign-off missed setup by 28.0 ps on 399 entry bits from `u_bank1/req_ready`, through 478 ps of
+  merge-or-allocate logic. The bench, coverage and mutants pass on it, and run P16's top meets setup (+11.7 ps).
 
 The bank's outline at 54% of its measured cell area is **203.472 x 91.8 um** (18,678.7 um2), reported at the freeze
 (run P9) and fixed in `flow/tag_bank/settings.tcl` since commit 0b93df6; the top follows at 524.34 x 262.17 um.
