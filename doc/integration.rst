@@ -7,11 +7,12 @@ The chip takes ``slc_tag_engine`` as one hard block. It holds four placements of
 merged four times. What the block does at its ports is specified in "Tajumulco-SLC interface".
 
 Figures come from the runs that made them: run P15 for the bank and, in the sections below, run P12 for the top
-(which holds the bank of run P11). Run P15 routed a new top on the fixed outline and the bank of run P15; it is not
-signed off, and its misses are listed at the end. The sections below take its figures once the top is signed off. Anything else is
-stated as a target. The bank's whole sign-off run on the layout of run P15 passes, with
-``SIGNOFF PASS tag_bank: 30 passed`` (commit 57a54c1). The top is not signed off, and what is open is listed at the
-end.
+(which holds the bank of run P11), except where run P16 is named. Run P16 rebuilt the bank from the same RTL and flow
+(its pins and views equal run P15's but for a few picoseconds) and routed the top on it; the top's whole sign-off run
+on run P16 passes every check but the DRC deck (``SIGNOFF OPEN``; "Tajumulco-SLC", section Status), so the
+sections below take the top's figures once it is signed off. Anything else is stated as a target. The bank's whole
+sign-off run on the layout of run P16 passes, with ``SIGNOFF PASS tag_bank: 30 passed`` (commit bc458a6). What is
+open is listed at the end.
 
 Outline and layers
 ==================
@@ -255,7 +256,7 @@ bank's registers arrive at the top's mean. In run P12 the bank pins are reached 
 banks' registers arrive at means of 462.7 to 485.8 ps, 4 to 27 ps ahead of the top's 489.7 ps.
 
 The bank's own insertion delay, the mean register arrival from its ``clk`` pin in its timing views of run P15, is 251.9
-ps at SS, 191.9 ps at TT and 158.3 ps at FF. Its port registers lie within 16.7 ps of its mean at SS (run P15's
+ps at SS, 191.9 ps at TT and 158.3 ps at FF (run P16: 251.4, 191.5 and 157.9 ps). Its port registers lie within 16.7 ps of its mean at SS (run P15's
 sign-off, which allows 50 ps). The top of run P12 holds the bank of run P11, whose views gave 218.8 ps at SS, 166.7 ps
 at TT and 137.8 ps at FF.
 
@@ -409,12 +410,15 @@ both sides.
 
 The session that writes the bank's timing views leaves the drivers out, since the top adds its own. The bank's sign-off
 run times its ports against these budgets, and on the layout of run P15 it reads setup +4.8 ps at SS in ``func`` and
-hold +4.1 ps at FF in both modes.
+hold +4.1 ps at FF in both modes (run P16: +1.3 and +5.0 ps).
 
 Before the rebudget, with 550 ps in and 600 ps out for every port, run P12's flat timing held 35 of 48 ports in all
 four placements (``runs/budget_table_p12_func.rst``). Under the new budgets the same layouts, with the bank of run P11,
 hold all but ``req_ready``, ``rsp_src`` and ``rsp_valid`` (``runs/budget_table_p12_rebudget.rst``), which the next
-layouts must close. No flat timing has been run on the bank of run P15, since no top has been routed on it.
+layouts must close. Run P16's flat timing (``runs/flat_timing_p16.txt``) meets setup and hold in both modes at SS and
+FF, and its budget table (``runs/budget_table_p16_func.rst``) holds 40 of 48 ports in all four placements, with 5
+untimed in ``func`` and 3 not held: ``fill_data`` at ``u_bank1``, ``rsp_src`` at ``u_bank3`` and ``rsp_valid`` at
+``u_bank1`` and ``u_bank3``, by 5 to 32 ps of outside time while their flat paths meet timing.
 
 Power
 =====
@@ -723,8 +727,10 @@ chains, and 32,789 SPEF nets that left 37 drivers unannotated, none of them with
 of the netlist, with its two SRAMs as empty cells. The committed LEF, Liberty and SDC of the bank are those of run P15,
 and sign-off's ``rebuilt`` check of run P15 held them equal to the views just built.
 
-The top's views have not been built, since its final layout does not exist yet. The top's LEF, Liberty and SDC sessions
-ran only on its placed database, and its GDS check only on a stand-in GDS.
+On the final layouts of run P16 (``make handoff``) the check passed for both levels: the top's netlist held 47,149
+instances with 6,634 scan flops on 64 chains and 895 ports, and its GDS the bank placed four times and all 177 masters
+of its netlist. The committed views of both levels are those of run P16, and sign-off's ``rebuilt`` check of run P16
+held them equal to the views built.
 
 
 Open items
@@ -732,21 +738,20 @@ Open items
 
 These stand in ``signoff/pending`` with the run that measured them:
 
-- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P15 (4,610 um2 of cells and 5,890
+- ``slc_tag_engine``, DRC (run P16): the deck, on 287 of the top's 1,431 windows, finds 16 markers of M4.S.2 (M4
+  spacing, 40 nm) inside the south banks, at the bank's own x of 186.764 um: the bank's core M5 strap pair stands over
+  the pin edge of the store SRAM ``u_store.g_half[1]``, and its V4 cuts onto the SRAM's M4 supply bars stand 39 nm
+  from the signal pins' M4. The bank's own deck run samples windows that miss it. The fix moves the bank's M5 straps
+  clear of every SRAM pin edge and needs new layouts of both levels; every other check of the top's sign-off passes
+  on run P16.
+- Partition budgets (run P16, ``func`` at SS): 3 of 48 bank ports are not held in every placement, although flat
+  timing is met: ``fill_data`` at ``u_bank1``, ``rsp_src`` at ``u_bank3`` and ``rsp_valid`` at ``u_bank1`` and
+  ``u_bank3``.
+- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P16 (4,607 um2 of cells and 5,890
   um2 of SRAMs on 18,569 um2 of core) against the script's bar of 56.0%, the specification's 54% plus the 2 points
-  that the floorplan check allows a placed bank. The bank stood at 54.5% at its floorplan, and the clock tree, its
+  that the floorplan check allows a placed bank. The bank stood at 54.7% after placement, and the clock tree, its
   balancing buffers and the hold repair add the rest. This is one of the project's own checks and not part of the
-  bank's sign-off run, which passes. The bank's SLVT share, 7.6% of 34,741 cells, passes.
-- ``slc_tag_engine``, slack (run P15, routed to 0 router markers): setup -28.0 ps at SS in ``func`` (399 endpoints,
-  from ``u_bank1/req_ready`` into the merge buffer), hold -6.8 ps at FF in ``func`` (from ``req1_addr[13]``) and
-  -20.2 ps at SS in ``shift`` (from ``scan_in[57]``).
-- ``slc_tag_engine``, electrical: 130 pins over the 320 ps slew limit at SS, up to 388.9 ps (run P15).
-- ``slc_tag_engine``, clocks: clock slew 75.5 ps at TT against 60 ps on 4 write-back buffer pins (run P15); the
-  port-register skew passes (24.8 ps at SS).
-- ``slc_tag_engine``, DRC: the deck has not run on run P15's GDS. Routing and the LVS pin trace pass on it.
-- Flat timing across both levels (run P15): setup -18.1 ps at SS in ``func`` (217 endpoints, all crossing a bank's
-  boundary, none inside the banks), hold -3.8 ps at FF in ``func`` and -5.9 ps at FF in ``shift``.
-- Partition budgets (run P15, ``func`` at SS): 5 of 48 bank ports are not held at ``u_bank1``: ``req_ready``,
-  ``rsp_valid``, ``rsp_src``, ``fillreq_valid`` and ``fill_ready``.
+  bank's sign-off run, which passes. The bank's SLVT share, 7.6% of 34,723 cells, passes.
 
-The top's hand-off views have not been built from a signed-off top.
+The top's hand-off views were built and read back from run P16's final layout (``make handoff``: ``check_handoff:
+PASS``), and its LEF, Liberty and SDC are committed under ``handoff/slc_tag_engine/``; that layout is not signed off.
