@@ -62,6 +62,27 @@ A final database from the routed stage instead (``BANK_FINAL_SOURCE=6_route``) a
 over the slew limit, IR 0.494% on VDD and 0.487% on VSS at the same tag-directory SRAM as before. The DRC deck and the
 other checks were not run on it.
 
+Whole sign-off of the trial bank, final from its routed stage
+--------------------------------------------------------------
+
+In the trial's checkout, with ``BANK_FINAL_SOURCE=6_route``: ``make handoff-bank THREADS=3`` (``check_handoff:
+PASS``), ``make handoff-commit HANDOFF_LEVELS=tag_bank`` (into that checkout only), and ``signoff run
+signoff/tag_bank.toml -j 4 --record --out build/signoff/tag_bank`` (14 minutes), which ended::
+
+    SIGNOFF PASS tag_bank: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` was not applicable because the trial's checkout stands outside the project's own folder, where the lock of
+the specification's limits is not found; the run is therefore not a sign-off of record. Its figures: setup +14.5 ps,
+hold +4.1 ps, IR 0.494% on VDD and 0.487% on VSS, port-register skew 16.3 ps at SS, clock slew 32.0 ps at TT, power
+56.8 mW, cell area 4,523.4 um2, the DRC deck clean on its 42 sampled windows (as for every bank, these do not include
+the SRAM pin edges). Hold is 0.9 ps thinner than run P16's bank (+5.0 ps), at the edge of the 4 to 6 ps by which hold
+inside a bank reads worse flat.
+
+The top was then started on this bank in the same checkout (synthesis to placement at 6 threads, the tree at 8, the
+route stage at 12); its tree stage gave the same figures as run P16's (setup -10.7 ps, hold +8.0 ps, mean register
+arrival 551.9 ps at SS). Its route stage was still running when this record was written, and the rest (ECO, drive,
+final stages, sign-off, flat timing) had not run.
+
 Next
 ----
 
