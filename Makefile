@@ -103,8 +103,10 @@ build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl
 # 20 pins 0.5 to 6.7 ps over the slew limit at FF); its router pass takes as long as a whole
 # detailed route. The top's takes its routed database's hold misses at the scan, AXI and request
 # inputs (run P16: -14.3 ps at FF) and 12 slew misses to -3.4 ps and 9, and the drive stage below
-# the last 9.
-BANK_FINAL_SOURCE ?= 6_eco
+# the last 9. The bank of run P17 (M5 straps clear of the SRAM pin edges) meets every limit at
+# its routed stage (setup +14.5 ps, hold +4.1 ps, no slew miss), and its ECO stage stalled at 79
+# router markers after a DRT-1231 retry: its final takes the routed database.
+BANK_FINAL_SOURCE ?= 6_route
 TOP_FINAL_SOURCE ?= 6_drive
 export BANK_FINAL_SOURCE TOP_FINAL_SOURCE
 final_stage = $(if $(filter 6_eco,$(1)),eco,$(if $(filter 6_drive,$(1)),drive,route))
