@@ -180,7 +180,8 @@ build/$(TOP)/6_eco.odb: build/$(TOP)/6_route.odb flow/scripts/eco.tcl
 # A second repair on the ECO stage's database: stronger drivers for nets whose slew still reads
 # over the limit on the routed parasitics (run P16: 9 single-load nets to bank pins after the ECO
 # stage, up to 339.1 ps at SS).
-build/$(TOP)/6_drive.odb: build/$(TOP)/6_eco.odb flow/scripts/eco_drive.tcl
+build/$(TOP)/6_drive.odb: build/$(TOP)/6_eco.odb flow/scripts/eco_drive.tcl flow/scripts/budget_ports.tcl \
+                           constraints/tag_bank_budget.sdc constraints/tag_bank.sdc constraints/slc_tag_engine.sdc
 	STAGE_INPUTS="build/$(TOP)/stamps/eco.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) drive $@ -- env LEVEL=$(TOP) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/drive.log flow/scripts/eco_drive.tcl
 

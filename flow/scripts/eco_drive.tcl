@@ -168,6 +168,24 @@ foreach entry $weak_nets {
 }
 puts "drive: [llength $weak_nets] nets over [format %.0f $slew_threshold] ps, $resized drivers resized, $buffered buffers"
 
+# PARTITION BUDGETS
+# Run P16's flat budget table found 3 bank ports whose outside time at u_bank1 or u_bank3 passed
+# its budget by 1 to 32 ps while every flat path met timing (the bank's side was faster than its
+# share). The bank's arcs are annotated with the time that each budget leaves the bank, less a
+# margin for rerouting and for flat timing, which read these ports 1 to 4 ps worse than this
+# session (budget_ports.tcl), and setup is repaired against them. They are removed before the hold
+# repair, which would otherwise leave hold misses on a path whose budget still reads short.
+source [file join $flow_scripts budget_ports.tcl]
+set budget_margin 8
+set budget_file [file join $report_dir drive_budgets.rpt]
+file delete $budget_file
+budget_setup
+set budget_found [budget_ports 1 $budget_margin]
+set budget_over_before [budget_report $budget_found $budget_file \
+  "Bank ports over their budget before the repair (outside time in ps, func at SS, arcs annotated with $budget_margin ps of margin)"]
+repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+sta::remove_delay_slew_annotations
+
 # HOLD
 # Flat timing of run P16's top from the ECO stage read hold -3.4 ps at FF in shift and -0.9 ps
 # in func, at request-port inputs into the port registers (req1_tags, req0_id, req0_tags), which
@@ -224,10 +242,14 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir 6_drive.spef]
 read_parasitics [file join $build_dir 6_drive.spef]
 report_stage drive
+set budget_over_after [budget_report [budget_ports 0 0] $budget_file \
+  "Bank ports over their budget after rerouting (outside time in ps, func at SS, no annotation)"]
+puts "drive: bank ports over budget $budget_over_before before, $budget_over_after after"
 set file [open [file join $report_dir drive_summary.rpt] a]
 puts $file "router DRC count $violations"
 puts $file "nets rerouted $rerouted"
 puts $file "drivers resized $resized, buffers $buffered"
+puts $file "bank ports over budget $budget_over_before before, $budget_over_after after"
 close $file
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir drive_setup.rpt]
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > [file join $report_dir drive_hold.rpt]
