@@ -13,7 +13,7 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_SCRIPTS := flow/scripts/setup.tcl
 
 .PHONY: all test function early ci-place ci-top-synth floorplan-check model bank top place views \
-        scan-sim reset-check clean-build bank-final final bumps signoff flat-timing clock-report vt-share
+        scan-sim reset-check clean-build bank-final final bumps signoff flat-timing budget-table clock-report vt-share
 
 all: place
 
@@ -219,6 +219,12 @@ reset-check:
 # Flat timing of the routed levels in sta (both modes, SS and FF) with the partition budget table.
 flat-timing: final
 	scripts/flat_timing.sh
+
+# The hand-over budget table (doc/budget_table.rst), generated from the last flat timing; RUNS names
+# the runs behind the layouts, e.g. make budget-table RUNS="run P18, commit ...".
+budget-table:
+	@test -n "$(RUNS)" || { echo "budget-table: name the runs behind the layouts with RUNS=..."; exit 1; }
+	python3 scripts/handover_budget_table.py --flat-dir build/flat_timing --runs "$(RUNS)" --out doc/budget_table.rst
 
 # Clock arrival and skew of each routed level, the top's with each bank placement from flat timing.
 clock-report: flat-timing

@@ -132,6 +132,12 @@ set rule {}
 foreach width $widths {
   lappend rule [string repeat = $width]
 }
+set file [open [file join $report_dir budget_rows.tsv] w]
+puts $file "port\tdirection\tbits\tbefore\tbudget\tworst_outside_ps\theld"
+foreach cells $lines {
+  puts $file [join [concat [lrange $cells 0 4] [lrange $cells end-1 end]] \t]
+}
+close $file
 set file [open [file join $report_dir budget_table.rst] w]
 puts $file "Partition budgets, mode $mode, corner $corner"
 puts $file [string repeat = [string length "Partition budgets, mode $mode, corner $corner"]]

@@ -236,6 +236,34 @@ foreach {check side} {setup max hold min} {
   result ${check}_boundary_worst_ps [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]
 }
 
+# PORT SLACKS
+# Each bank port's worst setup and hold slack in each placement, for the hand-over budget table
+# (scripts/handover_budget_table.py).
+set slack_file [open [file join $report_dir port_slacks.tsv] w]
+puts $slack_file "port\tinstance\tsetup_ps\thold_ps"
+foreach instance $bank_instances {
+  set worst [dict create]
+  foreach port [get_pins $instance/*] {
+    if {[$port net] eq "NULL" || [get_full_name $port] eq "$instance/clk"} continue
+    set bus [regsub {\[\d+\]$} [string range [get_full_name $port] [string length $instance/] end] {}]
+    foreach side {max min} {
+      set slack [port_slack $port $side]
+      if {$slack eq ""} continue
+      if {![dict exists $worst $bus $side] || $slack < [dict get $worst $bus $side]} {
+        dict set worst $bus $side $slack
+      }
+    }
+  }
+  dict for {bus sides} $worst {
+    set cells [list $bus $instance]
+    foreach side {max min} {
+      lappend cells [expr {[dict exists $sides $side] ? [format %.1f [dict get $sides $side]] : "untimed"}]
+    }
+    puts $slack_file [join $cells \t]
+  }
+}
+close $slack_file
+
 # BANK CLOCKS
 # Clock arrival at each bank's registers, midway between early and late as for the budgets.
 set latencies [::clock_arrival::latencies]
