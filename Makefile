@@ -103,13 +103,19 @@ build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl
 # 20 pins 0.5 to 6.7 ps over the slew limit at FF); its router pass takes as long as a whole
 # detailed route. The top's takes its routed database's hold misses at the scan, AXI and request
 # inputs (run P16: -14.3 ps at FF) and 12 slew misses to -3.4 ps and 9, and the drive stage below
-# the last 9. The bank of run P17 (M5 straps clear of the SRAM pin edges) meets every limit at
-# its routed stage (setup +14.5 ps, hold +4.1 ps, no slew miss), and its ECO stage stalled at 79
-# router markers after a DRT-1231 retry: its final takes the routed database.
-BANK_FINAL_SOURCE ?= 6_route
+# the last 9. The bank's ECO stage stalled at 79 router markers after a DRT-1231 retry in run P17
+# (M5 straps clear of the SRAM pin edges); its final takes the threshold stage below instead.
+BANK_FINAL_SOURCE ?= 6_vt
 TOP_FINAL_SOURCE ?= 6_drive
 export BANK_FINAL_SOURCE TOP_FINAL_SOURCE
-final_stage = $(if $(filter 6_eco,$(1)),eco,$(if $(filter 6_drive,$(1)),drive,route))
+final_stage = $(if $(filter 6_eco,$(1)),eco,$(if $(filter 6_drive,$(1)),drive,$(if $(filter 6_vt,$(1)),vt,route)))
+
+# The last hold misses of the routed bank, mended by threshold swaps without new wiring (run P18's
+# routed bank: -2.0 ps at FF on two scan-shift paths, 29 endpoints under the 6 ps that flat timing
+# needs).
+build/$(BANK)/6_vt.odb: build/$(BANK)/6_route.odb flow/scripts/eco_vt.tcl
+	STAGE_INPUTS="build/$(BANK)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) vt $@ -- env LEVEL=$(BANK) \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/vt.log flow/scripts/eco_vt.tcl
 
 build/$(BANK)/6_final.odb: build/$(BANK)/$(BANK_FINAL_SOURCE).odb flow/scripts/final.tcl
 	STAGE_INPUTS="build/$(BANK)/stamps/$(call final_stage,$(BANK_FINAL_SOURCE)).sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) final $@ -- env LEVEL=$(BANK) FINAL_SOURCE=$(BANK_FINAL_SOURCE) \
