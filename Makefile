@@ -94,9 +94,9 @@ build/$(BANK)/6_route.odb: build/$(BANK)/5_cts.odb flow/scripts/route.tcl flow/$
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/route.log flow/scripts/route.tcl
 
 # Repair of the last misses on the routed database, with vias in the extraction.
-build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl
-	STAGE_INPUTS="build/$(BANK)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) eco $@ -- env LEVEL=$(BANK) \
-	  openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/eco.log flow/scripts/eco.tcl
+build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh
+	STAGE_INPUTS="build/$(BANK)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(BANK) eco $@ -- env LEVEL=$(BANK) ECO_EXTRA_NETS=build/$(BANK)/eco_extra_nets.txt \
+	  flow/scripts/eco_attempts.sh openroad -no_splash -exit -threads $(THREADS) -log build/$(BANK)/logs/eco.log flow/scripts/eco.tcl
 
 # The final stage takes the routed database (6_route) or the ECO stage's (6_eco), for each level
 # apart. The bank's ECO stage mends the last slew and hold misses of its routed database (run P14:
@@ -179,17 +179,17 @@ build/$(TOP)/6_route.odb: build/$(TOP)/5_cts.odb flow/scripts/route.tcl flow/$(T
 	STAGE_INPUTS="build/$(TOP)/stamps/cts.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) route $@ -- env LEVEL=$(TOP) \
 	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/route.log flow/scripts/route.tcl
 
-build/$(TOP)/6_eco.odb: build/$(TOP)/6_route.odb flow/scripts/eco.tcl
-	STAGE_INPUTS="build/$(TOP)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) eco $@ -- env LEVEL=$(TOP) \
-	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/eco.log flow/scripts/eco.tcl
+build/$(TOP)/6_eco.odb: build/$(TOP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh
+	STAGE_INPUTS="build/$(TOP)/stamps/route.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) eco $@ -- env LEVEL=$(TOP) ECO_EXTRA_NETS=build/$(TOP)/eco_extra_nets.txt \
+	  flow/scripts/eco_attempts.sh openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/eco.log flow/scripts/eco.tcl
 
 # A second repair on the ECO stage's database: stronger drivers for nets whose slew still reads
 # over the limit on the routed parasitics (run P16: 9 single-load nets to bank pins after the ECO
 # stage, up to 339.1 ps at SS).
-build/$(TOP)/6_drive.odb: build/$(TOP)/6_eco.odb flow/scripts/eco_drive.tcl flow/scripts/budget_ports.tcl \
+build/$(TOP)/6_drive.odb: build/$(TOP)/6_eco.odb flow/scripts/eco_drive.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh flow/scripts/budget_ports.tcl \
                            constraints/tag_bank_budget.sdc constraints/tag_bank.sdc constraints/slc_tag_engine.sdc
-	STAGE_INPUTS="build/$(TOP)/stamps/eco.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) drive $@ -- env LEVEL=$(TOP) \
-	  openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/drive.log flow/scripts/eco_drive.tcl
+	STAGE_INPUTS="build/$(TOP)/stamps/eco.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) drive $@ -- env LEVEL=$(TOP) ECO_EXTRA_NETS=build/$(TOP)/drive_extra_nets.txt \
+	  flow/scripts/eco_attempts.sh openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/drive.log flow/scripts/eco_drive.tcl
 
 build/$(TOP)/6_final.odb: build/$(TOP)/$(TOP_FINAL_SOURCE).odb flow/scripts/final.tcl build/$(BANK)/6_final.odb
 	STAGE_INPUTS="build/$(TOP)/stamps/$(call final_stage,$(TOP_FINAL_SOURCE)).sum build/$(BANK)/stamps/final.sum flow/scripts/final.tcl" \

@@ -205,43 +205,13 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
+source [file join $flow_scripts eco_route.tcl]
+incr rerouted [eco_destroy_extra_nets $block]
 puts "eco: $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 set violations 0
-# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that
-# the repair did not touch, whose old wires now block the pin (run P17's bank, at a scan
-# enable). That net's wires are destroyed too and the router runs again, at most three times.
 if {$rerouted} {
-  set attempt 0
-  while 1 {
-    incr attempt
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1} message]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $router_log]
-    if {![llength $pins] || $attempt >= 3} {
-      error "eco: the router stopped: $message"
-    }
-    foreach {-> pin} $pins {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm $pin]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: the router stopped at $pin, which names no connected pin"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: no access point at $pin; net [[$iterm getNet] getName] rerouted too"
-    }
-  }
-  set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $router_log] end]
-  if {$violations eq ""} {
-    error "eco: no violation count in the router's log"
-  }
+  set violations [eco_detailed_route $block [file join $report_dir eco_drc.rpt] eco]
 }
 puts "eco: router DRC count $violations"
 write_db [file join $build_dir 6_eco.odb]

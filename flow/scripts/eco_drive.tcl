@@ -222,17 +222,13 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
+source [file join $flow_scripts eco_route.tcl]
+incr rerouted [eco_destroy_extra_nets $block]
 puts "drive: $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $report_dir drive_congestion.rpt]
 set violations 0
 if {$rerouted} {
-  utl::teeStringBegin
-  detailed_route -output_drc [file join $report_dir drive_drc.rpt] -verbose 1
-  set router_log [utl::teeStringEnd]
-  set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $router_log] end]
-  if {$violations eq ""} {
-    error "drive: no violation count in the router's log"
-  }
+  set violations [eco_detailed_route $block [file join $report_dir drive_drc.rpt] drive]
 }
 puts "drive: router DRC count $violations"
 write_db [file join $build_dir 6_drive.odb]
