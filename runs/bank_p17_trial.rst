@@ -80,12 +80,23 @@ inside a bank reads worse flat.
 
 The top was then started on this bank in the same checkout (synthesis to placement at 6 threads, the tree at 8, the
 route stage at 12); its tree stage gave the same figures as run P16's (setup -10.7 ps, hold +8.0 ps, mean register
-arrival 551.9 ps at SS). Its route stage was still running when this record was written, and the rest (ECO, drive,
-final stages, sign-off, flat timing) had not run.
+arrival 551.9 ps at SS), and its route stage ended at setup -7.8 ps and hold -15.1 ps with 0 router markers.
 
-Next
-----
+Its ECO stage, run next in the trial's checkout with the same-session retry at 6 threads, met the same stop as the
+bank's, and the same stall::
 
-Commit the offset; take the bank's final from its routed stage or mend the ECO stage's router stall; run the bank's
-whole sign-off; then the top again from its tree stage, since its stages after placement read the routed bank's
-views.
+    eco: no access point at u_config_cdc.dst_data\[44\]$_DFF_P_/D; net config_hclk\[44\] rerouted too
+    eco: router DRC count 491
+    Error: eco.tcl, 263 eco: 491 routing violations left
+
+The router held 491 markers from its third iteration to its 64th: 387 metal spacing, 72 cut spacing, 24 shorts, most
+on M2 between the write-back buffer's gated clock nets and the supply rails (which nets the stage had listed for
+rerouting was not read). On both levels, a router run again in the session that it stopped in did not serve. Commit 9033c7f replaces the
+retry: the stage lists the net and stops, and ``flow/scripts/eco_attempts.sh`` starts a new session, which makes the
+same edits and reroutes that net with the others, as the sign-off tool's notes on closing (``signoff help closing``,
+ASAP7) mend a stop on DRT-1231. The drive, final and sign-off stages of this top were not run.
+
+Outcome
+-------
+
+The offset was committed (aec349f) and both levels rebuilt from a clean checkout as run P18 (``runs/p18.rst``).
