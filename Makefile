@@ -208,10 +208,14 @@ bumps: build/$(TOP)/3_pdn.odb
 
 # SIGN-OFF
 # The whole run at each level, the bank first, since the top's levels check reads its report.
+# RECORD=1 writes the runs' main figures into runs/signoff.csv (sign-off's record check then
+# has nothing to compare); RELEASE=1 runs the release bars.
+SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_OUT := build/signoff$(if $(RELEASE),_release)
 signoff: final
 	status=0; \
-	signoff run signoff/$(BANK).toml -j $(THREADS) --out build/signoff/$(BANK) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BANK) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	exit $$status
 
 # OWN CHECKS
