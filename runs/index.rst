@@ -243,8 +243,9 @@ hold at FF, extracted), its cell area and its DRC deck's result.
    * - P17 (trial)
      - f6e0f7e with the bank's M5 strap offset at 1.000 um (not committed), in a separate checkout
      - ``tag_bank``
-     - route (0 markers); ECO stopped (DRT-1231, then 79 markers after a retry); partial sign-off of a final from the
-       routed stage (ir, electrical, slack pass)
+     - route (0 markers); ECO stopped (DRT-1231, then 79 markers after a retry); whole sign-off of a final from the
+       routed stage passed outside the project folder (lock not applicable); a top on it stalled in its ECO stage
+       (491 markers)
      - +14.5 (sign-off, from the routed stage)
      - 0
      - +4.1 (sign-off)
@@ -252,3 +253,27 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck not run
      - not measured
      - "Bank: M5 straps clear of the SRAM pin edges (trial, stopped)"
+   * - P18
+     - a373a66 (bank to route), 99dc198 (bank threshold stage; top tree and route), 93f8ae1 (top ECO, drive,
+       final), b990efd (views); a clean clone, ``THREADS=8``
+     - ``tag_bank``
+     - GDS from the threshold stage, whole sign-off: SIGNOFF PASS (29 passed)
+     - +18.9 (sign-off, func, SS)
+     - 0
+     - +5.3 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck clean on 42 of 210 windows
+     - 4,522 (sign-off)
+     - "Both levels from a clean checkout, with the bank's straps clear of the SRAM pin edges"
+   * - P18
+     - as above
+     - ``slc_tag_engine``
+     - GDS from the drive stage, whole sign-off: SIGNOFF FAIL (electrical, one pin at 346.2 ps; drc only for a
+       pending row to remove); flat timing missed (-8.5 / -3.2 ps)
+     - +12.6 (sign-off, func, SS)
+     - 0
+     - +4.4 (sign-off)
+     - 0.0994 / 0
+     - 0 (router); deck clean on 287 of 1,431 windows
+     - 6,805 (sign-off)
+     - "Both levels from a clean checkout, with the bank's straps clear of the SRAM pin edges"

@@ -90,7 +90,10 @@ def main():
             "and *held* says whether every placement stays within the budget. Untimed ports carry no path",
             "launched by the core clock in that mode (the test ports in the functional mode, busy).",
             ""]
-    out += [f"Ports held in every placement: {len(budget_rows) - len(not_held)} of {len(budget_rows)}"
+    held = [row[0] for row in budget_rows if row[6] == "yes"]
+    untimed = [row[0] for row in budget_rows if row[6] == "n/a"]
+    out += [f"Ports held in every placement: {len(held)} of the {len(budget_rows) - len(untimed)} timed"
+            f" ({len(untimed)} of {len(budget_rows)} untimed)"
             + (f"; not held: {', '.join(not_held)}." if not_held else "."), ""]
     out += table(("port", "direction", "bits", "before", "after", "worst outside", "held"),
                  [(row[0], row[1], row[2], row[3], row[4], row[5], row[6]) for row in budget_rows])
