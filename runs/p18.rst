@@ -131,6 +131,11 @@ The top's whole sign-off run (``make signoff RECORD=1``, 26 minutes at ``-j 8``)
   routing, LVS pin trace, macros, levels (on the bank's run above), rebuilt, bench, coverage, mutants, gatesim, rtl,
   equiv, crossings and the rest. The lock check passed.
 
+Own checks on the final layouts (in the clone): scan shift simulation ``PASS: 12 chains`` (bank) and ``PASS: 64
+chains, 3266 scan_out bits checked`` (top); ``scripts/vt_share.tcl`` on the top: SLVT 14.0% of 55,074 cells, PASS;
+``scripts/check_floorplan.tcl`` on the routed top: ``PASS (39 checks)``; ``scripts/clock_report.tcl``: PASS at both
+levels.
+
 Flat timing
 -----------
 

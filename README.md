@@ -33,15 +33,15 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | bank setup and hold, SS and FF, both modes | met | setup +18.9 ps at SS, hold +5.3 ps at FF, both modes; slew 285.6 ps at worst (FF) | P18 bank sign-off (SIGNOFF PASS) |
 | top setup and hold at SS and FF | met | setup +12.6 ps at SS, hold +4.4 ps at FF, both modes; **1 pin over the slew limit** (346.2 ps at SS, `eco_split_2316764/A`) | P18 top sign-off |
 | setup and hold, flat, extracted | met | **missed**: setup -8.5 ps at SS in func (`fill_data[42]` into `u_bank1`, reached at 894 ps of slew), hold -0.9 ps (func) and -3.2 ps (shift) at FF (`req1_addr[10]`); run P16: met | P18 flat timing (`runs/flat_timing_p18.txt`) |
-| SLVT share of cells | at most 25% | bank 7.7% of 34,685 cells, top {TOPVT} (P18 final layouts) | `scripts/vt_share.tcl` |
+| SLVT share of cells | at most 25% | bank 7.7% of 34,685 cells, top 14.0% of 55,074 cells (P18 final layouts) | `scripts/vt_share.tcl` |
 | static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P18 sign-off at both levels |
 | power on the workload | | bank 56.8 mW; top 254.8 mW with the four banks (estimates: typical-only SRAM views) | P18 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
 | bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement (P18) | P13, P14, P18 |
 | keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P18 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 441 and 2 `hclk`; {SCAN} | P18 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,685 in the final layout with taps, without fill; top 40,320 synthesized, {TOPCELLS} in the final layout with taps | P18 |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P18 (bank, 12 chains; top, 64 chains) | P18 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,685 in the final layout with taps, without fill; top 40,320 synthesized, 55,074 in the final layout with taps | P18 |
 | mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P18 sign-off at both levels |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
 | partition budgets held in all four placements | every port | **2 not held**, run P18 in func at SS: 41 of the 43 timed ports held, 5 untimed in func (`busy` and the test ports); `rsp_src` at `u_bank3` (701.3 ps against 700) and `rsp_valid` at `u_bank3` (688.1 against 660) | `doc/budget_table.rst`, `runs/budget_table_p18_func.rst` |
@@ -172,7 +172,7 @@ detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes th
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
 the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
 27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes, one of commit 2d6c0ae 36 minutes (beside
-other runs) one of commit 2eef6c7 10 minutes and one of commit ed3b327 12 minutes (both beside other runs, on a faster machine) on 8 threads (`bash .ci/run`
+other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads (`bash .ci/run`
 on a clean clone, an empty HOME; "test: 7 passed, 0 failed").
 
 Other targets:
