@@ -195,4 +195,6 @@ Run P18's misses have one cause in common: the drive stage judges slew at driver
 at the load, where sign-off judges a cell input and where a bank's first buffer pays for it. A trial of the drive
 stage that also buffers halfway along each wire whose load reads over the threshold, with a hold margin of 12 ps,
 was started after this run on a copy of its build folder; it is not committed, and its outcome is not part of this
-record. Release 1.0 waits for both levels to pass and flat timing to be met.
+record. Its first step, on this run's ECO database, counted 244 nets whose loads read over 288 ps while their drivers
+did not (24 of them the router's ``bank_req_*`` nets into the banks), up to 1,396 ps: the bank's Liberty views carry
+no ``max_transition``, so no check of either level holds the slew at a bank pin. Release 1.0 waits for both levels to pass and flat timing to be met.

@@ -107,6 +107,11 @@ Open:
   since the bank's Liberty view does not charge the input slew as its first buffer does, and no check of either level
   holds the slew at a bank pin. Hold -0.9 ps (func) and -3.2 ps (shift) at FF at one endpoint, `req1_addr[10]` into
   `u_req_port1.input_entry[35]`, which the top's sign-off reads at +4.4 ps. Run P16's flat timing was met.
+- Slew at the banks' pins is held by no check (found by a probe): the bank's Liberty views carry no `max_transition`,
+  so neither the top's repair nor sign-off's slew check judges a bank pin. A trial drive stage on run P18's ECO
+  database (not committed) counted 244 nets whose loads read over 288 ps while their drivers did not, up to 1,396 ps;
+  sign-off's check of the same kind of database found one cell pin over 320 ps. Flat timing then pays at the bank's
+  first buffer, as at `fill_data[42]` above.
 - Budget table (run P18, func at SS, pending row `budget_table`): 2 of the 43 timed bank ports not held in every
   placement: `rsp_src` at `u_bank3` (701.3 ps outside against 700) and `rsp_valid` at `u_bank3` (688.1 against 660).
   The drive stage now repairs setup against each port's budget (commit a373a66, `flow/scripts/budget_ports.tcl`),
