@@ -110,8 +110,8 @@ Open:
 - Slew at the banks' pins is held by no check (found by a probe): the bank's Liberty views carry no `max_transition`,
   so neither the top's repair nor sign-off's slew check judges a bank pin. A trial drive stage on run P18's ECO
   database (not committed) counted 244 nets whose loads read over 288 ps while their drivers did not, up to 1,396 ps;
-  sign-off's check of the same kind of database found one cell pin over 320 ps. Flat timing then pays at the bank's
-  first buffer, as at `fill_data[42]` above.
+  on the final layout, sign-off's slew check passed `u_bank1/fill_data[42]`, which the top's timing reaches at 894 ps,
+  and found only the one cell pin above. Flat timing then pays at the bank's first buffer, as at `fill_data[42]`.
 - Budget table (run P18, func at SS, pending row `budget_table`): 2 of the 43 timed bank ports not held in every
   placement: `rsp_src` at `u_bank3` (701.3 ps outside against 700) and `rsp_valid` at `u_bank3` (688.1 against 660).
   The drive stage now repairs setup against each port's budget (commit a373a66, `flow/scripts/budget_ports.tcl`),
