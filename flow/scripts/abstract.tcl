@@ -50,6 +50,7 @@ set latency_file [open [file join $view_dir ${level}_$role.latency] w]
 puts $latency_file [format %.1f [mean_clock_arrival clk]]
 close $latency_file
 write_timing_model -library_name ${level}_$role -cell_name $level [file join $view_dir ${level}_$role.lib]
+limit_view_input_slew [file join $view_dir ${level}_$role.lib]
 
 # PHYSICAL VIEW
 # Each occupied layer is blocked over the whole outline. The abstract's own obstructions end at

@@ -168,6 +168,52 @@ foreach entry $weak_nets {
 }
 puts "drive: [llength $weak_nets] nets over [format %.0f $slew_threshold] ps, $resized drivers resized, $buffered buffers"
 
+# LONG WIRES
+# A load can read a slew over the limit that its driver does not: run P18's sign-off found
+# eco_split_2316764/A at 346.2 ps at SS behind a driver under the threshold, and flat timing found
+# u_bank1/fill_data[42] reached at 894 ps of slew through 296 ps of wire, which slowed the bank's
+# input buffer by some 400 ps and missed setup by 8.5 ps. Where a cell input or a bank pin reads over
+# the threshold while its driver does not, a buffer goes halfway along the wire to it.
+set split 0
+set driver_weak [dict create]
+foreach entry $weak_nets {
+  dict set driver_weak [[lindex $entry 0] getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $driver_weak [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set far {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew ne "" && $slew > $slew_threshold} {
+      lappend far $iterm
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {![llength $far]} continue
+  lassign [$driver getAvgXY] - dx dy
+  set sx 0
+  set sy 0
+  set loads {}
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] - x y
+    incr sx $x
+    incr sy $y
+    lappend loads [get_pins [$iterm getName]]
+  }
+  set mx [expr {($dx + $sx / [llength $far]) / 2000.0}]
+  set my [expr {($dy + $sy / [llength $far]) / 2000.0}]
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_R \
+    -buffer_name wire_buffer_$split -net_name wire_net_$split -location [list $mx $my]
+  puts [format "drive: %s reads %.1f ps at %d loads, wire_buffer_%d at (%.1f, %.1f)" [$net getName] $worst \
+    [llength $far] $split $mx $my]
+  incr split
+}
+puts "drive: $split long wires buffered"
+
 # PARTITION BUDGETS
 # Run P16's flat budget table found 3 bank ports whose outside time at u_bank1 or u_bank3 passed
 # its budget by 1 to 32 ps while every flat path met timing (the bank's side was faster than its
@@ -193,6 +239,54 @@ sta::remove_delay_slew_annotations
 # top's sign-off alone passed them). Repair to 6 ps on the routed parasitics, the margin that
 # flat timing reads below the level's own timing inside a bank.
 repair_timing -hold -hold_margin 6 -verbose
+
+# INPUT HOLD
+# The level's constraints time each input from the register nearest the mean clock arrival of
+# the top's own registers; flat timing takes the register nearest the mean over all registers,
+# the banks' too. In run P18 that reference ran 7.6 ps earlier at FF (u_bank2's
+# u_issue.iq_id[15] at 322.3 ps against u_req_port0.input_entry[54] at 329.9 ps), and flat
+# timing read hold -3.2 ps in shift at req1_addr[10] where the top's sign-off read +4.4 ps.
+# An input path whose hold slack at FF is under 14 ps (the 6 ps above and that difference) gets a
+# buffer at its endpoint, but only where the endpoint's setup slack keeps 60 ps: an input with
+# no setup room gets none (the trial with a 12 ps margin for every path lost 53 ps of setup at
+# axi_arready).
+set input_hold_margin 14.0
+set input_setup_room 60.0
+set input_hold_buffers 0
+set input_hold_skipped [dict create]
+foreach round {1 2 3} {
+  set inserted 0
+  # The paths found are read out before any other query or insertion, either of which
+  # invalidates them.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -from [all_inputs -no_clocks] \
+                  -slack_max $input_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set setup_slacks {}
+  foreach endpoint $endpoints {
+    lappend setup_slacks [get_property [get_pins [lindex $endpoint 0]] slack_max]
+  }
+  foreach endpoint $endpoints setup $setup_slacks {
+    lassign $endpoint pin_name hold
+    set pin [get_pins $pin_name]
+    if {$setup eq "" || $setup < $input_setup_room} {
+      dict set input_hold_skipped $pin_name [format "hold %.1f ps, setup %s ps" $hold $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_hold_$input_hold_buffers \
+      -net_name input_hold_net_$input_hold_buffers -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "drive: %s hold %.1f ps, setup %.1f ps, input_hold_%d" $pin_name $hold $setup $input_hold_buffers]
+    incr input_hold_buffers
+    incr inserted
+  }
+  if {!$inserted} break
+}
+dict for {pin_name reason} $input_hold_skipped {
+  puts "drive: $pin_name left without an input hold buffer ($reason)"
+}
+puts "drive: $input_hold_buffers input hold buffers, [dict size $input_hold_skipped] input endpoints without setup room"
 
 # LEGALIZATION
 # Only new and resized cells move.
@@ -245,6 +339,7 @@ set file [open [file join $report_dir drive_summary.rpt] a]
 puts $file "router DRC count $violations"
 puts $file "nets rerouted $rerouted"
 puts $file "drivers resized $resized, buffers $buffered"
+puts $file "long wires buffered $split, input hold buffers $input_hold_buffers"
 puts $file "bank ports over budget $budget_over_before before, $budget_over_after after"
 close $file
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir drive_setup.rpt]

@@ -283,6 +283,7 @@ if {$view eq "lib"} {
   set role [dict get {SS slow TT typical FF fast} $corner]
   set lib_file [file join $handoff_dir ${level}_$corner.lib]
   write_timing_model -library_name ${level}_$role -cell_name $level $lib_file
+  limit_view_input_slew $lib_file
   puts "handoff: $lib_file, mean clk arrival [format %.1f [mean_clock_arrival clk]] ps"
   exit
 }

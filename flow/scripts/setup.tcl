@@ -117,3 +117,41 @@ proc set_estimate_rc {} {
   # The platform's clock wire (51 ohm/um) is far above M5, on which the trees are built.
   set_wire_rc -clock -layer M5
 }
+
+# INPUT SLEW LIMIT OF A TIMING VIEW
+# write_timing_model gives a level's pins no max_transition, so the level above judges no slew at
+# them: run P18's top reached 329 bank inputs over 288 ps at SS, up to 1,396 ps at a bank's
+# scan_in 424 um from its driver, and flat timing missed setup by 8.5 ps behind
+# u_bank1/fill_data[42], reached at 909 ps. Every input pin of a written view gets the limit that the
+# cell library puts on each cell input (max_transition 320 ps at every corner), so that the
+# level above repairs and sign-off's electrical check judges the slew at them.
+set view_input_slew_limit 320
+proc limit_view_input_slew {lib_file} {
+  global view_input_slew_limit
+  set file [open $lib_file r]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "limit_view_input_slew: $lib_file is not in ps"
+  }
+  set written {}
+  set group ""
+  set limited 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*([a-z_]+)\s*\(.*\)\s*\{\s*$} $line -> group]} {
+    }
+    lappend written $line
+    if {$group eq "pin" && [regexp {^(\s*)direction\s*:\s*input\s*;\s*$} $line -> indent]} {
+      lappend written "${indent}max_transition : $view_input_slew_limit;"
+      incr limited
+    }
+  }
+  if {!$limited} {
+    error "limit_view_input_slew: no input pin in $lib_file"
+  }
+  set file [open $lib_file w]
+  puts -nonewline $file [join $written \n]
+  close $file
+  puts "view: $lib_file, max_transition $view_input_slew_limit ps on $limited input pins"
+  return $limited
+}
