@@ -423,8 +423,12 @@ placement, ``rsp_src`` and ``rsp_valid`` at ``u_bank3`` not held (701.3 ps again
 port's worst flat setup and hold slack by placement in both modes at SS and FF.
 
 A bank input must be reached with a slew within the limit (320 ps at SS), as the bank's constraint set assumes a
-``BUFx4`` at each input. The bank's Liberty view does not charge a slower slew: run P18's top reached
-``u_bank1/fill_data[42]`` at 894 ps, which its own timing read at +152.2 ps of setup and flat timing at -8.5 ps.
+``BUFx4`` at each input, and the bank's Liberty view does not charge a slower slew in its arcs. Run P18's top reached
+``u_bank1/fill_data[42]`` at 894 ps, which its own timing read at +152.2 ps of setup and flat timing at -8.5 ps, and
+252 bank inputs over 320 ps at SS, up to 1,396 ps, since ``write_timing_model`` gives a view's pins no
+``max_transition`` and nothing judged them. From commit ffe5878 every input pin of both levels' Liberty views carries
+``max_transition : 320``, the limit that the cell library puts on each cell input, so the top's repair and sign-off's
+slew check hold the banks' pins, and the chip's hold the top's.
 
 Power
 =====
@@ -664,7 +668,8 @@ Views
   slow corner's clock-to-output, which hides hold misses at the top. The sessions leave the constraints' driving cells
   out, since ``write_timing_model`` would fold the driver of ``clk`` into every arc, and the chip adds its own. The
   clock insertion delay from the ``clk`` and ``hclk`` pins is part of every arc. The supply pins are listed as inputs
-  without arcs.
+  without arcs. Every input pin carries ``max_transition : 320`` (ps), the limit of the library's cell inputs, which
+  ``write_timing_model`` does not write (``limit_view_input_slew`` in ``flow/scripts/setup.tcl``).
 - Netlist. Fill, decap and tap cells are left out, and no supply connection is written. The top's netlist instantiates
   ``tag_bank`` four times, so it is read with the bank's LEF and Liberty or with the bank's netlist.
 - SPEF. ASAP7 has one extraction rule set, so sign-off times SS, TT and FF with the same parasitics, and the three SPEF
