@@ -7,11 +7,10 @@ The chip takes ``slc_tag_engine`` as one hard block. It holds four placements of
 merged four times. What the block does at its ports is specified in "Tajumulco-SLC interface".
 
 Figures come from the runs that made them: run P15 for the bank and, in the sections below, run P12 for the top
-(which holds the bank of run P11), except where run P16 or run P18 is named. Run P18 rebuilt both levels from a clean
-checkout (the bank's M5 straps moved clear of the SRAM pin edges, its final from a threshold stage); the bank's whole
-sign-off run on it passes (``SIGNOFF PASS tag_bank: 29 passed``), and the top's passes every check but one slew pin
-(346.2 ps against 320 ps; "Tajumulco-SLC", section Status). Flat timing of run P18 misses setup by 8.5 ps and hold by
-3.2 ps at one endpoint each (below). Anything else is stated as a target. What is open is listed at the end.
+(which holds the bank of run P11), except where run P16, P18 or P19 is named. Run P19 rebuilt both levels in a new clone with an empty build folder,
+with slew limits on the views' input pins; the bank's whole sign-off run on it passes (``SIGNOFF PASS tag_bank: 29
+passed``), and the top's passes every check but one, clock slew at TT at 8 registers of one leaf net (98.0 ps against
+60 ps; "Tajumulco-SLC", section Status). Flat timing of run P19 is met in both modes at SS and FF (below). Anything else is stated as a target. What is open is listed at the end.
 
 Outline and layers
 ==================
@@ -255,7 +254,7 @@ bank's registers arrive at the top's mean. In run P12 the bank pins are reached 
 banks' registers arrive at means of 462.7 to 485.8 ps, 4 to 27 ps ahead of the top's 489.7 ps.
 
 The bank's own insertion delay, the mean register arrival from its ``clk`` pin in its timing views of run P15, is 251.9
-ps at SS, 191.9 ps at TT and 158.3 ps at FF (run P16: 251.4, 191.5 and 157.9 ps; run P18: 250.5, 190.7 and 157.1 ps). Its port registers lie within 16.7 ps of its mean at SS (run P15's
+ps at SS, 191.9 ps at TT and 158.3 ps at FF (run P16: 251.4, 191.5 and 157.9 ps; run P18: 250.5, 190.7 and 157.1 ps; run P19: 251.0, 191.2 and 157.7 ps). Its port registers lie within 16.7 ps of its mean at SS (run P15's
 sign-off, which allows 50 ps). The top of run P12 holds the bank of run P11, whose views gave 218.8 ps at SS, 166.7 ps
 at TT and 137.8 ps at FF.
 
@@ -409,7 +408,7 @@ both sides.
 
 The session that writes the bank's timing views leaves the drivers out, since the top adds its own. The bank's sign-off
 run times its ports against these budgets, and on the layout of run P15 it reads setup +4.8 ps at SS in ``func`` and
-hold +4.1 ps at FF in both modes (run P16: +1.3 and +5.0 ps; run P18: +18.9 and +5.3 ps).
+hold +4.1 ps at FF in both modes (run P16: +1.3 and +5.0 ps; run P18: +18.9 and +5.3 ps; run P19: +14.5 and +6.1 ps).
 
 Before the rebudget, with 550 ps in and 600 ps out for every port, run P12's flat timing held 35 of 48 ports in all
 four placements (``runs/budget_table_p12_func.rst``). Under the new budgets the same layouts, with the bank of run P11,
@@ -418,9 +417,10 @@ layouts must close. Run P16's flat timing (``runs/flat_timing_p16.txt``) meets s
 FF, and its budget table (``runs/budget_table_p16_func.rst``) holds 40 of 48 ports in all four placements, with 5
 untimed in ``func`` and 3 not held: ``fill_data`` at ``u_bank1``, ``rsp_src`` at ``u_bank3`` and ``rsp_valid`` at
 ``u_bank1`` and ``u_bank3``, by 5 to 32 ps of outside time while their flat paths meet timing. The hand-over table
-("Partition budget table", ``doc/budget_table.rst``) gives run P18's: 41 of the 43 timed ports held in every
-placement, ``rsp_src`` and ``rsp_valid`` at ``u_bank3`` not held (701.3 ps against 700, 688.1 against 660), with each
-port's worst flat setup and hold slack by placement in both modes at SS and FF.
+("Partition budget table", ``doc/budget_table.rst``) gives run P19's: all 43 timed ports held in every placement
+(run P18: ``rsp_src`` and ``rsp_valid`` at ``u_bank3`` not held, 701.3 ps against 700 and 688.1 against 660), with
+each port's worst flat setup and hold slack by placement in both modes at SS and FF. Run P19's flat timing
+(``runs/flat_timing_p19.txt``) meets setup and hold in both modes at SS and FF.
 
 A bank input must be reached with a slew within the limit (320 ps at SS), as the bank's constraint set assumes a
 ``BUFx4`` at each input, and the bank's Liberty view does not charge a slower slew in its arcs. Run P18's top reached
@@ -740,7 +740,10 @@ and sign-off's ``rebuilt`` check of run P15 held them equal to the views just bu
 
 On the final layouts of run P18 (``make handoff``) the check passed for both levels; the top's GDS held the bank placed
 four times and all 180 masters of its netlist. The committed views of both levels are those of run P18 (commit
-b990efd), and sign-off's ``rebuilt`` check of run P18 held them equal to the views built.
+b990efd), and sign-off's ``rebuilt`` check of run P18 held them equal to the views built. On run P19's final layouts
+``make handoff`` passed again (the top's GDS with the bank placed four times); the committed views of both levels are
+now run P19's (commits 69da100 and 13d71c7), whose Liberty views carry ``max_transition`` on every input pin, and
+sign-off's ``rebuilt`` check of run P19 held them equal to the views built at both levels.
 
 
 Open items
@@ -748,14 +751,11 @@ Open items
 
 These stand in ``signoff/pending`` with the run that measured them:
 
-- ``slc_tag_engine``, slew (run P18): ``eco_split_2316764/A`` at 346.2 ps at SS against 320 ps, behind a wire from a
-  driver that reads under the limit. The DRC deck is clean on the top of run P18.
-- Flat timing (run P18): setup -8.5 ps at SS in ``func`` at ``u_bank1/u_fill.write_data[42]`` (the bank pin reached
-  at 894 ps of slew), hold -0.9 ps (``func``) and -3.2 ps (``shift``) at FF from ``req1_addr[10]`` into
-  ``u_req_port1.input_entry[35]``.
-- Partition budgets (run P18, ``func`` at SS): ``rsp_src`` and ``rsp_valid`` at ``u_bank3`` are not held.
-- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P18 (4,605 um2 of cells and 5,890
-  um2 of SRAMs on 18,569 um2 of core) against the script's bar of 56.0%, the specification's 54% plus the 2 points
-  that the floorplan check allows a placed bank. The bank stood at 54.7% after placement, and the clock tree, its
-  balancing buffers and the hold repair add the rest. This is one of the project's own checks and not part of the
-  bank's sign-off run, which passes. The bank's SLVT share, 7.7% of 34,685 cells, passes.
+- ``slc_tag_engine``, clock slew (run P19): 98.0 ps at TT against 60 ps at the 8 registers of one leaf net of the
+  write-back buffer's gated ``beat_clk`` branch, ``clknet_4_7__leaf_u_wb_buffer/beat_clk``, whose buffer stands 40 to
+  94 um from its sinks. Every other check of the top's sign-off passes, and the DRC deck is clean.
+- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P19 (4,606 um2 of cells and 5,890
+  um2 of SRAMs on 18,569 um2 of core; run P18 the same) against the script's bar of 56.0%, the specification's 54%
+  plus the 2 points that the floorplan check allows a placed bank. The bank stood at 54.7% after placement, and the
+  clock tree, its balancing buffers and the hold repair add the rest. This is one of the project's own checks and not
+  part of the bank's sign-off run, which passes. The bank's SLVT share, 7.7% of 34,706 cells, passes.

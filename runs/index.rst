@@ -277,3 +277,27 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean on 287 of 1,431 windows
      - 6,805 (sign-off)
      - "Both levels from a clean checkout, with the bank's straps clear of the SRAM pin edges"
+   * - P19
+     - ffe5878 (both levels from their floorplans, in a clean clone of 59c7476 that took ffe5878 while the bank
+       routed), 340d16f (top drive, final), 69da100 (bank views; bank sign-off), 13d71c7 (top views); ``THREADS=8``
+     - ``tag_bank``
+     - GDS from the threshold stage, whole sign-off: SIGNOFF PASS (29 passed; 30 at ba804e7)
+     - +14.5 (sign-off, func, SS)
+     - 0
+     - +6.1 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck clean
+     - 4,523 (sign-off)
+     - "Both levels with slew limits on the bank's pins, and a drive stage in two rounds"
+   * - P19
+     - as above; top sign-off at ba804e7
+     - ``slc_tag_engine``
+     - GDS from the drive stage, whole sign-off: SIGNOFF FAIL (clocks: clock slew 98.0 ps at TT at 8 registers of one
+       leaf net); flat timing met in both modes at SS and FF; all 43 timed bank ports held
+     - +13.8 (sign-off, func, SS)
+     - 0
+     - +6.1 (sign-off)
+     - 0.0999 / 0 (28 extra global-route iterations)
+     - 0 (router); deck clean
+     - 6,894 (sign-off)
+     - "Both levels with slew limits on the bank's pins, and a drive stage in two rounds"

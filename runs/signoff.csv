@@ -4,34 +4,34 @@ slc_tag_engine,bench_lookup_interval_cycles,1
 slc_tag_engine,bench_lookup_latency_cycles,8
 slc_tag_engine,bench_tag_write_boundary_interval_cycles,3.883
 slc_tag_engine,bench_tag_write_interval_cycles,2
-slc_tag_engine,cell_area_um2,6804.73
+slc_tag_engine,cell_area_um2,6894.49
 slc_tag_engine,core_area_um2,137183
 slc_tag_engine,die_area_um2,137466
 slc_tag_engine,excepted_endpoints,4864
 slc_tag_engine,exceptions,10
-slc_tag_engine,hold_slack_ns,0.00443
+slc_tag_engine,hold_slack_ns,0.006071
 slc_tag_engine,max_delays_ns,1
 slc_tag_engine,period_ns,1
-slc_tag_engine,power_mw,254.833
-slc_tag_engine,setup_slack_ns,0.012602
+slc_tag_engine,power_mw,255.017
+slc_tag_engine,setup_slack_ns,0.013772
 slc_tag_engine,synth_cells,40320
 slc_tag_engine,timed_endpoints,30218
 slc_tag_engine,top_aspect_ratio,2
-slc_tag_engine,wire_length_um,700890
+slc_tag_engine,wire_length_um,694393
 tag_bank,bench_clean_1mb_cycles,4268
 tag_bank,bench_lookup_interval_cycles,1
 tag_bank,bench_lookup_latency_cycles,8
 tag_bank,bench_tag_write_boundary_interval_cycles,3.883
 tag_bank,bench_tag_write_interval_cycles,2
-tag_bank,cell_area_um2,4522.05
+tag_bank,cell_area_um2,4523.43
 tag_bank,core_area_um2,18568.9
 tag_bank,die_area_um2,18678.7
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,3
-tag_bank,hold_slack_ns,0.005298
+tag_bank,hold_slack_ns,0.006064
 tag_bank,period_ns,1
-tag_bank,power_mw,56.8007
-tag_bank,setup_slack_ns,0.018921
+tag_bank,power_mw,56.7969
+tag_bank,setup_slack_ns,0.014523
 tag_bank,synth_cells,28726
 tag_bank,timed_endpoints,22478
-tag_bank,wire_length_um,219265
+tag_bank,wire_length_um,219241

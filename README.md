@@ -7,18 +7,19 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for chip integration in `doc/integration.rst`.
 
-![The routed top of run P18 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
+![The routed top of run P19 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
 
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**The design is not signed off at the top.** Run P18 rebuilt both levels from a clean clone with an empty build folder
-(`runs/p18.rst`). The bank is signed off: its whole sign-off run ends `SIGNOFF PASS tag_bank: 29 passed` (setup +18.9
-ps, hold +5.3 ps). The top's ends `SIGNOFF FAIL slc_tag_engine: 28 passed; failed: drc, electrical`: the DRC deck now
-finds no marker (run P16's 16 inside the banks are gone with the bank's M5 straps moved clear of the SRAM pin edges;
-the item that failed is the old pending row, now removed), and one pin reads 346.2 ps of slew against 320 ps. Flat
-timing across both levels misses setup by 8.5 ps and hold by 3.2 ps, at one endpoint each. Release 1.0 is not
-declared. What is open is listed here and in `signoff/pending`.
+**The bank is signed off and flat timing is met; the top misses one check.** Run P19 (`runs/p19.rst`) built both
+levels from RTL in a new clone with an empty build folder. The bank's whole sign-off run ends `SIGNOFF PASS tag_bank:
+29 passed` (setup +14.5 ps, hold +6.1 ps; 30 passed at commit ba804e7, its record check then comparing). Flat timing across both levels, with the bank's netlist and parasitics in
+all four placements, is met in both modes at SS and FF (worst setup +14.5 ps, worst hold +6.1 ps), and every timed
+bank port holds its budget in every placement. The top's run ends `SIGNOFF FAIL slc_tag_engine (not signed off): 29 passed; failed: clocks`: its clock slew reads 98.0 ps
+at TT against 60 ps at 8 registers on one leaf net of the write-back buffer's gated `beat_clk` branch, whose buffer the
+tree left 40 to 94 um from its sinks (run P18: 50.9 ps); every other check passes, the slew limits at the banks' pins
+included. Release 1.0 is not declared.
 
 ## Targets and results
 
@@ -26,25 +27,26 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P18 sign-off at both levels) |
+| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P19 sign-off at both levels) |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +18.9 ps at SS, hold +5.3 ps at FF, both modes; slew 285.6 ps at worst (FF) | P18 bank sign-off (SIGNOFF PASS) |
-| top setup and hold at SS and FF | met | setup +12.6 ps at SS, hold +4.4 ps at FF, both modes; **1 pin over the slew limit** (346.2 ps at SS, `eco_split_2316764/A`) | P18 top sign-off |
-| setup and hold, flat, extracted | met | **missed**: setup -8.5 ps at SS in func (`fill_data[42]` into `u_bank1`, reached at 894 ps of slew), hold -0.9 ps (func) and -3.2 ps (shift) at FF (`req1_addr[10]`); run P16: met | P18 flat timing (`runs/flat_timing_p18.txt`) |
-| SLVT share of cells | at most 25% | bank 7.7% of 34,685 cells, top 14.0% of 55,074 cells (P18 final layouts) | `scripts/vt_share.tcl` |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P18 sign-off at both levels |
-| power on the workload | | bank 56.8 mW; top 254.8 mW with the four banks (estimates: typical-only SRAM views) | P18 sign-off at both levels |
+| bank setup and hold, SS and FF, both modes | met | setup +14.5 ps at SS, hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 263.6 ps at SS) | P19 bank sign-off (SIGNOFF PASS) |
+| top setup and hold at SS and FF | met | setup +13.8 ps at SS (`axi_rvalid` into `u_axi_manager/r_data[3]`), hold +6.1 ps at FF, both modes; 0 pins over the slew limit, the banks' pins judged (worst 287.1 ps at SS) | P19 top sign-off |
+| setup and hold, flat, extracted | met | met in both modes at SS and FF: worst setup +14.5 ps, worst hold +6.1 ps (func) and +6.2 ps (shift), across the bank boundary +50.8 ps and +19.0 ps | P19 flat timing (`runs/flat_timing_p19.txt`) |
+| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 24.5 ps at SS, **clock slew 98.0 ps at TT** at 8 registers of one leaf net; bank: 16.3 ps and 32.0 ps | P19 sign-off at both levels |
+| SLVT share of cells | at most 25% | bank 7.7% of 34,706 cells, top 13.7% of 55,797 cells (P19 final layouts) | `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P19 sign-off at both levels |
+| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P19 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
-| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement (P18) | P13, P14, P18 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P18 floorplan check on the routed top (PASS, 39 checks) |
+| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% | P13, P14, P19 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P19 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 425; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P18 (bank, 12 chains; top, 64 chains) | P18 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 34,685 in the final layout with taps, without fill; top 40,320 synthesized, 55,074 in the final layout with taps | P18 |
-| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P18 sign-off at both levels |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P19 (bank, 12 chains; top, 64 chains) | P19 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 31,871 placed and 34,706 in the final layout with taps, without fill; top 40,320 synthesized, 47,669 placed and 55,797 with taps | P19 |
+| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P19 sign-off at both levels |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
-| partition budgets held in all four placements | every port | **2 not held**, run P18 in func at SS: 41 of the 43 timed ports held, 5 untimed in func (`busy` and the test ports); `rsp_src` at `u_bank3` (701.3 ps against 700) and `rsp_valid` at `u_bank3` (688.1 against 660) | `doc/budget_table.rst`, `runs/budget_table_p18_func.rst` |
+| partition budgets held in all four placements | every port | all 43 timed ports held in func at SS (5 untimed in func: `busy` and the test ports); closest `rsp_valid` 651.2 ps against 660 | `doc/budget_table.rst`, `runs/budget_table_p19_func.rst` |
 
 ## Status
 
@@ -56,74 +58,63 @@ Closed:
   into the top's part, the bank's part and the clock arrival difference (`scripts/budget_components.tcl`,
   `scripts/rebudget.py`, `doc/budget_derivation.rst`, reasoning by port group in `doc/budgets.rst`).
   `constraints/tag_bank_budget.sdc` and the bank's port budgets in `signoff/tag_bank.toml` have not changed since.
-- The bank is signed off: run P18 built it from a clean clone with an empty build folder, and its whole sign-off run
-  ends `SIGNOFF PASS tag_bank: 29 passed` with the lock check passed (`runs/p18.rst`; runs P15 and P16 had passed too).
-  Its final takes a threshold stage (`flow/scripts/eco_vt.tcl`, commit 99dc198): the routed bank's last hold misses
-  (-2.0 ps at FF on two scan-shift paths) mended by 25 register swaps to a slower flavour of the same outline and pins,
-  with no new wiring and setup unchanged.
-- Top DRC: the bank's core M5 straps stand clear of every SRAM pin edge (offset 1.000 um, commit aec349f), and the
-  deck finds no marker on the top of run P18 (run P16: 16 of M4.S.2 inside the banks, `runs/bank_p17_trial.rst`).
-- Top timing at sign-off: setup +12.6 ps, hold +4.4 ps, both modes (run P18; the merge buffer's restructure of commit
-  db75708 removed run P15's setup miss from `u_bank1/req_ready`).
+- The bank is signed off: run P19 built it from a new clone with an empty build folder, and its whole sign-off run
+  ends `SIGNOFF PASS tag_bank: 29 passed` with the lock check passed (`runs/p19.rst`, commit 69da100); a second run
+  at commit ba804e7 ends `SIGNOFF PASS tag_bank: 30 passed`. Runs P15, P16 and P18 had passed too. Its final takes a
+  threshold stage (`flow/scripts/eco_vt.tcl`, commit 99dc198), which in run P19 moved 18 registers to a slower
+  flavour of the same outline and pins, with no new wiring, to hold 6 ps at FF.
+- Flat timing across both levels is met in both modes at SS and FF (run P19, `runs/flat_timing_p19.txt`; run P18
+  missed setup by 8.5 ps and hold by 3.2 ps), and every timed bank port holds its budget in all four placements (run
+  P18: 2 not held). The hand-over table `doc/budget_table.rst` holds run P19's layouts.
+- Slew at the banks' pins (found by a probe on run P18): `write_timing_model` gives a view's pins no
+  `max_transition`, so nothing judged a bank input, and run P18's top reached 252 of them over 320 ps at SS, up to
+  1,396 ps. Every input pin of both levels' Liberty views now carries `max_transition : 320` (commit ffe5878), the
+  limit of the library's cell inputs; the top's stages repair the banks' pins from placement on, and sign-off's slew
+  check judges them: 0 pins over at the top in run P19 (run P18: 1 cell pin at 346.2 ps and 252 bank pins unjudged).
+- The drive stage (`flow/scripts/eco_drive.tcl`) now also buffers a wire halfway where a load reads over 288 ps behind
+  a driver under it, holds input paths to 14 ps of hold at FF where their setup keeps 60 ps (flat timing's input
+  reference runs up to 7.6 ps earlier than the top's), and runs twice, the second round on the first round's
+  extracted wiring (commits ffe5878, 340d16f).
+- Top DRC: the DRC deck finds no marker on the top (runs P18 and P19); the bank's core M5 straps stand clear of every
+  SRAM pin edge (commit aec349f).
+- Top timing at sign-off: setup +13.8 ps, hold +6.1 ps, both modes, no pin over the slew limit (run P19).
 - The ECO and drive stages survive a router stop on a pin without an access point (DRT-1231): the session lists the
-  net and stops, and the next reroutes it with the others (`flow/scripts/eco_attempts.sh`, commit 9033c7f); run P18's
-  top ECO stage took two sessions and routed to 0 markers. A second run of the router in the stopped session had
-  stalled at 79 and 491 markers (run P17).
-- The top routes to 0 router markers, and its sign-off passes routing (0 violations, 0 shorts, 0 opens) and the LVS pin
-  trace (run P12: 11,631 violations, 731 shorts).
-- The top's clock tree: port-register skew 31.2 ps at SS against 50 ps, clock slew 50.9 ps at TT against 60 ps (run
-  P18; run P12: 88.1 and 96.2 ps).
+  net and stops, and the next reroutes it with the others (`flow/scripts/eco_attempts.sh`, commit 9033c7f); run P19's
+  top ECO stage took two sessions and routed to 0 markers.
+- The top routes to 0 router markers, and its sign-off passes routing, LVS and the macros check.
+- Port-register skew: top 24.5 ps at SS against 50 ps, bank 16.3 ps (run P19).
 - The keep-out of the routed top holds no signal or supply wire below M8, and the top's layout holds the routed bank's
   LEF (sign-off's macros check).
-- Bank IR drop: the M5 straps at 2.7 um took the worst VDD drop from 0.504% (run P11, at a clock buffer) to 0.494%
-  (runs P13 to P18, at a tag-directory SRAM).
-- Bank port-register skew: leaf balancing (`flow/scripts/balance_leaves.tcl`) took run P13's 55.4 ps at SS to a pass
-  in run P14 (15.7 ps in run P18).
+- Bank IR drop: 0.494% on VDD and 0.487% on VSS against 0.5% (runs P13 to P19, at a tag-directory SRAM); top 1.75% and
+  2.45% against 2.5%.
 - `cln_cmd_ready`: the clean queue was restructured (commit 28cde18) so that the input only selects between prepared
-  next states of seven flops; a proof against the previous queue (equal outputs, but for a completion in its
-  command's own transfer cycle, which the interface document calls stray) and the bench, coverage and mutants pass.
+  next states of seven flops; a proof against the previous queue and the bench, coverage and mutants pass.
 - Verification items: the M1 bench case catches its planted fault; named reset cases for each reset alone in
   mid-traffic, during a walk and in the first cycle after it; mutant survivors bank 4, top 28, 94 and 105 caught by new
   cases, bank 24 shown equivalent; the bank-pipeline model follows the frozen pipeline with 20 planted faults caught
   (`make model`, under five minutes each); every row of `doc/design_review.rst` names its test and status.
-- Hand-off views: `make handoff` builds and reads back every view of both levels from run P18's final layouts; the
-  LEF, Liberty and SDC of both levels are committed under `handoff/` (commit b990efd) and held equal to the built ones
-  by sign-off's `rebuilt` check, which passed at both levels in run P18.
-- The hand-over budget table (`doc/budget_table.rst`) is generated by `scripts/handover_budget_table.py` (`make
-  budget-table RUNS=...`) from flat timing: each port's budget before and after the rebudget, its worst outside time,
-  and its worst flat setup and hold slack in each placement in both modes at SS and FF. It holds run P18's layouts,
-  whose top is not signed off.
+- Hand-off views: `make handoff` builds and reads back every view of both levels from run P19's final layouts; the
+  LEF, Liberty and SDC of both levels are committed under `handoff/` (commits 69da100, 13d71c7) and held equal to
+  the built ones by sign-off's `rebuilt` check, which passed at both levels in run P19.
 - Integration notes (`doc/integration.rst`) and the interface document checked against the frozen RTL.
 
 Open:
 
-- Top slew (run P18, pending row `slc_tag_engine:electrical`): one pin over the limit, `eco_split_2316764/A` at 346.2
-  ps at SS and 326.5 ps at TT against 320 ps, the input of a buffer that the ECO stage's load split placed. Its driver
-  reads under the drive stage's threshold at its own pin; the wire to the buffer degrades the slew, and the drive
-  stage judges drivers only. This is the only check that keeps the top from SIGNOFF PASS.
-- Flat timing (run P18, `runs/flat_timing_p18.txt`, pending row `flat_timing`): setup -8.5 ps at SS in func at one
-  endpoint, `u_axi_manager/fill_data[42]` into `u_bank1/u_fill.write_data[42]`: the top's wire reaches the bank pin at
-  894 ps of slew, and the bank's first buffer then takes 449 ps. The top's own timing reads the path at +152.2 ps,
-  since the bank's Liberty view does not charge the input slew as its first buffer does, and no check of either level
-  holds the slew at a bank pin. Hold -0.9 ps (func) and -3.2 ps (shift) at FF at one endpoint, `req1_addr[10]` into
-  `u_req_port1.input_entry[35]`, which the top's sign-off reads at +4.4 ps. Run P16's flat timing was met.
-- Slew at the banks' pins is held by no check (found by a probe): the bank's Liberty views carry no `max_transition`,
-  so neither the top's repair nor sign-off's slew check judges a bank pin. A trial drive stage on run P18's ECO
-  database (not committed) counted 244 nets whose loads read over 288 ps while their drivers did not, up to 1,396 ps;
-  on the final layout, sign-off's slew check passed `u_bank1/fill_data[42]`, which the top's timing reaches at 894 ps,
-  and found only the one cell pin above. Flat timing then pays at the bank's first buffer, as at `fill_data[42]`.
-- Budget table (run P18, func at SS, pending row `budget_table`): 2 of the 43 timed bank ports not held in every
-  placement: `rsp_src` at `u_bank3` (701.3 ps outside against 700) and `rsp_valid` at `u_bank3` (688.1 against 660).
-  The drive stage now repairs setup against each port's budget (commit a373a66, `flow/scripts/budget_ports.tcl`),
-  which took `fill_data` to 621.3 ps against 630 (run P16: 644.1); its repair on `rsp_valid` at `u_bank3` stopped at
-  -7.8 ps (RSZ-0062), and rerouting lost more.
-- Bank utilization on the final layout (run P18): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
+- Top clock slew (run P19, pending row `slc_tag_engine:clocks:slew/*`): 98.0 ps at TT against 60 ps at 8 registers
+  (`u_wb_buffer/beat_tline[*]` and `beat_bank[1]`) on one leaf net of the write-back buffer's gated `beat_clk` branch.
+  Its `BUFx12f` stands at (102.6, 86.8) um and its sinks 40 to 94 um away; the tree builder's H-tree for that branch
+  (159 sinks over 95 x 26 um) averages 74 um of wire a sink (run P18: 72 um, and 50.9 ps at worst). This is the only
+  check that keeps the top from SIGNOFF PASS. Not yet worked on: the tree stage has no check of sink slew at TT, and
+  the fix belongs there (a leaf buffer near its sinks, or a split of the leaf), then a run from the tree on.
+- Bank utilization on the final layout (runs P18 and P19): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
   specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
   repair add the rest. Not worked on.
-- The ECO stage's load split chooses nets by the worst slew among all their pins, which for a load includes the wire's
-  degradation that neither the flow's limit report nor sign-off judges; in run P16's top it split 32 nets that were
-  not over the limit at their drivers. The drive stage judges at the driver. Not changed, since the stage serves the
-  signed-off bank too.
+- The bank's routed stage of run P19 differs from run P18's, made at the same thread count from the same flow files
+  (but for a procedure that no bank stage before the views calls): +14.5 ps and +4.1 ps against +15.7 ps and -2.0 ps,
+  31,871 cells against 31,850. The two passes inside run P19 gave equal figures. The cause is not known, so a rebuild
+  may not reproduce a figure to the picosecond.
+- The ECO stage's load split chooses nets by the worst slew among all their pins; in run P16's top it split 32 nets
+  that were not over the limit at their drivers. Not changed, since the stage serves the signed-off bank too.
 - The write-back buffer's scan chains cross gated branches (run P15: 1,539 of the 2,383 scan inputs that the hold
   repair buffered after the tree were reached from a flop under another clock gate); chains that take each gate's
   flops together were tried on a copy of run P15's top (hold buffers after the tree 2,322 to 806) and are not
@@ -132,8 +123,9 @@ Open:
   check at the ports can see) and bank 24 (equivalent).
 - RTL weaknesses found while checking the interface, kept as software rules since the RTL is frozen: ERR_STATUS
   clears bit by bit, and a clear written after `hresetn` alone sends the reset configuration to the `clk` side.
-- Release 1.0 has not been declared: it waits for the top's sign-off and flat timing. `make signoff RELEASE=1` runs
-  the release bars at both levels; it has not been run.
+- Release 1.0 has not been declared: it waits for the top's SIGNOFF PASS, then `make signoff` run once from a clean
+  checkout of the release commit with an empty build folder (about 4.5 hours at 8 threads) and `make signoff
+  RELEASE=1`, which has not been run.
 
 ## RTL freeze
 
@@ -177,7 +169,7 @@ detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes th
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
 the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
 27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes, one of commit 2d6c0ae 36 minutes (beside
-other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads (`bash .ci/run`
+other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads, and one of commit ffe5878 about 16 minutes on 4 threads beside run P19 (`bash .ci/run`
 on a clean clone, an empty HOME; "test: 7 passed, 0 failed").
 
 Other targets:
@@ -185,7 +177,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, power grid and placement with chain stitching, at both levels; bank views in between |
-| `make bank-final` | the bank from synthesis to GDS: clock tree, route, threshold and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_vt`, the threshold stage; `6_eco` the ECO stage; `TOP_FINAL_SOURCE`, default `6_drive`, the top's drive stage after its ECO stage, which gives stronger drivers to nets whose slew reads near the limit on the routed parasitics and repairs hold to 6 ps); each ECO router pass runs over the whole level |
+| `make bank-final` | the bank from synthesis to GDS: clock tree, route, threshold and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_vt`, the threshold stage; `6_eco` the ECO stage; `TOP_FINAL_SOURCE`, default `6_drive`, the top's drive stage after its ECO stage, which in two rounds gives stronger drivers to nets whose slew reads near the limit on the routed parasitics, buffers long wires, repairs setup against the bank ports' budgets, repairs hold to 6 ps and input hold to 14 ps where setup allows); each ECO router pass runs over the whole level |
 | `make views` | the routed bank's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make final` | both levels to GDS, the top with the bank's GDS: the top's synthesis, floorplan and placement read the bank's views after its tree (`views_cts`), so that they can run while the bank routes, and its tree and later stages the routed bank's views |
 | `make signoff` | the whole `signoff run` of the bank, then of the top; `RECORD=1` writes the main figures into `runs/signoff.csv`, `RELEASE=1` runs the release bars |
