@@ -169,7 +169,7 @@ detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes th
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
 the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
 27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes, one of commit 2d6c0ae 36 minutes (beside
-other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads, and one of commit ffe5878 about 16 minutes on 4 threads beside run P19 (`bash .ci/run`
+other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads, one of commit ffe5878 about 16 minutes on 4 threads beside run P19, and one of commit ce28227 9 minutes on 8 threads beside a sign-off run (`bash .ci/run`
 on a clean clone, an empty HOME; "test: 7 passed, 0 failed").
 
 Other targets:
