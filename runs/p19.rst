@@ -205,5 +205,5 @@ On a copy of this run's drive database (a script outside the flow, 4 threads, no
 ``clknet_4_7__leaf_u_wb_buffer/beat_clk`` got one ``BUFx12f`` at the centroid of its 8 sinks, (157.4, 101.1) um,
 which then drove them, and the two nets were rerouted. Before the edit the session read the worst sink slew at 100.8
 ps (the largest of SS, TT and FF) and 42 sinks over 55 ps at some corner. The detailed router left 169 and then 134
-markers after its first iterations and was stopped at the end of the session, so the trial gave no slew or timing
+markers after its first iterations and was stopped for want of time, so the trial gave no slew or timing
 figure.
