@@ -211,6 +211,99 @@ proc split_shared_nets {max_group} {
   puts "clock tree: $copies driver copies for shared tree nets"
 }
 
+# FAR SINKS
+# In run P19 the builder's leaf buffer clkbuf_4_7__f_u_wb_buffer/beat_clk, in the gated beat_clk
+# branch, stood at (101.8, 86.7) um and drove 8 registers 40 to 95 um away (x 127.7 to 183.2 um);
+# sign-off read 98.0 ps of clock slew at TT at them, 60 allowed. Registers farther than
+# far_sink_distance from the buffer that drives their clock go to a buffer of the same cell at
+# their middle, fed from that buffer's own input net, one for each group no wider and taller
+# together than far_group_extent. A group that takes all of a buffer's loads moves the buffer.
+proc split_by_extent {items extent} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || $width + $height <= $extent} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_extent [lrange $sorted 0 [expr {$half - 1}]] $extent] \
+            [split_by_extent [lrange $sorted $half end] $extent]]
+}
+
+proc split_far_sinks {distance_um extent_um} {
+  global block
+  set unit [$block getDefUnits]
+  set distance [expr {int($distance_um * $unit)}]
+  set extent [expr {int($extent_um * $unit)}]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend drivers $inst
+    }
+  }
+  set copies 0
+  set moved 0
+  foreach inst $drivers {
+    set net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $input_net eq "NULL"} continue
+    lassign [$inst getLocation] driver_x driver_y
+    set loads 0
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      incr loads
+      set sink [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *DF* [[$sink getMaster] getName]]} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {![llength $far]} continue
+    set groups [split_by_extent $far $extent]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {[llength $group] == $loads} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        set target [$inst getName]
+      } else {
+        set target clkbuf_far_$copies
+        set copy [odb::dbInst_create $block [$inst getMaster] $target]
+        set copy_net [odb::dbNet_create $block clknet_far_$copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        [$copy findITerm A] connect $input_net
+        foreach item $group {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      puts [format "clock tree: %d registers of %s, up to %.1f um from it, now on %s at (%.1f, %.1f) um" \
+        [llength $group] [$inst getName] [expr {[tcl::mathfunc::max {*}[lmap item $group {expr {abs([lindex $item 1] - $driver_x) + abs([lindex $item 2] - $driver_y)}}]] / double($unit)}] \
+        $target [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+    }
+  }
+  puts "clock tree: far registers: $copies buffers added, $moved moved"
+}
+
 proc post_clock_tree {} {
   global block macro_clock_leads
 
@@ -343,6 +436,8 @@ proc post_clock_tree {} {
     puts [format "clock tree: %s %.1f ps against %.1f ps, from %s, repeaters %s, pin buffer %s" [get_full_name $pin] \
       $arrival $target [$tap getName] [lindex $choice 1] [lindex $choice 2]]
   }
+
+  split_far_sinks $::far_sink_distance $::far_group_extent
 
   # HELD THROUGH REPAIR
   # Repair swapped buffers near the root to SLVT in run P7, which moved the registers

@@ -42,6 +42,8 @@ set macro_clock_leads [list fakeram* 60 tag_bank $bank_latency]
 set balance_quantile 0.85             ;# leaves are delayed up to this share of registers' arrival
 set balance_tolerance 10
 set max_shared_gates 8               ;# moved gates and SRAM buffers on one tree net
+set far_sink_distance 50             ;# um from a register to the buffer that drives its clock
+set far_group_extent 30              ;# um, width plus height of the registers a new buffer drives
 source [file join $project_root flow $level clock_tree.tcl]
 
 # TIMING REPAIR
