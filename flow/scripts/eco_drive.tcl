@@ -34,9 +34,16 @@ foreach {layer adjustment} $routing_adjustments {
 set block [ord::get_db_block]
 set_estimate_rc
 define_process_corner -ext_model_index 0 X
+# The constraints are read again once the parasitics are in: each port budget counts from the
+# register nearest the mean clock arrival, which the SDC picks when it is read, so a reading before the
+# routed parasitics kept the wrong register. In run P20 the drive stage read +10.9 ps at
+# axi_rvalid -> u_axi_manager/r_data[4] with its pick and -1.1 ps with the SDC read again on the same
+# parasitics; flat timing read -1.2 ps and sign-off -5.8 ps.
 proc read_parasitics {spef_file} {
   read_spef -corner slow $spef_file
   read_spef -corner fast $spef_file
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 proc report_stage {stage} {
