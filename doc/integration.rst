@@ -7,10 +7,11 @@ The chip takes ``slc_tag_engine`` as one hard block. It holds four placements of
 merged four times. What the block does at its ports is specified in "Tajumulco-SLC interface".
 
 Figures come from the runs that made them: run P15 for the bank and, in the sections below, run P12 for the top
-(which holds the bank of run P11), except where run P16, P18 or P19 is named. Run P19 rebuilt both levels in a new clone with an empty build folder,
-with slew limits on the views' input pins; the bank's whole sign-off run on it passes (``SIGNOFF PASS tag_bank: 29
-passed``), and the top's passes every check but one, clock slew at TT at 8 registers of one leaf net (98.0 ps against
-60 ps; "Tajumulco-SLC", section Status). Flat timing of run P19 is met in both modes at SS and FF (below). Anything else is stated as a target. What is open is listed at the end.
+(which holds the bank of run P11), except where run P16, P18, P19 or P20 is named. Run P20 rebuilt both levels from a clean clone of commit 7b2975d
+with an empty build folder; its bank equals run P19's to the digit and passes its whole sign-off run (``SIGNOFF PASS
+tag_bank: 29 passed``). The top's clock slew, run P19's only miss, now passes (46.0 ps at TT), but the top misses
+setup by 5.8 ps at SS at one input path (``SIGNOFF FAIL``; "Tajumulco-SLC", section Status), and flat timing of run
+P20 misses setup by 1.2 ps at the same endpoint; run P19's flat timing was met in both modes at SS and FF (below). Anything else is stated as a target. What is open is listed at the end.
 
 Outline and layers
 ==================
@@ -740,10 +741,11 @@ and sign-off's ``rebuilt`` check of run P15 held them equal to the views just bu
 
 On the final layouts of run P18 (``make handoff``) the check passed for both levels; the top's GDS held the bank placed
 four times and all 180 masters of its netlist. The committed views of both levels are those of run P18 (commit
-b990efd), and sign-off's ``rebuilt`` check of run P18 held them equal to the views built. On run P19's final layouts
+b990efd), and sign-off's ``rebuilt`` check of run P18 held them equal to the views built. On run P19's and run P20's final layouts
 ``make handoff`` passed again (the top's GDS with the bank placed four times); the committed views of both levels are
-now run P19's (commits 69da100 and 13d71c7), whose Liberty views carry ``max_transition`` on every input pin, and
-sign-off's ``rebuilt`` check of run P19 held them equal to the views built at both levels.
+run P19's for the bank (commit 69da100; run P20 built them equal) and run P20's for the top (commit 8680cb4). Their
+Liberty views carry ``max_transition`` on every input pin, and sign-off's ``rebuilt`` check of run P20 held them
+equal to the views built at both levels.
 
 
 Open items
@@ -751,11 +753,14 @@ Open items
 
 These stand in ``signoff/pending`` with the run that measured them:
 
-- ``slc_tag_engine``, clock slew (run P19): 98.0 ps at TT against 60 ps at the 8 registers of one leaf net of the
-  write-back buffer's gated ``beat_clk`` branch, ``clknet_4_7__leaf_u_wb_buffer/beat_clk``, whose buffer stands 40 to
-  94 um from its sinks. Every other check of the top's sign-off passes, and the DRC deck is clean.
-- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P19 (4,606 um2 of cells and 5,890
-  um2 of SRAMs on 18,569 um2 of core; run P18 the same) against the script's bar of 56.0%, the specification's 54%
+- ``slc_tag_engine``, setup (run P20): -5.8 ps at SS in func from ``axi_rvalid`` into ``u_axi_manager/r_data[4]``,
+  4 of 14,716 endpoints, and -1.2 ps at the same endpoint in flat timing. The flow's ECO and drive stages read the
+  constraints before the routed parasitics, so the register that an input budget counts from was picked on other
+  parasitics, and they timed the path at +10.9 ps. The stages now read the constraints again after each parasitics
+  read (commit 7bd39bd); no run has used that yet. Clock slew, open after run P19 (98.0 ps at TT), reads 46.0 ps in run
+  P20, and every other check of the top's sign-off passes.
+- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P20 (4,606 um2 of cells and 5,890
+  um2 of SRAMs on 18,569 um2 of core; runs P18 and P19 the same) against the script's bar of 56.0%, the specification's 54%
   plus the 2 points that the floorplan check allows a placed bank. The bank stood at 54.7% after placement, and the
   clock tree, its balancing buffers and the hold repair add the rest. This is one of the project's own checks and not
   part of the bank's sign-off run, which passes. The bank's SLVT share, 7.7% of 34,706 cells, passes.

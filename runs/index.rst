@@ -301,3 +301,28 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 6,894 (sign-off)
      - "Both levels with slew limits on the bank's pins, and a drive stage in two rounds"
+   * - P20
+     - 7b2975d (clean clone, empty build folder, no commit taken while the flow ran), 8680cb4 (top views; sign-off
+       and flat timing); ``THREADS=8``
+     - ``tag_bank``
+     - GDS from the threshold stage, whole sign-off: SIGNOFF PASS (29 passed), every figure equal to run P19's
+     - +14.5 (sign-off, func, SS)
+     - 0
+     - +6.1 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck clean
+     - 4,523 (sign-off)
+     - "Release run from a clean clone: far clock sinks split; the top misses setup by 5.8 ps"
+   * - P20
+     - as above
+     - ``slc_tag_engine``
+     - GDS from the drive stage, whole sign-off: SIGNOFF FAIL (slack: setup -5.8 ps at ``axi_rvalid`` into
+       ``u_axi_manager/r_data[4]``, 4 endpoints; clocks only on the stale pending row, clock slew 46.0 ps at TT); flat
+       timing -1.2 ps at the same endpoint; all 43 timed bank ports held
+     - -5.8 (sign-off, func, SS)
+     - -13.7
+     - +6.0 (sign-off)
+     - 0.0999 / 0 (28 extra global-route iterations)
+     - 0 (router); deck clean
+     - 6,893 (sign-off)
+     - "Release run from a clean clone: far clock sinks split; the top misses setup by 5.8 ps"

@@ -12,14 +12,15 @@ the notes for chip integration in `doc/integration.rst`.
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**The bank is signed off and flat timing is met; the top misses one check.** Run P19 (`runs/p19.rst`) built both
-levels from RTL in a new clone with an empty build folder. The bank's whole sign-off run ends `SIGNOFF PASS tag_bank:
-29 passed` (setup +14.5 ps, hold +6.1 ps; 30 passed at commit ba804e7, its record check then comparing). Flat timing across both levels, with the bank's netlist and parasitics in
-all four placements, is met in both modes at SS and FF (worst setup +14.5 ps, worst hold +6.1 ps), and every timed
-bank port holds its budget in every placement. The top's run ends `SIGNOFF FAIL slc_tag_engine (not signed off): 29 passed; failed: clocks`: its clock slew reads 98.0 ps
-at TT against 60 ps at 8 registers on one leaf net of the write-back buffer's gated `beat_clk` branch, whose buffer the
-tree left 40 to 94 um from its sinks (run P18: 50.9 ps); every other check passes, the slew limits at the banks' pins
-included. Release 1.0 is not declared.
+**The bank is signed off; the top misses setup by 5.8 ps at one input path.** Run P20 (`runs/p20.rst`) built both
+levels from RTL in a clean clone of commit 7b2975d with an empty build folder, at 8 threads, and signed them off with
+`make signoff RECORD=1`. The bank's run ends `SIGNOFF PASS tag_bank: 29 passed`, every figure equal to run P19's. The
+top's clock slew, run P19's only miss, now reads 46.0 ps at TT (60 allowed), but its run ends `SIGNOFF FAIL
+slc_tag_engine (not signed off): 28 passed; failed: slack, clocks`: setup -5.8 ps at SS from `axi_rvalid` into
+`u_axi_manager/r_data[4]` (4 endpoints), and `clocks` only because its pending row had nothing left under it. Flat
+timing reads -1.2 ps at the same endpoint and is met everywhere else. The cause is the flow's: its last two stages
+read the constraints before the routed parasitics and timed that input from another reference register (+10.9 ps);
+the fix is committed (7bd39bd) and has not been run. Release 1.0 is not declared.
 
 ## Targets and results
 
@@ -31,22 +32,22 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +14.5 ps at SS, hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 263.6 ps at SS) | P19 bank sign-off (SIGNOFF PASS) |
-| top setup and hold at SS and FF | met | setup +13.8 ps at SS (`axi_rvalid` into `u_axi_manager/r_data[3]`), hold +6.1 ps at FF, both modes; 0 pins over the slew limit, the banks' pins judged (worst 287.1 ps at SS) | P19 top sign-off |
-| setup and hold, flat, extracted | met | met in both modes at SS and FF: worst setup +14.5 ps, worst hold +6.1 ps (func) and +6.2 ps (shift), across the bank boundary +50.8 ps and +19.0 ps | P19 flat timing (`runs/flat_timing_p19.txt`) |
-| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 24.5 ps at SS, **clock slew 98.0 ps at TT** at 8 registers of one leaf net; bank: 16.3 ps and 32.0 ps | P19 sign-off at both levels |
-| SLVT share of cells | at most 25% | bank 7.7% of 34,706 cells, top 13.7% of 55,797 cells (P19 final layouts) | `scripts/vt_share.tcl` |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P19 sign-off at both levels |
-| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P19 sign-off at both levels |
+| bank setup and hold, SS and FF, both modes | met | setup +14.5 ps at SS, hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 263.6 ps at SS) | P19 and P20 bank sign-off (SIGNOFF PASS, equal figures) |
+| top setup and hold at SS and FF | met | **setup -5.8 ps at SS** in func (`axi_rvalid` into `u_axi_manager/r_data[4]`, 4 of 14,716 endpoints), hold +6.0 ps at FF, both modes; 0 pins over the slew limit, the banks' pins judged (run P19: setup +13.8 ps) | P20 top sign-off |
+| setup and hold, flat, extracted | met | **setup -1.2 ps at SS in func** at the same endpoint (1 endpoint, in the top); shift and hold met, worst hold +6.0 ps, across the bank boundary +43.5 ps of setup; run P19 was met everywhere (worst setup +14.5 ps, hold +6.1 ps) | P20 flat timing (`runs/flat_timing_p20.txt`), P19 (`runs/flat_timing_p19.txt`) |
+| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 25.1 ps at SS, clock slew 46.0 ps at TT (run P19: 98.0 ps); bank: 16.3 ps and 32.0 ps | P20 sign-off at both levels |
+| SLVT share of cells | at most 25% | bank 7.7% of 34,706 cells, top 13.7% of 55,802 cells (P20 final layouts) | `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P20 sign-off at both levels |
+| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P20 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
-| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% | P13, P14, P19 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P19 floorplan check on the routed top (PASS, 39 checks) |
+| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% | P13, P14, P20 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P20 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P19 (bank, 12 chains; top, 64 chains) | P19 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 31,871 placed and 34,706 in the final layout with taps, without fill; top 40,320 synthesized, 47,669 placed and 55,797 with taps | P19 |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P20 (bank, 12 chains; top, 64 chains) | P20 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 31,871 placed and 34,706 in the final layout with taps, without fill; top 40,320 synthesized, 47,383 after routing and 55,802 in the final layout with taps | P19, P20 |
 | mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P19 sign-off at both levels |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
-| partition budgets held in all four placements | every port | all 43 timed ports held in func at SS (5 untimed in func: `busy` and the test ports); closest `rsp_valid` 651.2 ps against 660 | `doc/budget_table.rst`, `runs/budget_table_p19_func.rst` |
+| partition budgets held in all four placements | every port | all 43 timed ports held in func at SS in runs P19 and P20 (5 untimed in func: `busy` and the test ports); closest `rsp_valid` 658.7 ps against 660 (P20; P19 651.2) | `doc/budget_table.rst` (P19), `runs/budget_table_p20_func.rst` |
 
 ## Status
 
@@ -58,7 +59,13 @@ Closed:
   into the top's part, the bank's part and the clock arrival difference (`scripts/budget_components.tcl`,
   `scripts/rebudget.py`, `doc/budget_derivation.rst`, reasoning by port group in `doc/budgets.rst`).
   `constraints/tag_bank_budget.sdc` and the bank's port budgets in `signoff/tag_bank.toml` have not changed since.
-- The bank is signed off: run P19 built it from a new clone with an empty build folder, and its whole sign-off run
+- Top clock slew: the tree stage moves every register more than 50 um from the buffer that drives its clock to a
+  new buffer at the middle of its group (commit 7b2975d); run P19's `beat_clk` leaf drove 8 registers 40 to 95 um
+  away at 98.0 ps at TT. Run P20's top reads 46.0 ps, 0 of 6,634 clock pins over 60 ps.
+- Run P20 rebuilt both levels from a clean clone of 7b2975d with an empty build folder and no commit taken while the
+  flow ran; the bank and the top up to placement gave run P19's figures to the digit, and the bank's views came out
+  equal to the committed ones.
+- The bank is signed off: run P20's whole sign-off run ends `SIGNOFF PASS tag_bank: 29 passed`. Run P19 built it from a new clone with an empty build folder, and its whole sign-off run
   ends `SIGNOFF PASS tag_bank: 29 passed` with the lock check passed (`runs/p19.rst`, commit 69da100); a second run
   at commit ba804e7 ends `SIGNOFF PASS tag_bank: 30 passed`. Runs P15, P16 and P18 had passed too. Its final takes a
   threshold stage (`flow/scripts/eco_vt.tcl`, commit 99dc198), which in run P19 moved 18 registers to a slower
@@ -77,12 +84,12 @@ Closed:
   extracted wiring (commits ffe5878, 340d16f).
 - Top DRC: the DRC deck finds no marker on the top (runs P18 and P19); the bank's core M5 straps stand clear of every
   SRAM pin edge (commit aec349f).
-- Top timing at sign-off: setup +13.8 ps, hold +6.1 ps, both modes, no pin over the slew limit (run P19).
+- Top hold at sign-off: +6.0 ps at FF in both modes, no pin over the slew limit (run P20).
 - The ECO and drive stages survive a router stop on a pin without an access point (DRT-1231): the session lists the
   net and stops, and the next reroutes it with the others (`flow/scripts/eco_attempts.sh`, commit 9033c7f); run P19's
   top ECO stage took two sessions and routed to 0 markers.
 - The top routes to 0 router markers, and its sign-off passes routing, LVS and the macros check.
-- Port-register skew: top 24.5 ps at SS against 50 ps, bank 16.3 ps (run P19).
+- Port-register skew: top 25.1 ps at SS against 50 ps (run P20), bank 16.3 ps.
 - The keep-out of the routed top holds no signal or supply wire below M8, and the top's layout holds the routed bank's
   LEF (sign-off's macros check).
 - Bank IR drop: 0.494% on VDD and 0.487% on VSS against 0.5% (runs P13 to P19, at a tag-directory SRAM); top 1.75% and
@@ -100,19 +107,21 @@ Closed:
 
 Open:
 
-- Top clock slew (run P19, pending row `slc_tag_engine:clocks:slew/*`): 98.0 ps at TT against 60 ps at 8 registers
-  (`u_wb_buffer/beat_tline[*]` and `beat_bank[1]`) on one leaf net of the write-back buffer's gated `beat_clk` branch.
-  Its `BUFx12f` stands at (102.6, 86.8) um and its sinks 40 to 94 um away; the tree builder's H-tree for that branch
-  (159 sinks over 95 x 26 um) averages 74 um of wire a sink (run P18: 72 um, and 50.9 ps at worst). This is the only
-  check that keeps the top from SIGNOFF PASS. Not yet worked on: the tree stage has no check of sink slew at TT, and
-  the fix belongs there (a leaf buffer near its sinks, or a split of the leaf), then a run from the tree on.
-- Bank utilization on the final layout (runs P18 and P19): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
+- Top setup (run P20, pending rows `slc_tag_engine:slack:setup/func/SS` and `flat_timing`): -5.8 ps at SS in func from
+  `axi_rvalid` into `u_axi_manager/r_data[4]` (4 endpoints) at sign-off, -1.2 ps at the same endpoint in flat timing.
+  The data path is the flow's to the picosecond; the input's reference is not. A port budget counts from the register
+  nearest the mean clock arrival, which the SDC picks when it is read, and the ECO and drive stages read it before the
+  routed parasitics: they timed the path at +10.9 ps, and a probe on the same database and parasitics read -1.1 ps
+  with the SDC read again. Fix: both stages read the constraints again after every parasitics read (commit 7bd39bd),
+  not yet run; the next run starts at the ECO stage. Run P19 had read the same path family 13 ps under its flow
+  figure and passed.
+- Bank utilization on the final layout (runs P18 to P20): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
   specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
   repair add the rest. Not worked on.
 - The bank's routed stage of run P19 differs from run P18's, made at the same thread count from the same flow files
   (but for a procedure that no bank stage before the views calls): +14.5 ps and +4.1 ps against +15.7 ps and -2.0 ps,
-  31,871 cells against 31,850. The two passes inside run P19 gave equal figures. The cause is not known, so a rebuild
-  may not reproduce a figure to the picosecond.
+  31,871 cells against 31,850. The two passes inside run P19 gave equal figures, and run P20, from a clean clone,
+  gave run P19's bank to the digit. The cause of the P18 difference is not known.
 - The ECO stage's load split chooses nets by the worst slew among all their pins; in run P16's top it split 32 nets
   that were not over the limit at their drivers. Not changed, since the stage serves the signed-off bank too.
 - The write-back buffer's scan chains cross gated branches (run P15: 1,539 of the 2,383 scan inputs that the hold
@@ -123,9 +132,10 @@ Open:
   check at the ports can see) and bank 24 (equivalent).
 - RTL weaknesses found while checking the interface, kept as software rules since the RTL is frozen: ERR_STATUS
   clears bit by bit, and a clear written after `hresetn` alone sends the reset configuration to the `clk` side.
-- Release 1.0 has not been declared: it waits for the top's SIGNOFF PASS, then `make signoff` run once from a clean
-  checkout of the release commit with an empty build folder (about 4.5 hours at 8 threads) and `make signoff
-  RELEASE=1`, which has not been run.
+- Release 1.0 has not been declared. Run P20 was to be its clean-checkout reproduction (`make final handoff`, the
+  views committed, then `make signoff RECORD=1`, about 4 hours at 8 threads), but the top failed; `make signoff
+  RELEASE=1` cannot share a run with `RECORD=1` (sign-off: "write it in a run of your own") and has not been run. The
+  next clean-clone run must be of a commit with the fix above.
 
 ## RTL freeze
 
@@ -169,7 +179,7 @@ detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes th
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
 the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
 27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes, one of commit 2d6c0ae 36 minutes (beside
-other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads, one of commit ffe5878 about 16 minutes on 4 threads beside run P19, and one of commit ce28227 9 minutes on 8 threads beside a sign-off run (`bash .ci/run`
+other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads, one of commit ffe5878 about 16 minutes on 4 threads beside run P19, one of commit ce28227 9 minutes on 8 threads beside a sign-off run, and one of commit 7b2975d under 25 minutes on 4 threads beside run P20 (`bash .ci/run`
 on a clean clone, an empty HOME; "test: 7 passed, 0 failed").
 
 Other targets:
