@@ -246,7 +246,10 @@ for {set drive_round 1} {$drive_round <= $drive_rounds} {incr drive_round} {
   set budget_found [budget_ports 1 $budget_margin]
   set budget_over_before [budget_report $budget_found $budget_file \
     "Round $drive_round: bank ports over their budget before the repair (outside time in ps, func at SS, arcs annotated with $budget_margin ps of margin)"]
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+  # Setup is repaired to 8 ps: with the input's reference picked on the same parasitics, run P20's
+  # drive database read -1.1 ps at axi_rvalid -> u_axi_manager/r_data[4], and sign-off, on its own
+  # extraction, -5.8 ps.
+  repair_timing -setup -setup_margin 8 -skip_last_gasp -verbose
   sta::remove_delay_slew_annotations
 
   # HOLD
