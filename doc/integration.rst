@@ -757,7 +757,7 @@ These stand in ``signoff/pending`` with the run that measured them:
   4 of 14,716 endpoints, and -1.2 ps at the same endpoint in flat timing. The flow's ECO and drive stages read the
   constraints before the routed parasitics, so the register that an input budget counts from was picked on other
   parasitics, and they timed the path at +10.9 ps. The stages now read the constraints again after each parasitics
-  read (commit 7bd39bd); no run has used that yet. Clock slew, open after run P19 (98.0 ps at TT), reads 46.0 ps in run
+  read (commit 7bd39bd), and the drive stage repairs setup to 8 ps (commit 8d28235); no run has used that yet. Clock slew, open after run P19 (98.0 ps at TT), reads 46.0 ps in run
   P20, and every other check of the top's sign-off passes.
 - Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P20 (4,606 um2 of cells and 5,890
   um2 of SRAMs on 18,569 um2 of core; runs P18 and P19 the same) against the script's bar of 56.0%, the specification's 54%

@@ -102,8 +102,9 @@ Top::
   database and parasitics (a script outside the flow) read the path at +10.9 ps with the constraints read before
   the parasitics, as the ECO and drive stages did, and at -1.1 ps with the same constraints read again after them.
   Run P19's sign-off had read the same path family 13 ps under its flow figure (+13.8 against +26.8 ps), with room
-  to spare. Fix (commit 7bd39bd, not yet run as a stage): the ECO and drive stages read the constraints again after
-  every parasitics read.
+  to spare. Fix (commits 7bd39bd and 8d28235, not yet run as stages): the ECO and drive stages read the constraints again
+  after every parasitics read, and the drive stage repairs setup to 8 ps instead of 0, for the 4.7 ps by which
+  sign-off's extraction reads this path worse than the flow's with the same reference.
 - ``clocks``: every measured item passes. Clock slew 46.0 ps at TT (60 allowed) at
   ``u_axi_manager/fill_data[79]``, 0 of 6,634 pins over (run P19: 98.0 ps, 8 over); port-register skew 25.1 ps at
   SS. It fails only because nothing fails under the pending row ``slc_tag_engine:clocks:slew/*`` any more; the row
@@ -140,3 +141,15 @@ What is open after this run
 - The bank's utilization on its final layout (own bar).
 - Release 1.0: this run is not a release, since the top failed; the next clean-clone run must be of a commit that
   holds the fix.
+
+Trial after the run
+-------------------
+
+The drive stage of commit 8d28235 (constraints read again after each parasitics read, setup repaired to 8 ps) was
+run by hand on a copy of this run's ECO database (``flow/scripts/eco_drive.tcl`` through
+``flow/scripts/eco_attempts.sh``, ``THREADS=8``, outside ``make``, so the ECO stage kept this run's older reading).
+Before its repair it read setup -0.7 ps at SS and hold -2.4 ps at FF (this run's drive stage: +11.5 and -9.3 ps on
+the same database). Round 1's setup repair found 49 endpoints under 8 ps and ended at +8.2 ps; round 1 read +11.6 /
++6.0 ps after rerouting, round 2 ended at setup +8.6 ps (``axi_rvalid`` into ``u_axi_manager/r_data[109]``), hold
++6.1 ps, 0 router markers, no bank port over its budget; about 45 minutes. These are the flow's figures; neither
+sign-off nor flat timing was run on it for want of time, so it does not show that sign-off passes.

@@ -20,7 +20,7 @@ slc_tag_engine (not signed off): 28 passed; failed: slack, clocks`: setup -5.8 p
 `u_axi_manager/r_data[4]` (4 endpoints), and `clocks` only because its pending row had nothing left under it. Flat
 timing reads -1.2 ps at the same endpoint and is met everywhere else. The cause is the flow's: its last two stages
 read the constraints before the routed parasitics and timed that input from another reference register (+10.9 ps);
-the fix is committed (7bd39bd) and has not been run. Release 1.0 is not declared.
+the fix is committed (7bd39bd, with a drive setup margin of 8 ps in 8d28235) and has not been run as a flow stage. Release 1.0 is not declared.
 
 ## Targets and results
 
@@ -112,8 +112,9 @@ Open:
   The data path is the flow's to the picosecond; the input's reference is not. A port budget counts from the register
   nearest the mean clock arrival, which the SDC picks when it is read, and the ECO and drive stages read it before the
   routed parasitics: they timed the path at +10.9 ps, and a probe on the same database and parasitics read -1.1 ps
-  with the SDC read again. Fix: both stages read the constraints again after every parasitics read (commit 7bd39bd),
-  not yet run; the next run starts at the ECO stage. Run P19 had read the same path family 13 ps under its flow
+  with the SDC read again. Fix: both stages read the constraints again after every parasitics read (commit 7bd39bd), and the drive
+  stage repairs setup to 8 ps instead of 0 (commit 8d28235, for the 4.7 ps by which sign-off reads the path worse);
+  not yet run as stages; the next run starts at the ECO stage. Run P19 had read the same path family 13 ps under its flow
   figure and passed.
 - Bank utilization on the final layout (runs P18 to P20): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
   specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
