@@ -248,8 +248,10 @@ for {set drive_round 1} {$drive_round <= $drive_rounds} {incr drive_round} {
     "Round $drive_round: bank ports over their budget before the repair (outside time in ps, func at SS, arcs annotated with $budget_margin ps of margin)"]
   # Setup is repaired to 8 ps: with the input's reference picked on the same parasitics, run P20's
   # drive database read -1.1 ps at axi_rvalid -> u_axi_manager/r_data[4], and sign-off, on its own
-  # extraction, -5.8 ps.
-  repair_timing -setup -setup_margin 8 -skip_last_gasp -verbose
+  # extraction, -5.8 ps. Buffer removal is skipped: in run P21 the resizer's unbuffer move
+  # crashed the second round (signal 11 in Resizer::stitchTrees, called from
+  # estimateSlewsAfterBufferRemoval), and on routed wiring this stage only adds buffers.
+  repair_timing -setup -setup_margin 8 -skip_last_gasp -skip_buffer_removal -verbose
   sta::remove_delay_slew_annotations
 
   # HOLD
