@@ -10,7 +10,9 @@ The covering tests are of four kinds:
 
 - Bench cases, named by their run (``+test=NAME``) and the case inside it. Both levels' sign-off configurations run the
   same twelve bench runs. With the bench of commit e9d5808 all twelve pass in the function checks of both levels
-  (``signoff run --only lock,design,bench,coverage,mutants``) and in the whole sign-off run of the bank, run P14.
+  (``signoff run --only lock,design,bench,coverage,mutants``) and in the whole sign-off run of the bank, run P14. As of
+  release 1.0 they pass in the whole sign-off runs of both levels of run P21 (the bench check's 15 of 15 items at the bank and
+  16 of 16 at the top), with the same bench; the statuses below hold for that release.
 - The protocol models ``messages`` and ``bank_pipeline``, with the planted faults that each must catch. Their results
   are those of ``make -C formal`` on commit 131f10a: no error in either model, and all 20 planted faults caught, each
   on its own error. The pipeline model follows the frozen pipeline (directory writes at b+4, two bypasses, the

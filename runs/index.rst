@@ -326,3 +326,30 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 6,893 (sign-off)
      - "Release run from a clean clone: far clock sinks split; the top misses setup by 5.8 ps"
+   * - P21
+     - 1f50725 (clean clone, empty build folder), c74910d (drive stage again after its crash), 5512ab9 (bank views;
+       bank sign-off), 81106cf (top views; top sign-off and flat timing), e784ec4 (pending rows; top release run);
+       ``THREADS=8``
+     - ``tag_bank``
+     - GDS from the threshold stage, whole sign-off: SIGNOFF PASS (29 passed with the record, 30 passed with
+       ``--release``); placement mirrored one cell more than in runs P19 and P20 (as in run P18)
+     - +18.9 (sign-off, func, SS)
+     - 0
+     - +5.3 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck clean
+     - 4,522 (sign-off)
+     - "Release run from a clean clone: input references read after the parasitics"
+   * - P21
+     - as above
+     - ``slc_tag_engine``
+     - GDS from the drive stage, whole sign-off: every item passed, the record run failing only on its stale pending
+       row; release run at e784ec4: SIGNOFF PASS (31 passed); flat timing met in both modes at SS and FF; 42 of 43 timed bank ports held
+       (``rsp_valid`` at ``u_bank3`` 667.2 ps against 660)
+     - +7.7 (sign-off, func, SS)
+     - 0
+     - +6.1 (sign-off)
+     - 0.0999 / 0 (28 extra global-route iterations)
+     - 0 (router); deck clean
+     - 6,880 (sign-off)
+     - "Release run from a clean clone: input references read after the parasitics"

@@ -7,20 +7,22 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for chip integration in `doc/integration.rst`.
 
-![The routed top of run P19 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
+![The routed top of run P21 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
 
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**The bank is signed off; the top misses setup by 5.8 ps at one input path.** Run P20 (`runs/p20.rst`) built both
-levels from RTL in a clean clone of commit 7b2975d with an empty build folder, at 8 threads, and signed them off with
-`make signoff RECORD=1`. The bank's run ends `SIGNOFF PASS tag_bank: 29 passed`, every figure equal to run P19's. The
-top's clock slew, run P19's only miss, now reads 46.0 ps at TT (60 allowed), but its run ends `SIGNOFF FAIL
-slc_tag_engine (not signed off): 28 passed; failed: slack, clocks`: setup -5.8 ps at SS from `axi_rvalid` into
-`u_axi_manager/r_data[4]` (4 endpoints), and `clocks` only because its pending row had nothing left under it. Flat
-timing reads -1.2 ps at the same endpoint and is met everywhere else. The cause is the flow's: its last two stages
-read the constraints before the routed parasitics and timed that input from another reference register (+10.9 ps);
-the fix is committed (7bd39bd, with a drive setup margin of 8 ps in 8d28235) and has not been run as a flow stage. Release 1.0 is not declared.
+**Release 1.0: both levels signed off, flat timing met.** Release 1.0 is commit e784ec4, with the layouts of run P21. Run P21 (`runs/p21.rst`)
+built both levels from RTL in a clean clone of commit 1f50725 with an empty build folder, at 8 threads; after the top's
+drive stage crashed in the resizer, commit c74910d (the drive stage's setup repair without buffer removal) was taken
+and only that stage and the ones after it ran again. The views were committed in the clone (5512ab9 for the bank,
+81106cf for the top), and each level's whole sign-off ran with `--record` and then with `--release`:
+`SIGNOFF PASS tag_bank: 29 passed` and `30 passed`; the top's record run passed every measured item and failed only
+on its pending row for the setup miss that this run closed (setup +7.7 ps at SS, run P20: -5.8 ps); the row went in
+commit e784ec4, where the top's release run ends `SIGNOFF PASS slc_tag_engine: 31 passed`. Flat timing of these layouts is met in both modes at SS
+and FF. Two of the project's own items stay open: `rsp_valid` at `u_bank3` takes 667.2 ps of its 660 ps partition
+budget in func at SS (flat setup slack +97.3 ps), and the bank's final utilization reads 56.5% against the project's
+bar of 56.0%.
 
 ## Targets and results
 
@@ -28,31 +30,36 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P19 sign-off at both levels) |
+| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P21 sign-off at both levels) |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +14.5 ps at SS, hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 263.6 ps at SS) | P19 and P20 bank sign-off (SIGNOFF PASS, equal figures) |
-| top setup and hold at SS and FF | met | **setup -5.8 ps at SS** in func (`axi_rvalid` into `u_axi_manager/r_data[4]`, 4 of 14,716 endpoints), hold +6.0 ps at FF, both modes; 0 pins over the slew limit, the banks' pins judged (run P19: setup +13.8 ps) | P20 top sign-off |
-| setup and hold, flat, extracted | met | **setup -1.2 ps at SS in func** at the same endpoint (1 endpoint, in the top); shift and hold met, worst hold +6.0 ps, across the bank boundary +43.5 ps of setup; run P19 was met everywhere (worst setup +14.5 ps, hold +6.1 ps) | P20 flat timing (`runs/flat_timing_p20.txt`), P19 (`runs/flat_timing_p19.txt`) |
-| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 25.1 ps at SS, clock slew 46.0 ps at TT (run P19: 98.0 ps); bank: 16.3 ps and 32.0 ps | P20 sign-off at both levels |
-| SLVT share of cells | at most 25% | bank 7.7% of 34,706 cells, top 13.7% of 55,802 cells (P20 final layouts) | `scripts/vt_share.tcl` |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P20 sign-off at both levels |
-| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P20 sign-off at both levels |
+| bank setup and hold, SS and FF, both modes | met | setup +18.9 ps at SS, hold +5.3 ps at FF, both modes; 0 pins over the slew limit (worst 267.8 ps at SS) | P21 bank sign-off (SIGNOFF PASS with `--record` and with `--release`; P19 and P20: +14.5 and +6.1 ps) |
+| top setup and hold at SS and FF | met | setup +7.7 ps at SS in func (`axi_rvalid` into `u_axi_manager/r_data[109]`), hold +6.1 ps at FF, both modes; 0 pins over the slew limit, the banks' pins judged (run P20: setup -5.8 ps) | P21 top sign-off |
+| setup and hold, flat, extracted | met | met in both modes at SS and FF, no failing endpoint; across the bank boundary +43.2 ps of setup at SS and +29.2 ps of hold at FF (run P20: -1.2 ps of setup at one endpoint) | P21 flat timing (`runs/flat_timing_p21.txt`) |
+| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 24.6 ps at SS, clock slew 46.1 ps at TT; bank: 15.7 ps and 33.1 ps | P21 sign-off at both levels |
+| SLVT share of cells | at most 25% | bank 7.7% of 34,685 cells, top 13.8% of 55,644 cells (P21 final layouts) | `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P21 sign-off at both levels |
+| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P21 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
-| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% | P13, P14, P20 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P20 floorplan check on the routed top (PASS, 39 checks) |
+| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% | P13, P14, P21 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P21 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P20 (bank, 12 chains; top, 64 chains) | P20 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 31,871 placed and 34,706 in the final layout with taps, without fill; top 40,320 synthesized, 47,383 after routing and 55,802 in the final layout with taps | P19, P20 |
-| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P19 sign-off at both levels |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P21 (bank, 12 chains; top, 64 chains) | P21 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 28,813 placed, 31,850 after routing and 34,685 in the final layout with taps, without fill; top 40,320 synthesized, 47,386 after routing and 55,644 in the final layout with taps | P21 |
+| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P21 sign-off at both levels |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
-| partition budgets held in all four placements | every port | all 43 timed ports held in func at SS in runs P19 and P20 (5 untimed in func: `busy` and the test ports); closest `rsp_valid` 658.7 ps against 660 (P20; P19 651.2) | `doc/budget_table.rst` (P19), `runs/budget_table_p20_func.rst` |
+| partition budgets held in all four placements | every port | **42 of 43 timed ports held in func at SS** in run P21: `rsp_valid` at `u_bank3` takes 667.2 ps against 660 (flat setup slack +97.3 ps); runs P19 and P20 held all 43 (5 untimed in func: `busy` and the test ports) | `doc/budget_table.rst` (P21), `runs/budget_table_p21_func.rst` |
 
 ## Status
 
 Closed:
 
+- Release 1.0, commit e784ec4: run P21 built both levels from a clean clone with an empty build folder and signed both
+  off at the release bars, `SIGNOFF PASS tag_bank: 30 passed` and `SIGNOFF PASS slc_tag_engine: 31 passed`
+  (`signoff run --release`, after each level's record run; `make signoff RELEASE=1` runs the same), and its flat
+  timing is met in both modes at SS and FF. The table's timing, clock, IR, power, cell and scan figures come from that
+  run. What stays open is listed below: one partition budget 7.2 ps over with its flat path met, and the project's own utilization bar.
 - The bank's outline is fixed at the freeze figure, 203.472 x 91.8 um (commit 0b93df6), and the top follows at
   524.34 x 262.17 um.
 - The rebudget, once, in commit **bfff58c**: each bank port's budget comes from run P12's flat extracted timing, split
@@ -61,18 +68,20 @@ Closed:
   `constraints/tag_bank_budget.sdc` and the bank's port budgets in `signoff/tag_bank.toml` have not changed since.
 - Top clock slew: the tree stage moves every register more than 50 um from the buffer that drives its clock to a
   new buffer at the middle of its group (commit 7b2975d); run P19's `beat_clk` leaf drove 8 registers 40 to 95 um
-  away at 98.0 ps at TT. Run P20's top reads 46.0 ps, 0 of 6,634 clock pins over 60 ps.
-- Run P20 rebuilt both levels from a clean clone of 7b2975d with an empty build folder and no commit taken while the
-  flow ran; the bank and the top up to placement gave run P19's figures to the digit, and the bank's views came out
-  equal to the committed ones.
-- The bank is signed off: run P20's whole sign-off run ends `SIGNOFF PASS tag_bank: 29 passed`. Run P19 built it from a new clone with an empty build folder, and its whole sign-off run
-  ends `SIGNOFF PASS tag_bank: 29 passed` with the lock check passed (`runs/p19.rst`, commit 69da100); a second run
-  at commit ba804e7 ends `SIGNOFF PASS tag_bank: 30 passed`. Runs P15, P16 and P18 had passed too. Its final takes a
-  threshold stage (`flow/scripts/eco_vt.tcl`, commit 99dc198), which in run P19 moved 18 registers to a slower
-  flavour of the same outline and pins, with no new wiring, to hold 6 ps at FF.
-- Flat timing across both levels is met in both modes at SS and FF (run P19, `runs/flat_timing_p19.txt`; run P18
-  missed setup by 8.5 ps and hold by 3.2 ps), and every timed bank port holds its budget in all four placements (run
-  P18: 2 not held). The hand-over table `doc/budget_table.rst` holds run P19's layouts.
+  away at 98.0 ps at TT. Runs P20 and P21 read 46.0 and 46.1 ps, 0 of 6,634 clock pins over 60 ps.
+- Run P21 rebuilt both levels from a clean clone of 1f50725 with an empty build folder (only the top's drive stage
+  and what follows it ran again, with commit c74910d, after a resizer crash); runs P19 and P20, from clean clones too,
+  agreed to the digit up to the top's placement.
+- The bank is signed off: run P21's whole sign-off run ends `SIGNOFF PASS tag_bank: 29 passed` with its record and
+  `30 passed` with `--release` (setup +18.9 ps, hold +5.3 ps). Runs P15, P16, P18, P19 and P20 had passed too. Its
+  final takes a threshold stage (`flow/scripts/eco_vt.tcl`, commit 99dc198), which in run P21 moved 25 registers to a
+  slower flavour of the same outline and pins, with no new wiring, to hold 5.3 ps at FF.
+- Flat timing across both levels is met in both modes at SS and FF (run P21, `runs/flat_timing_p21.txt`; run P20
+  missed setup by 1.2 ps, run P19 was met). The hand-over table `doc/budget_table.rst` holds run P21's layouts.
+- Top setup (run P20's miss, -5.8 ps from `axi_rvalid` into `u_axi_manager/r_data[4]`): the ECO and drive stages read
+  the constraints again after every parasitics read (commit 7bd39bd), so that each input budget counts from the
+  register that sign-off picks, and the drive stage repairs setup to 8 ps (commit 8d28235) without buffer removal
+  (commit c74910d); run P21's top reads +7.7 ps at sign-off.
 - Slew at the banks' pins (found by a probe on run P18): `write_timing_model` gives a view's pins no
   `max_transition`, so nothing judged a bank input, and run P18's top reached 252 of them over 320 ps at SS, up to
   1,396 ps. Every input pin of both levels' Liberty views now carries `max_transition : 320` (commit ffe5878), the
@@ -82,17 +91,17 @@ Closed:
   a driver under it, holds input paths to 14 ps of hold at FF where their setup keeps 60 ps (flat timing's input
   reference runs up to 7.6 ps earlier than the top's), and runs twice, the second round on the first round's
   extracted wiring (commits ffe5878, 340d16f).
-- Top DRC: the DRC deck finds no marker on the top (runs P18 and P19); the bank's core M5 straps stand clear of every
+- Top DRC: the DRC deck finds no marker on the top (runs P18 to P21); the bank's core M5 straps stand clear of every
   SRAM pin edge (commit aec349f).
-- Top hold at sign-off: +6.0 ps at FF in both modes, no pin over the slew limit (run P20).
+- Top hold at sign-off: +6.1 ps at FF in both modes, no pin over the slew limit (run P21).
 - The ECO and drive stages survive a router stop on a pin without an access point (DRT-1231): the session lists the
   net and stops, and the next reroutes it with the others (`flow/scripts/eco_attempts.sh`, commit 9033c7f); run P19's
   top ECO stage took two sessions and routed to 0 markers.
 - The top routes to 0 router markers, and its sign-off passes routing, LVS and the macros check.
-- Port-register skew: top 25.1 ps at SS against 50 ps (run P20), bank 16.3 ps.
+- Port-register skew: top 24.6 ps at SS against 50 ps, bank 15.7 ps (run P21).
 - The keep-out of the routed top holds no signal or supply wire below M8, and the top's layout holds the routed bank's
   LEF (sign-off's macros check).
-- Bank IR drop: 0.494% on VDD and 0.487% on VSS against 0.5% (runs P13 to P19, at a tag-directory SRAM); top 1.75% and
+- Bank IR drop: 0.494% on VDD and 0.487% on VSS against 0.5% (runs P13 to P21, at a tag-directory SRAM); top 1.75% and
   2.45% against 2.5%.
 - `cln_cmd_ready`: the clean queue was restructured (commit 28cde18) so that the input only selects between prepared
   next states of seven flops; a proof against the previous queue and the bench, coverage and mutants pass.
@@ -100,29 +109,31 @@ Closed:
   mid-traffic, during a walk and in the first cycle after it; mutant survivors bank 4, top 28, 94 and 105 caught by new
   cases, bank 24 shown equivalent; the bank-pipeline model follows the frozen pipeline with 20 planted faults caught
   (`make model`, under five minutes each); every row of `doc/design_review.rst` names its test and status.
-- Hand-off views: `make handoff` builds and reads back every view of both levels from run P19's final layouts; the
-  LEF, Liberty and SDC of both levels are committed under `handoff/` (commits 69da100, 13d71c7) and held equal to
-  the built ones by sign-off's `rebuilt` check, which passed at both levels in run P19.
+- Hand-off views: `make handoff` builds and reads back every view of both levels from run P21's final layouts; the
+  LEF, Liberty and SDC of both levels are committed under `handoff/` (commits 5512ab9, 81106cf) and held equal to the
+  built ones by sign-off's `rebuilt` check, which passed at both levels in run P21.
 - Integration notes (`doc/integration.rst`) and the interface document checked against the frozen RTL.
 
 Open:
 
-- Top setup (run P20, pending rows `slc_tag_engine:slack:setup/func/SS` and `flat_timing`): -5.8 ps at SS in func from
-  `axi_rvalid` into `u_axi_manager/r_data[4]` (4 endpoints) at sign-off, -1.2 ps at the same endpoint in flat timing.
-  The data path is the flow's to the picosecond; the input's reference is not. A port budget counts from the register
-  nearest the mean clock arrival, which the SDC picks when it is read, and the ECO and drive stages read it before the
-  routed parasitics: they timed the path at +10.9 ps, and a probe on the same database and parasitics read -1.1 ps
-  with the SDC read again. Fix: both stages read the constraints again after every parasitics read (commit 7bd39bd), and the drive
-  stage repairs setup to 8 ps instead of 0 (commit 8d28235, for the 4.7 ps by which sign-off reads the path worse);
-  not yet run as stages; the next run starts at the ECO stage. Run P19 had read the same path family 13 ps under its flow
-  figure and passed.
-- Bank utilization on the final layout (runs P18 to P20): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
+- Partition budget (run P21, pending row `budget_table`): `rsp_valid` at `u_bank3` takes 667.2 ps of outside time
+  in func at SS against its budget of 660 ps, while its flat path meets setup by 97.3 ps; the other 42 timed ports
+  hold in all four placements. Run P18, which had this run's bank, read 688.1 ps; runs P19 and P20 held it (651.2 and
+  658.7 ps). The drive stage repairs against the budgets with 8 ps of margin before its reroute and read 664.6 ps
+  after its last one, with no round left. Not yet worked on.
+- Bank utilization on the final layout (runs P18 to P21): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
   specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
-  repair add the rest. Not worked on.
-- The bank's routed stage of run P19 differs from run P18's, made at the same thread count from the same flow files
-  (but for a procedure that no bank stage before the views calls): +14.5 ps and +4.1 ps against +15.7 ps and -2.0 ps,
-  31,871 cells against 31,850. The two passes inside run P19 gave equal figures, and run P20, from a clean clone,
-  gave run P19's bank to the digit. The cause of the P18 difference is not known.
+  repair add the rest: 2,150 hold buffers hold 156.8 um2 (0.84 points) in run P20's final bank; before the tree's
+  repair, 1,369 of the 1,696 endpoints under the hold margin were scan inputs, 1,357 of them fed from another leaf
+  buffer. One attempt: scan chains ordered again by clock leaf after the tree
+  (`flow/scripts/scan_reorder.tcl`, sourced by no stage) cut the hold buffers of the tree and global route from 1,403
+  to 387 on a copy of run P20's bank, but the longer scan hops load the flops' functional outputs and the setup repair
+  took back most of the area: 56.0% at global route, 2 um2 over the bar (`runs/p21.rst`). Not taken.
+- Runs are not always repeatable: the bank's placement stage mirrored 11,393 cells in runs P18 and P21 and 11,392 in
+  runs P19 and P20, from identical global placement databases (`optimize_mirroring` of the installed OpenROAD, 26Q2;
+  OpenROAD pull request 10573 makes it deterministic upstream). Every later bank figure follows from that one cell:
+  runs P18 and P21 route to 31,850 cells, +15.7 ps and -2.0 ps, runs P19 and P20 to 31,871 cells, +14.5 and +4.1 ps
+  (`runs/p21.rst`). The flow is not changed for it.
 - The ECO stage's load split chooses nets by the worst slew among all their pins; in run P16's top it split 32 nets
   that were not over the limit at their drivers. Not changed, since the stage serves the signed-off bank too.
 - The write-back buffer's scan chains cross gated branches (run P15: 1,539 of the 2,383 scan inputs that the hold
@@ -133,10 +144,6 @@ Open:
   check at the ports can see) and bank 24 (equivalent).
 - RTL weaknesses found while checking the interface, kept as software rules since the RTL is frozen: ERR_STATUS
   clears bit by bit, and a clear written after `hresetn` alone sends the reset configuration to the `clk` side.
-- Release 1.0 has not been declared. Run P20 was to be its clean-checkout reproduction (`make final handoff`, the
-  views committed, then `make signoff RECORD=1`, about 4 hours at 8 threads), but the top failed; `make signoff
-  RELEASE=1` cannot share a run with `RECORD=1` (sign-off: "write it in a run of your own") and has not been run. The
-  next clean-clone run must be of a commit with the fix above.
 
 ## RTL freeze
 
@@ -180,7 +187,7 @@ detailed placement (`flow/ci_place.sh`), writes the bank's views, synthesizes th
 `signoff run --early` on the placed bank and the synthesized top, and holds the placed bank and the floorplanned top to
 the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a clean checkout of commit 8d3da7c took 44 minutes on 4 threads (`make test THREADS=4`, an empty HOME); one of commit 359589c took
 27 minutes on 8 threads, one of commit 4bdfc9c 31 minutes, one of commit 2b32c29 26 minutes, one of commit 2d6c0ae 36 minutes (beside
-other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads, one of commit ffe5878 about 16 minutes on 4 threads beside run P19, one of commit ce28227 9 minutes on 8 threads beside a sign-off run, and one of commit 7b2975d under 25 minutes on 4 threads beside run P20 (`bash .ci/run`
+other runs) one of commit 2eef6c7 10 minutes, one of commit ed3b327 12 minutes and one of commit 3fb17e3 15 minutes (all three beside other runs, on a faster machine) on 8 threads, one of commit ffe5878 about 16 minutes on 4 threads beside run P19, one of commit ce28227 9 minutes on 8 threads beside a sign-off run, one of commit 7b2975d under 25 minutes on 4 threads beside run P20, and one of commit e784ec4 11 minutes on 8 threads beside the top's release run of run P21 (`bash .ci/run`
 on a clean clone, an empty HOME; "test: 7 passed, 0 failed").
 
 Other targets:
