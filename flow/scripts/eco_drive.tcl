@@ -76,10 +76,12 @@ report_check_types -max_slew -violators > [file join $report_dir drive_before_el
 # hold -0.1 ps at req1_addr[10] that its repair had read as met, and a trial of the stage with the
 # long-wire buffers read fill_data's outside time at u_bank0 to u_bank2 as held before rerouting
 # and 34 to 66 ps over its budget after. A second round repeats every step on the extracted
-# parasitics of the first round's wiring.
-set drive_rounds 2
+# parasitics of the first round's wiring. A third round runs only where a bank port is still over
+# its budget after the second round's rerouting: run P21's round 2 left rsp_valid at u_bank3 at
+# 664.6 ps against 660 with no round left to repair it, and flat timing read 667.2 ps there.
+set drive_rounds 3
 set budget_file [file join $report_dir drive_budgets.rpt]
-file delete $budget_file [file join $report_dir drive_round1_summary.rpt]
+file delete $budget_file [file join $report_dir drive_round1_summary.rpt] [file join $report_dir drive_round2_summary.rpt]
 for {set drive_round 1} {$drive_round <= $drive_rounds} {incr drive_round} {
   puts "drive: round $drive_round"
   # SNAPSHOT
@@ -240,8 +242,10 @@ for {set drive_round 1} {$drive_round <= $drive_rounds} {incr drive_round} {
   # margin for rerouting and for flat timing, which read these ports 1 to 4 ps worse than this
   # session (budget_ports.tcl), and setup is repaired against them. They are removed before the hold
   # repair, which would otherwise leave hold misses on a path whose budget still reads short.
+  # The margin is 12 ps: with 8, run P21's round 2 held every port before its repair and left
+  # rsp_valid at u_bank3 4.6 ps over after rerouting, and flat timing read it 2.6 ps worse again.
   source [file join $flow_scripts budget_ports.tcl]
-  set budget_margin 8
+  set budget_margin 12
   budget_setup
   set budget_found [budget_ports 1 $budget_margin]
   set budget_over_before [budget_report $budget_found $budget_file \
@@ -310,6 +314,30 @@ for {set drive_round 1} {$drive_round <= $drive_rounds} {incr drive_round} {
   }
   puts "drive: $input_hold_buffers input hold buffers, [dict size $input_hold_skipped] input endpoints without setup room"
 
+  # BUDGETS AFTER THE HOLD REPAIR
+  # The hold repair and the input hold buffers above see no annotation, so they may put delay on a
+  # path through a bank port that the setup repair had brought inside its budget. The ports are
+  # measured again, the arcs of those still short annotated, and setup repaired against them once
+  # more. A hold repair then runs with the annotations in place: it mends what the setup repair's
+  # faster cells cost in hold, only where a path's setup, and so its budget, keeps room.
+  set budget_found [budget_ports 1 $budget_margin]
+  set budget_over_hold [budget_report $budget_found $budget_file \
+    "Round $drive_round: bank ports over their budget after the hold repair (outside time in ps, func at SS, arcs annotated with $budget_margin ps of margin)"]
+  set budget_annotated 0
+  dict for {bus instances} $budget_found {
+    dict for {instance entry} $instances {
+      if {[lindex $entry 2]} {
+        incr budget_annotated
+      }
+    }
+  }
+  if {$budget_annotated} {
+    repair_timing -setup -setup_margin 8 -skip_last_gasp -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 6 -verbose
+  }
+  sta::remove_delay_slew_annotations
+  puts "drive: round $drive_round, bank ports over budget $budget_over_hold after the hold repair, $budget_annotated with annotated arcs"
+
   # LEGALIZATION
   # Only new and resized cells move.
   set locked {}
@@ -356,17 +384,19 @@ for {set drive_round 1} {$drive_round <= $drive_rounds} {incr drive_round} {
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   write_spef [file join $build_dir 6_drive.spef]
   read_parasitics [file join $build_dir 6_drive.spef]
-  report_stage [expr {$drive_round == $drive_rounds ? "drive" : "drive_round$drive_round"}]
   set budget_over_after [budget_report [budget_ports 0 0] $budget_file \
     "Round $drive_round: bank ports over their budget after rerouting (outside time in ps, func at SS, no annotation)"]
   puts "drive: bank ports over budget $budget_over_before before, $budget_over_after after"
+  set last_round [expr {$drive_round == $drive_rounds || ($drive_round >= 2 && $budget_over_after == 0)}]
+  report_stage [expr {$last_round ? "drive" : "drive_round$drive_round"}]
   set file [open [file join $report_dir drive_summary.rpt] a]
   puts $file "round $drive_round: router DRC count $violations"
   puts $file "round $drive_round: nets rerouted $rerouted"
   puts $file "round $drive_round: drivers resized $resized, buffers $buffered"
   puts $file "round $drive_round: long wires buffered $split, input hold buffers $input_hold_buffers"
-  puts $file "round $drive_round: bank ports over budget $budget_over_before before, $budget_over_after after"
+  puts $file "round $drive_round: bank ports over budget $budget_over_before before, $budget_over_hold after the hold repair, $budget_over_after after rerouting"
   close $file
+  if {$last_round} break
 }
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > [file join $report_dir drive_setup.rpt]
