@@ -23,15 +23,15 @@ tag_bank,bench_lookup_interval_cycles,1
 tag_bank,bench_lookup_latency_cycles,8
 tag_bank,bench_tag_write_boundary_interval_cycles,3.883
 tag_bank,bench_tag_write_interval_cycles,2
-tag_bank,cell_area_um2,4522.05
+tag_bank,cell_area_um2,4523.43
 tag_bank,core_area_um2,18568.9
 tag_bank,die_area_um2,18678.7
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,3
-tag_bank,hold_slack_ns,0.005298
+tag_bank,hold_slack_ns,0.006064
 tag_bank,period_ns,1
-tag_bank,power_mw,56.8007
-tag_bank,setup_slack_ns,0.018921
+tag_bank,power_mw,56.7969
+tag_bank,setup_slack_ns,0.014523
 tag_bank,synth_cells,28726
 tag_bank,timed_endpoints,22478
-tag_bank,wire_length_um,219265
+tag_bank,wire_length_um,219241
