@@ -353,3 +353,27 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 6,880 (sign-off)
      - "Release run from a clean clone: input references read after the parasitics"
+   * - P22
+     - 2af20d4 (clean clone, empty build folder), d2c64bb (drive stage), ad9ee98 (bank views), a19dbbe (bank record;
+       bank release run); ``THREADS=8``
+     - ``tag_bank``
+     - GDS from the threshold stage, whole sign-off: SIGNOFF PASS (29 passed with the record, 30 passed with
+       ``--release``); placement as in runs P19 and P20 (31,871 cells after routing)
+     - +14.5 (sign-off, func, SS)
+     - 0
+     - +6.1 (sign-off)
+     - 0.0993 / 0
+     - 0 (router); deck clean
+     - 4,523 (sign-off)
+     - "Closure run from a clean clone: partition budgets in the drive stage (not finished)"
+   * - P22
+     - as above
+     - ``slc_tag_engine``
+     - ECO stage (rerouting, not finished at this commit); the drive stage with commit d2c64bb not yet run
+     - +2.1 (detailed route, flow)
+     - 0
+     - -9.3 (detailed route, flow)
+     - 0.0999 / 0 (28 extra global-route iterations)
+     - 0 (router, detailed route)
+     - 6,233 (placement)
+     - "Closure run from a clean clone: partition budgets in the drive stage (not finished)"

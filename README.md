@@ -24,6 +24,12 @@ and FF. Two of the project's own items stay open: `rsp_valid` at `u_bank3` takes
 budget in func at SS (flat setup slack +97.3 ps), and the bank's final utilization reads 56.5% against the project's
 bar of 56.0%.
 
+**Run P22, not finished at this commit** (`runs/p22.rst`): a clean clone of 2af20d4 with an empty build folder, with
+the drive-stage change for `rsp_valid` (commit d2c64bb). Its bank is signed off again, `SIGNOFF PASS tag_bank: 29
+passed` (record, commit a19dbbe) and `30 passed` (`--release`), setup +14.5 ps and hold +6.1 ps; its views are the
+bank's committed views (ad9ee98). Its top was still in its ECO stage's reroute (detailed route: 0 markers, setup +2.1 ps, hold -9.3 ps
+in the flow), so the drive-stage change is not yet measured, the top's committed views are still run P21's, and the table below stays run P21's.
+
 ## Targets and results
 
 Figures come from the runs named; `runs/index.rst` lists the runs and their records.
@@ -109,9 +115,12 @@ Closed:
   mid-traffic, during a walk and in the first cycle after it; mutant survivors bank 4, top 28, 94 and 105 caught by new
   cases, bank 24 shown equivalent; the bank-pipeline model follows the frozen pipeline with 20 planted faults caught
   (`make model`, under five minutes each); every row of `doc/design_review.rst` names its test and status.
-- Hand-off views: `make handoff` builds and reads back every view of both levels from run P21's final layouts; the
-  LEF, Liberty and SDC of both levels are committed under `handoff/` (commits 5512ab9, 81106cf) and held equal to the
-  built ones by sign-off's `rebuilt` check, which passed at both levels in run P21.
+- Hand-off views: `make handoff` builds and reads back every view of both levels from the final layouts; the LEF,
+  Liberty and SDC of both levels are committed under `handoff/` and held equal to the built ones by sign-off's
+  `rebuilt` check, which passed at both levels in run P21 (commits 5512ab9, 81106cf) and at the bank in run P22
+  (commit ad9ee98, run P22's bank views, now committed). The top's committed views are run P21's until run P22's top
+  is finished. Each corner's timing view is written in a session of its own (`flow/scripts/abstract.tcl`,
+  `flow/scripts/handoff.tcl`).
 - Integration notes (`doc/integration.rst`) and the interface document checked against the frozen RTL.
 
 Open:
@@ -119,8 +128,11 @@ Open:
 - Partition budget (run P21, pending row `budget_table`): `rsp_valid` at `u_bank3` takes 667.2 ps of outside time
   in func at SS against its budget of 660 ps, while its flat path meets setup by 97.3 ps; the other 42 timed ports
   hold in all four placements. Run P18, which had this run's bank, read 688.1 ps; runs P19 and P20 held it (651.2 and
-  658.7 ps). The drive stage repairs against the budgets with 8 ps of margin before its reroute and read 664.6 ps
-  after its last one, with no round left. Not yet worked on.
+  658.7 ps). The drive stage repaired against the budgets with 8 ps of margin before its reroute and read 664.6 ps
+  after its last one, with no round left. Attempt 1, commit d2c64bb: a 12 ps margin, the ports measured again after
+  each round's hold repair with setup repaired under their annotations, and a third round only where a port is still
+  over after round 2. Run P22 carries it; its top had not reached the drive stage at this commit, so it is not yet
+  measured.
 - Bank utilization on the final layout (runs P18 to P21): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
   specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
   repair add the rest: 2,150 hold buffers hold 156.8 um2 (0.84 points) in run P20's final bank; before the tree's
@@ -128,7 +140,11 @@ Open:
   buffer. One attempt: scan chains ordered again by clock leaf after the tree
   (`flow/scripts/scan_reorder.tcl`, sourced by no stage) cut the hold buffers of the tree and global route from 1,403
   to 387 on a copy of run P20's bank, but the longer scan hops load the flops' functional outputs and the setup repair
-  took back most of the area: 56.0% at global route, 2 um2 over the bar (`runs/p21.rst`). Not taken.
+  took back most of the area: 56.0% at global route, 2 um2 over the bar (`runs/p21.rst`). Not taken. Attempt 2:
+  the kit's delay cells (`HB1xp67` to `HB4xp67`, barred by the platform's `*xp*` pattern) freed for the bank's two
+  hold repairs alone; beside run P22's bank it spent more area (4,607 um2 after the tree against 4,588, 4,615 at
+  global route against 4,606) and left hold at -34.0 ps on scan enables of `u_plru` (`runs/p22.rst`). Not taken, not
+  committed. Run P22's bank reads 56.5% (4,606 um2).
 - Runs are not always repeatable: the bank's placement stage mirrored 11,393 cells in runs P18 and P21 and 11,392 in
   runs P19 and P20, from identical global placement databases (`optimize_mirroring` of the installed OpenROAD, 26Q2;
   OpenROAD pull request 10573 makes it deterministic upstream). Every later bank figure follows from that one cell:
