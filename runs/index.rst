@@ -369,11 +369,11 @@ hold at FF, extracted), its cell area and its DRC deck's result.
    * - P22
      - as above
      - ``slc_tag_engine``
-     - ECO stage (rerouting, not finished at this commit); the drive stage with commit d2c64bb not yet run
-     - +2.1 (detailed route, flow)
+     - ECO stage (0 markers); the drive stage with commit d2c64bb started, not finished at this commit
+     - +11.3 (ECO stage, flow)
      - 0
-     - -9.3 (detailed route, flow)
+     - -2.6 (ECO stage, flow)
      - 0.0999 / 0 (28 extra global-route iterations)
-     - 0 (router, detailed route)
+     - 0 (router, ECO stage)
      - 6,233 (placement)
      - "Closure run from a clean clone: partition budgets in the drive stage (not finished)"

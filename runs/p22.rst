@@ -52,15 +52,17 @@ Flow figures (setup at SS, hold at FF, one session with both corners), from the 
      - -9.3
      - 0 markers after 7 iterations (16,032, 2,318, 1,489, 60, 4, 4, 0), 5,888 s
    * - ECO
-     - not finished
-     - 
-     - 0 nets split, 27 nets to reroute; the first session stopped on a pin without an access point (``u_wb_buffer/g_entry[60].stored_tline[16]$_DFF_P_/SE``, net ``net13376``), the second rerouted 28 nets: 518 and 379 markers in the first session's iterations, 528, 379 and 374 in the second's, still routing at this commit
+     - +11.3
+     - -2.6
+     - 6 hold buffers, 0 nets split, 27 nets to reroute; the first session stopped on a pin without an access point
+       (``u_wb_buffer/g_entry[60].stored_tline[16]$_DFF_P_/SE``, net ``net13376``), the second rerouted 28 nets to 0
+       markers (518 and 379 in the first session's iterations; 528, 379, 374, 1, 1, 0 in the second's), 5,865 s
 
 The top's stages ran about twice as long as in run P21 (detailed route 5,888 s against 2,741 s), its first half beside
-the bank's release sign-off run (22:00 to 22:33 UTC) and 17 minutes beside a CI dry run. The drive stage, and with it commit d2c64bb, had not started
-when this record was written; the run was still going in its build folder under /var/cache. What is left of run P22:
-the ECO stage's reroute, the drive stage, the final stage, ``make handoff``, the top's whole sign-off, flat timing and
-the budget table.
+the bank's release sign-off run (22:00 to 22:33 UTC) and 17 minutes beside a CI dry run. The drive stage, and with it commit d2c64bb, had just started
+when this record was written (01:20 UTC); the run was still going in its build folder under /var/cache. What is
+left of run P22: the drive stage, the final stage, ``make handoff``, the top's whole sign-off, flat timing and the
+budget table.
 
 Bank
 ----

@@ -27,8 +27,8 @@ bar of 56.0%.
 **Run P22, not finished at this commit** (`runs/p22.rst`): a clean clone of 2af20d4 with an empty build folder, with
 the drive-stage change for `rsp_valid` (commit d2c64bb). Its bank is signed off again, `SIGNOFF PASS tag_bank: 29
 passed` (record, commit a19dbbe) and `30 passed` (`--release`), setup +14.5 ps and hold +6.1 ps; its views are the
-bank's committed views (ad9ee98). Its top was still in its ECO stage's reroute (detailed route: 0 markers, setup +2.1 ps, hold -9.3 ps
-in the flow), so the drive-stage change is not yet measured, the top's committed views are still run P21's, and the table below stays run P21's.
+bank's committed views (ad9ee98). Its top had finished its ECO stage (0 router markers, setup +11.3 ps, hold -2.6 ps in the flow) and
+had just begun its drive stage, so the drive-stage change is not yet measured, the top's committed views are still run P21's, and the table below stays run P21's.
 
 ## Targets and results
 
@@ -131,7 +131,7 @@ Open:
   658.7 ps). The drive stage repaired against the budgets with 8 ps of margin before its reroute and read 664.6 ps
   after its last one, with no round left. Attempt 1, commit d2c64bb: a 12 ps margin, the ports measured again after
   each round's hold repair with setup repaired under their annotations, and a third round only where a port is still
-  over after round 2. Run P22 carries it; its top had not reached the drive stage at this commit, so it is not yet
+  over after round 2. Run P22 carries it; its top's drive stage had only begun at this commit, so it is not yet
   measured.
 - Bank utilization on the final layout (runs P18 to P21): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
   specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
