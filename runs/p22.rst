@@ -59,10 +59,23 @@ Flow figures (setup at SS, hold at FF, one session with both corners), from the 
        markers (518 and 379 in the first session's iterations; 528, 379, 374, 1, 1, 0 in the second's), 5,865 s
 
 The top's stages ran about twice as long as in run P21 (detailed route 5,888 s against 2,741 s), its first half beside
-the bank's release sign-off run (22:00 to 22:33 UTC) and 17 minutes beside a CI dry run. The drive stage, and with it commit d2c64bb, had just started
-when this record was written (01:20 UTC); the run was still going in its build folder under /var/cache. What is
-left of run P22: the drive stage, the final stage, ``make handoff``, the top's whole sign-off, flat timing and the
-budget table.
+the bank's release sign-off run (22:00 to 22:33 UTC) and 17 minutes beside a CI dry run.
+
+The drive stage, with commit d2c64bb, began at about 01:20 UTC. By 01:45 its round 1 had written these lines to
+``reports/drive_budgets.rpt``::
+
+    Round 1: bank ports over their budget before the repair (outside time in ps, func at SS, arcs annotated with 12 ps of margin)
+      rsp_valid      u_bank0  outside  667.3 ps against 660
+      fill_data      u_bank1  outside  669.4 ps against 630
+      fill_data      u_bank3  outside  660.9 ps against 630
+      3 port and bank pairs over budget, 172 with annotated arcs
+    Round 1: bank ports over their budget after the hold repair (outside time in ps, func at SS, arcs annotated with 12 ps of margin)
+      0 port and bank pairs over budget, 172 with annotated arcs
+
+It had also buffered 4 long wires, added 75 input hold buffers, and listed 395 nets to reroute. These are the
+session's own figures before rerouting. Neither flat timing nor the budget table has measured them. The run was
+still in round 1 when this record was committed; the session's end stops it. What is left of run P22: the drive stage, the final stage,
+``make handoff``, the top's whole sign-off, flat timing and the budget table.
 
 Bank
 ----
