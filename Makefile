@@ -6,6 +6,9 @@ export THREADS
 BANK := tag_bank
 TOP := slc_tag_engine
 ORFS_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+# The flow scripts' own make decides by file dates, so a synthesis stage that runs again
+# (its inputs' content changed) first removes what they made for that level.
+ORFS_CLEAN = rm -rf $(foreach d,logs objects reports results,build/$(1)/orfs/$(d)/asap7/$(1)/base)
 
 BANK_RTL := rtl/slc_pkg.sv rtl/sram_256x128.sv rtl/sram_32x46.sv rtl/clock_gate.sv rtl/sync_2ff.sv \
             $(sort $(wildcard rtl/bank_*.sv)) rtl/tag_bank.sv
@@ -68,7 +71,7 @@ bank: build/$(BANK)/4_place.odb
 
 build/$(BANK)/1_synth.v: $(BANK_RTL) flow/$(BANK)/config.mk constraints/$(BANK).sdc
 	STAGE_INPUTS="$^" scripts/stage.sh $(BANK) synth $@ -- bash -c '\
-	  make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(BANK)/config.mk NUM_CORES=$(THREADS) synth && \
+	  $(call ORFS_CLEAN,$(BANK)) && make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(BANK)/config.mk NUM_CORES=$(THREADS) synth && \
 	  cp $(call ORFS_RESULTS,$(BANK))/1_2_yosys.v $@'
 
 build/$(BANK)/2_floorplan.odb: build/$(BANK)/1_synth.v $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
@@ -150,7 +153,7 @@ top: build/$(TOP)/4_place.odb
 
 build/$(TOP)/1_synth.v: $(TOP_RTL) flow/$(TOP)/config.mk constraints/$(TOP).sdc build/$(BANK)/views_cts/$(BANK).lef
 	STAGE_INPUTS="build/$(BANK)/stamps/views_cts.sum $(filter-out build/%,$^)" scripts/stage.sh $(TOP) synth $@ -- bash -c '\
-	  make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk NUM_CORES=$(THREADS) BANK_VIEWS=$(BANK_CTS_VIEWS) synth && \
+	  $(call ORFS_CLEAN,$(TOP)) && make -C $$FLOW_HOME DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk NUM_CORES=$(THREADS) BANK_VIEWS=$(BANK_CTS_VIEWS) synth && \
 	  cp $(call ORFS_RESULTS,$(TOP))/1_2_yosys.v $@'
 
 build/$(TOP)/2_floorplan.odb: build/$(TOP)/1_synth.v $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
