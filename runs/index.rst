@@ -355,7 +355,7 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - "Release run from a clean clone: input references read after the parasitics"
    * - P22
      - 2af20d4 (clean clone, empty build folder), d2c64bb (drive stage), ad9ee98 (bank views), a19dbbe (bank record;
-       bank release run); ``THREADS=8``
+       bank release run), 03630f2 (top views; top record); ``THREADS=8``
      - ``tag_bank``
      - GDS from the threshold stage, whole sign-off: SIGNOFF PASS (29 passed with the record, 30 passed with
        ``--release``); placement as in runs P19 and P20 (31,871 cells after routing)
@@ -365,15 +365,16 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0.0993 / 0
      - 0 (router); deck clean
      - 4,523 (sign-off)
-     - "Closure run from a clean clone: partition budgets in the drive stage (not finished)"
+     - "Closure run from a clean clone: partition budgets in the drive stage"
    * - P22
      - as above
      - ``slc_tag_engine``
-     - ECO stage (0 markers); the drive stage with commit d2c64bb started, not finished at this commit
-     - +11.3 (ECO stage, flow)
+     - GDS from the drive stage (its second session), whole sign-off at 03630f2: SIGNOFF PASS (30 passed with the
+       record); flat timing met in both modes at SS and FF, all 43 timed bank ports held in every placement
+     - +7.0 (sign-off, func, SS)
      - 0
-     - -2.6 (ECO stage, flow)
+     - +6.1 (sign-off)
      - 0.0999 / 0 (28 extra global-route iterations)
-     - 0 (router, ECO stage)
-     - 6,233 (placement)
-     - "Closure run from a clean clone: partition budgets in the drive stage (not finished)"
+     - 0 (router); deck clean
+     - 6,884 (sign-off)
+     - "Closure run from a clean clone: partition budgets in the drive stage"

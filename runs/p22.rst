@@ -1,5 +1,5 @@
-Closure run from a clean clone: partition budgets in the drive stage (not finished)
-===================================================================================
+Closure run from a clean clone: partition budgets in the drive stage
+===================================================================
 
 Run P22 builds ``tag_bank`` and ``slc_tag_engine`` from RTL in a new clone of commit 2af20d4 (``/work/rel5``), with
 an empty build folder (the build folders of earlier runs were no longer on the machine), at 8 threads in every stage
@@ -22,8 +22,8 @@ changes, each from that record:
   so that it mends hold only where a path's setup, and so its budget, keeps room.
 - A third round runs only where a bank port is still over its budget after round 2's rerouting.
 
-Top, as far as it ran
----------------------
+Top
+---
 
 Flow figures (setup at SS, hold at FF, one session with both corners), from the stage logs under
 ``build/slc_tag_engine/logs``:
@@ -57,25 +57,78 @@ Flow figures (setup at SS, hold at FF, one session with both corners), from the 
      - 6 hold buffers, 0 nets split, 27 nets to reroute; the first session stopped on a pin without an access point
        (``u_wb_buffer/g_entry[60].stored_tline[16]$_DFF_P_/SE``, net ``net13376``), the second rerouted 28 nets to 0
        markers (518 and 379 in the first session's iterations; 528, 379, 374, 1, 1, 0 in the second's), 5,865 s
+   * - drive
+     - +11.5
+     - +6.1
+     - two rounds: 4 long wires buffered, 78 + 1 hold buffers, 75 + 3 input hold buffers, 395 + 12 nets rerouted to 0
+       markers; bank ports over budget 3 before round 1's repair, 0 after each round's reroute; 5,501 s
 
 The top's stages ran about twice as long as in run P21 (detailed route 5,888 s against 2,741 s), its first half beside
 the bank's release sign-off run (22:00 to 22:33 UTC) and 17 minutes beside a CI dry run.
 
-The drive stage, with commit d2c64bb, began at about 01:20 UTC. By 01:45 its round 1 had written these lines to
-``reports/drive_budgets.rpt``::
+The drive stage, with commit d2c64bb, began at about 01:20 UTC on the first session and was stopped by that session's
+end in round 1's reroute. The next session ran ``make final THREADS=8`` in the same clone (commit 80753b0, whose flow
+files equal d2c64bb's) with the same build folder; every stage before the drive stage kept its database (inputs
+unchanged), and the drive stage ran again from its start, 5,501 s. Its report (``reports/drive_summary.rpt``)::
 
-    Round 1: bank ports over their budget before the repair (outside time in ps, func at SS, arcs annotated with 12 ps of margin)
-      rsp_valid      u_bank0  outside  667.3 ps against 660
-      fill_data      u_bank1  outside  669.4 ps against 630
-      fill_data      u_bank3  outside  660.9 ps against 630
-      3 port and bank pairs over budget, 172 with annotated arcs
-    Round 1: bank ports over their budget after the hold repair (outside time in ps, func at SS, arcs annotated with 12 ps of margin)
-      0 port and bank pairs over budget, 172 with annotated arcs
+    round 1: router DRC count 0
+    round 1: nets rerouted 395
+    round 1: long wires buffered 4, input hold buffers 75
+    round 1: bank ports over budget 3 before, 0 after the hold repair, 0 after rerouting
+    round 2: router DRC count 0
+    round 2: nets rerouted 12
+    round 2: long wires buffered 0, input hold buffers 3
+    round 2: bank ports over budget 0 before, 0 after the hold repair, 0 after rerouting
+    setup WNS 11.5 ps, TNS 0.0 ps (slow)
+    hold WNS 6.1 ps, TNS 0.0 ps (fast)
 
-It had also buffered 4 long wires, added 75 input hold buffers, and listed 395 nets to reroute. These are the
-session's own figures before rerouting. Neither flat timing nor the budget table has measured them. The run was
-still in round 1 when this record was committed; the session's end stops it. What is left of run P22: the drive stage, the final stage,
-``make handoff``, the top's whole sign-off, flat timing and the budget table.
+Round 1 found the same three ports over budget as the first session (``rsp_valid`` at ``u_bank0``, 667.3 ps against
+660; ``fill_data`` at ``u_bank1`` and ``u_bank3``, 669.4 and 660.9 ps against 630), and the hold repair added 78
+buffers. The router took round 1's 395 nets from 745 markers to 0 in five iterations (745, 244, 240, 1, 0) and round
+2's 12 nets from 83 to 0. No third round ran, since no port was over its budget after round 2. The final stage
+wrote the top's GDS in 36 s, and ``make handoff`` wrote and read back every view of both levels
+(``check_handoff: PASS``); the bank's views came out equal to the committed ones (ad9ee98), and the top's Liberty
+and SDC views, which changed, were committed in the clone as 03630f2.
+
+Top sign-off
+------------
+
+At commit 03630f2 (``signoff run signoff/slc_tag_engine.toml -j 8 --record``, beside flat timing and the bank
+stages of run P23)::
+
+    SIGNOFF PASS slc_tag_engine: 30 passed; not applicable: frozen, antenna, faults, record
+
+Setup +7.0 ps at SS in func (``axi_rvalid`` into ``u_axi_manager/r_data[109]``; run P21: +7.7 ps at the same
+endpoint), hold +6.1 ps at FF in both modes (a scan hop in ``u_wb_buffer``); port-register skew 25.2 ps at SS on
+``clk`` against 50 ps; clock slew 45.9 ps at TT, 0 of 6,634 pins over 60 ps; 0 pins over the slew limit (worst
+298.8 ps at SS, ``input263/A``); IR drop 1.75% on VDD and 2.45% on VSS at ``u_bank0`` against 2.5%; power 255.0 mW
+(estimate: typical-only SRAM views); cell area 6,884.1 um2; routing, LVS, the DRC deck (258 rules), macros, levels,
+rebuilt, bench, gate-level simulation, coverage and mutants passed (survivor 15, as before). The record went into
+``runs/signoff.csv``.
+
+Flat timing and the budget table
+--------------------------------
+
+``scripts/flat_timing.sh`` with ``THREADS=3`` on the final layouts (``runs/flat_timing_p22.txt``), 175,071 cells:
+``flat_timing: PASS``, no failing endpoint in either mode at SS or FF; across the bank boundary +60.2 ps of setup at
+SS and +30.6 ps of hold at FF (run P21: +43.2 and +29.2 ps). The budget table in func at SS
+(``runs/budget_table_p22_func.rst``) holds all 43 timed ports in all four placements, 5 untimed (``busy`` and the test
+ports). ``rsp_valid`` takes at most 644.5 ps of outside time against its 660 ps budget (run P21: 667.2 ps at
+``u_bank3``), and ``fill_data``, which the drive stage read over its 630 ps budget before its repair, at most 604.1 ps.
+In shift the table lists only ``scan_in`` and ``scan_out`` as not held (the test ports' 550 and 600 ps, as in runs P20
+and P21). ``doc/budget_table.rst`` is generated from this run. So attempt 1 at the partition budget (commit d2c64bb)
+closes it; the pending row ``budget_table`` is removed.
+
+Own checks on the final layouts
+-------------------------------
+
+- Scan shift simulation (``scripts/scan_shift_sim.sh`` on each level's ``6_final.odb``): ``PASS: 12 chains, 399
+  scan_out bits checked over 458 shift cycles`` (bank) and ``PASS: 64 chains, 3266 scan_out bits checked over 473
+  shift cycles`` (top).
+- ``scripts/vt_share.tcl``: bank SLVT 7.7% of 34,706 cells, utilization 56.5% (4,606 um2 of cells) against 56.0%,
+  FAIL, as in runs P18 to P21; top SLVT 13.8% of 55,681 cells, PASS.
+- ``scripts/check_floorplan.tcl`` on the routed top: ``PASS (39 checks)``.
+- ``scripts/clock_report.tcl``: PASS at both levels.
 
 Bank
 ----
@@ -128,6 +181,69 @@ repairs (tree stage and global route) and set them ``dont_use`` again after each
 With delay cells the repair spent more area and left hold misses at the scan enables of ``u_plru``; the attempt is
 not taken, and its change is not committed. This is the second attempt at the utilization miss; the first (run P21)
 reached 56.0% at global route.
+
+Bank utilization, attempt 3: fractional-strength cells
+------------------------------------------------------
+
+Run P22's final bank holds 2,496 ``NAND2x1`` (0.0875 um2 each), 2,183 ``AOI21x1`` (0.1166), 1,099 ``XNOR2x2`` (0.1604),
+717 ``NOR2x1`` and 466 ``XOR2x2``, each the smallest of its function that the flow allows: the platform's ``*xp*``
+pattern bars the kit's fractional-strength cells, which the kit's first port to the flow scripts barred for their pin
+access (OpenROAD-flow-scripts pull request 502 gives that history). ``NAND2xp5`` takes 0.0583 um2, ``AOI21xp5``
+0.0729, ``XNOR2xp5`` 0.1312. A probe first tried ``repair_timing -recover_power 100`` on run P22's globally routed bank
+(a script outside the flow): 2,800 cells resized, area -0.1%, so downsizing alone does not reach the bar.
+
+Both trials ran in a clone of 80753b0 (``/work/p23u``) with an empty build folder of its own, 6 threads, beside run
+P22's top; utilization is ``scripts/vt_share.tcl`` on each stage's database.
+
+- **Every fractional-strength cell but the delay cells** (``DONT_USE_CELLS`` without ``*xp*``, with ``HB*``):
+  placement 51.9% (3,658 um2 of cells), 53.2% after the tree (setup +18.3 ps, hold +8.0 ps). Global route's repair
+  left setup at -12.8 ps (TNS -551 ps; run P22: +11.4 ps): the worst path runs through ``NOR5xp2`` (170 ps of slew),
+  ``NOR4xp25`` and ``A2O1A1Ixp33``, functions that the kit makes only in fractional strength, so the repair cannot
+  size them up. Its detailed route ended at 0 markers with setup +1.8 ps and hold +3.1 ps (first iteration 10,636;
+  run P22's bank: 8,980). Not taken.
+- **Only the fractional-strength cells that have a whole-strength twin of the same function** (``INV``, ``NAND2``,
+  ``NAND3``, ``NOR2``, ``NOR3``, ``AOI21``, ``AOI211``, ``AOI22``, ``AOI221``, ``OAI21``, ``OAI22``, ``XOR2``,
+  ``XNOR2``), so that the repair can size each one up; the other functions and the delay cells stay barred as before.
+  Figures against run P22's bank:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage
+       - Run P22
+       - Twins allowed
+     * - placement
+       - 54.7%, setup -2.9 ps
+       - 52.3% (3,743 um2 of cells), setup -2.1 ps; CI's placement 52.6%, ``check_floorplan: PASS (22 checks)``
+         (utilization within 2 points of 54%)
+     * - tree
+       - 56.4%, +4.7 / +7.9 ps
+       - 53.2%, +14.1 / +7.7 ps, 30,888 cells
+     * - global route
+       - 56.5% (4,606 um2), +11.4 / +6.6 ps
+       - 54.0% (4,136 um2), +16.1 / +8.0 ps, 30,994 cells
+     * - detailed route
+       - 31,871 cells, +14.5 / +4.1 ps, 0 markers
+       - 30,994 cells, +17.4 / +3.8 ps, 0 markers
+     * - threshold stage and final
+       - 34,706 cells, 56.5%, hold +6.1 ps, SLVT 7.7%
+       - 6 cells swapped; 33,829 cells, **54.0%** (PASS), hold +6.1 ps, SLVT 11.2%
+
+  This trial is taken as run P23: its change is one line of ``flow/tag_bank/config.mk`` and its comment, and its bank
+  views were written and read back (``make handoff-bank``, ``check_handoff: PASS``). Run P23's top had begun when
+  this record was written; the bank's sign-off and the top's stages are still to run. Run P22's layouts, the signed-off
+  ones, keep the earlier cell set and 56.5%.
+
+Two faults of the session's own handling, each checked for its effect: the second trial first reached its route stage
+without synthesizing again, since the flow scripts' make judged its netlist newer than the changed configuration and
+the stage stamped it as built from it (fixed in commit 700f321: a synthesis stage that runs again first removes those
+results); and two route sessions of the first trial, which the trial's stop had missed (it matched the make commands,
+not the router sessions), went on writing into the same build folder, one until about 03:47 UTC and one until it was
+stopped at 03:54 UTC. Every database that run P23 reads from synthesis on was written after the second trial's
+synthesis (03:15 UTC) by its own sessions, and its route stage wrote the routed database and parasitics last (04:23
+UTC). The route log holds lines of all three router sessions, so the second trial's router iterations are not given
+here; ``reports/route_summary.rpt`` holds one entry for each finished session (30,003 cells for the first trial,
+30,994 for the second).
 
 CI dry run
 ----------
