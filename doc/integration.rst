@@ -7,10 +7,10 @@ The chip takes ``slc_tag_engine`` as one hard block. It holds four placements of
 merged four times. What the block does at its ports is specified in "Tajumulco-SLC interface".
 
 Figures come from the runs that made them: run P15 for the bank and, in the sections below, run P12 for the top
-(which holds the bank of run P11), except where run P16, P18, P19, P20 or P21 is named. Run P21 rebuilt both levels
-from a clean clone of commit 1f50725 with an empty build folder; both levels' whole sign-off runs pass at the release
-bars (``SIGNOFF PASS``; "Tajumulco-SLC", section Status), and its flat timing is met in both modes at SS and FF
-(below). Anything else is stated as a target. What is open is listed at the end.
+(which holds the bank of run P11), except where run P16, P18, P19, P20, P21 or P22 is named. Runs P21 and P22 rebuilt
+both levels from clean clones with empty build folders (commits 1f50725 and 2af20d4); both levels' whole sign-off runs
+pass (``SIGNOFF PASS``; "Tajumulco-SLC", section Status), and their flat timing is met in both modes at SS and FF
+(below). Run P22's layouts are those of release 1.1. Anything else is stated as a target. What is open is listed at the end.
 
 Outline and layers
 ==================
@@ -417,12 +417,12 @@ layouts must close. Run P16's flat timing (``runs/flat_timing_p16.txt``) meets s
 FF, and its budget table (``runs/budget_table_p16_func.rst``) holds 40 of 48 ports in all four placements, with 5
 untimed in ``func`` and 3 not held: ``fill_data`` at ``u_bank1``, ``rsp_src`` at ``u_bank3`` and ``rsp_valid`` at
 ``u_bank1`` and ``u_bank3``, by 5 to 32 ps of outside time while their flat paths meet timing. The hand-over table
-("Partition budget table", ``doc/budget_table.rst``) gives run P21's: 42 of the 43 timed ports held in every
-placement, and ``rsp_valid`` at ``u_bank3`` at 667.2 ps of outside time against its budget of 660 in func at SS, with
-+97.3 ps of flat setup slack (runs P19 and P20 held every port; run P18, with the same bank layout as run P21, read
-``rsp_src`` and ``rsp_valid`` at ``u_bank3`` not held, 701.3 ps against 700 and 688.1 against 660), with each port's
-worst flat setup and hold slack by placement in both modes at SS and FF. Run P21's flat timing
-(``runs/flat_timing_p21.txt``) meets setup and hold in both modes at SS and FF.
+("Partition budget table", ``doc/budget_table.rst``) gives run P22's: all 43 timed ports held in every placement,
+with ``rsp_valid`` at most 644.5 ps of outside time against its 660 ps budget in func at SS (run P21: 667.2 ps at
+``u_bank3``, not held, with +97.3 ps of flat setup slack; runs P19 and P20 held every port; run P18 read ``rsp_src`` and
+``rsp_valid`` at ``u_bank3`` not held, 701.3 ps against 700 and 688.1 against 660), with each port's worst flat setup
+and hold slack by placement in both modes at SS and FF. Run P22's flat timing (``runs/flat_timing_p22.txt``) meets
+setup and hold in both modes at SS and FF.
 
 A bank input must be reached with a slew within the limit (320 ps at SS), as the bank's constraint set assumes a
 ``BUFx4`` at each input, and the bank's Liberty view does not charge a slower slew in its arcs. Run P18's top reached
@@ -742,10 +742,10 @@ and sign-off's ``rebuilt`` check of run P15 held them equal to the views just bu
 
 On the final layouts of run P18 (``make handoff``) the check passed for both levels; the top's GDS held the bank placed
 four times and all 180 masters of its netlist. The committed views of both levels are those of run P18 (commit
-b990efd), and sign-off's ``rebuilt`` check of run P18 held them equal to the views built. On the final layouts of runs P19, P20 and P21
+b990efd), and sign-off's ``rebuilt`` check of run P18 held them equal to the views built. On the final layouts of runs P19 to P22
 ``make handoff`` passed again (the top's GDS with the bank placed four times); the committed views of both levels are
-run P21's (commits 5512ab9 for the bank and 81106cf for the top). Their Liberty views carry ``max_transition`` on every
-input pin, and sign-off's ``rebuilt`` check of run P21 held them equal to the views built at both levels.
+run P22's (commits ad9ee98 for the bank and 03630f2 for the top). Their Liberty views carry ``max_transition`` on every
+input pin, and sign-off's ``rebuilt`` check of runs P21 and P22 held them equal to the views built at both levels.
 
 
 Open items
@@ -753,12 +753,13 @@ Open items
 
 These stand in ``signoff/pending`` with the run that measured them:
 
-- Partition budget (run P21): ``rsp_valid`` at ``u_bank3`` takes 667.2 ps of outside time in func at SS against its
-  budget of 660 ps; its flat path meets setup by 97.3 ps, since the bank's side is faster than its share, so the miss
-  is in the split between the levels, not in the chip's timing. Pending row ``budget_table``.
-- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P21 (4,605 um2 of cells and 5,890
-  um2 of SRAMs on 18,569 um2 of core; runs P18 to P20 the same) against the script's bar of 56.0%, the specification's 54%
-  plus the 2 points that the floorplan check allows a placed bank. The bank stood at 54.7% after placement, and the
+- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P22 (4,606 um2 of cells and 5,890
+  um2 of SRAMs on 18,569 um2 of core; runs P18 to P21 the same) against the script's bar of 56.0%, the specification's
+  54% plus the 2 points that the floorplan check allows a placed bank. The bank stood at 54.7% after placement, and the
   clock tree, its balancing buffers and the hold repair add the rest. This is one of the project's own checks and not
-  part of the bank's sign-off run, which passes. The bank's SLVT share, 7.7% of 34,685 cells, passes. One attempt at it, scan chains ordered by
-  clock leaf after the tree, reached 56.0% at global route, still over the bar ("Release run from a clean clone: input references read after the parasitics", section "Trial: scan chains ordered by clock leaf").
+  part of the bank's sign-off run, which passes. The bank's SLVT share, 7.7% of 34,706 cells, passes. Three attempts:
+  scan chains ordered by clock leaf after the tree (56.0% at global route, still over); the kit's delay cells in the
+  hold repair (more area, hold misses); and the kit's fractional-strength cells where a whole-strength twin exists,
+  which reads 54.0% on the final bank of run P23 ("Closure run from a clean clone: partition budgets in the drive
+  stage", section "Bank utilization, attempt 3"). Run P23's bank sign-off and top are not finished; until they are, the
+  views for integration are run P22's, whose bank reads 56.5%.

@@ -106,6 +106,15 @@ endpoint), hold +6.1 ps at FF in both modes (a scan hop in ``u_wb_buffer``); por
 rebuilt, bench, gate-level simulation, coverage and mutants passed (survivor 15, as before). The record went into
 ``runs/signoff.csv``.
 
+The release runs at commit ecbc4d0, which holds the record, the pending rows and the budget table
+(``signoff run signoff/tag_bank.toml -j 3 --release`` and ``signoff run signoff/slc_tag_engine.toml -j 7 --release``,
+side by side, beside run P23's top)::
+
+    SIGNOFF PASS tag_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS slc_tag_engine: 31 passed; not applicable: frozen, antenna, faults
+
+with the record's figures. Release 1.1 is commit ecbc4d0.
+
 Flat timing and the budget table
 --------------------------------
 

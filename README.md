@@ -7,28 +7,29 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for chip integration in `doc/integration.rst`.
 
-![The routed top of run P21 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
+![The routed top of run P22 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
 
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**Release 1.0: both levels signed off, flat timing met.** Release 1.0 is commit e784ec4, with the layouts of run P21. Run P21 (`runs/p21.rst`)
-built both levels from RTL in a clean clone of commit 1f50725 with an empty build folder, at 8 threads; after the top's
-drive stage crashed in the resizer, commit c74910d (the drive stage's setup repair without buffer removal) was taken
-and only that stage and the ones after it ran again. The views were committed in the clone (5512ab9 for the bank,
-81106cf for the top), and each level's whole sign-off ran with `--record` and then with `--release`:
-`SIGNOFF PASS tag_bank: 29 passed` and `30 passed`; the top's record run passed every measured item and failed only
-on its pending row for the setup miss that this run closed (setup +7.7 ps at SS, run P20: -5.8 ps); the row went in
-commit e784ec4, where the top's release run ends `SIGNOFF PASS slc_tag_engine: 31 passed`. Flat timing of these layouts is met in both modes at SS
-and FF. Two of the project's own items stay open: `rsp_valid` at `u_bank3` takes 667.2 ps of its 660 ps partition
-budget in func at SS (flat setup slack +97.3 ps), and the bank's final utilization reads 56.5% against the project's
-bar of 56.0%.
+**Release 1.1: both levels signed off, flat timing met, every partition budget held.** Release 1.1 is commit
+ecbc4d0, with the layouts of run P22 (`runs/p22.rst`). Run P22 built both levels from RTL in a clean clone of commit
+2af20d4 with an empty build folder, at 8 threads, and took commit d2c64bb (the drive stage's partition-budget repair)
+before the top's drive stage, which ran in a second session from the saved ECO database. The views were committed in
+the clone (ad9ee98 for the bank, 03630f2 for the top), and each level's whole sign-off ran with `--record` and then
+with `--release`: `SIGNOFF PASS tag_bank: 29 passed` (record, a19dbbe), `SIGNOFF PASS slc_tag_engine: 30 passed`
+(record, 03630f2), and at ecbc4d0 `SIGNOFF PASS tag_bank: 30 passed` and `SIGNOFF PASS slc_tag_engine: 31 passed`. Flat timing of these layouts is met in both modes at SS
+and FF, and all 43 timed bank ports hold their budgets in all four placements (`doc/budget_table.rst`). One of the
+project's own items stays open: the bank's final utilization reads 56.5% against the project's bar of 56.0%.
+Release 1.0 (commit e784ec4, run P21) had the same figures but one partition budget, `rsp_valid` at `u_bank3`, 7.2 ps
+over.
 
-**Run P22, not finished at this commit** (`runs/p22.rst`): a clean clone of 2af20d4 with an empty build folder, with
-the drive-stage change for `rsp_valid` (commit d2c64bb). Its bank is signed off again, `SIGNOFF PASS tag_bank: 29
-passed` (record, commit a19dbbe) and `30 passed` (`--release`), setup +14.5 ps and hold +6.1 ps; its views are the
-bank's committed views (ad9ee98). Its top had finished its ECO stage (0 router markers, setup +11.3 ps, hold -2.6 ps in the flow) and
-had just begun its drive stage, so the drive-stage change is not yet measured, the top's committed views are still run P21's, and the table below stays run P21's.
+**Run P23, not finished at this commit**: the bank allows the kit's fractional-strength cells that have a
+whole-strength twin of the same function (utilization, attempt 3; `flow/tag_bank/config.mk`). In its own clone the
+bank was built through its final layout and views: 54.0% on the final layout (run P22: 56.5%), setup +17.4 ps and hold
++6.1 ps in the flow, 0 router markers (`runs/p22.rst`, section "Bank utilization, attempt 3"). Its sign-off and its
+top are still to run; until they pass, the release and the table below stay run P22's, and the committed views are run
+P22's.
 
 ## Targets and results
 
@@ -36,36 +37,45 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P21 sign-off at both levels) |
+| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P22 sign-off at both levels) |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +18.9 ps at SS, hold +5.3 ps at FF, both modes; 0 pins over the slew limit (worst 267.8 ps at SS) | P21 bank sign-off (SIGNOFF PASS with `--record` and with `--release`; P19 and P20: +14.5 and +6.1 ps) |
-| top setup and hold at SS and FF | met | setup +7.7 ps at SS in func (`axi_rvalid` into `u_axi_manager/r_data[109]`), hold +6.1 ps at FF, both modes; 0 pins over the slew limit, the banks' pins judged (run P20: setup -5.8 ps) | P21 top sign-off |
-| setup and hold, flat, extracted | met | met in both modes at SS and FF, no failing endpoint; across the bank boundary +43.2 ps of setup at SS and +29.2 ps of hold at FF (run P20: -1.2 ps of setup at one endpoint) | P21 flat timing (`runs/flat_timing_p21.txt`) |
-| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 24.6 ps at SS, clock slew 46.1 ps at TT; bank: 15.7 ps and 33.1 ps | P21 sign-off at both levels |
-| SLVT share of cells | at most 25% | bank 7.7% of 34,685 cells, top 13.8% of 55,644 cells (P21 final layouts) | `scripts/vt_share.tcl` |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P21 sign-off at both levels |
-| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P21 sign-off at both levels |
+| bank setup and hold, SS and FF, both modes | met | setup +14.5 ps at SS, hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 263.6 ps at SS) | P22 bank sign-off (SIGNOFF PASS with `--record` and with `--release`; P21: +18.9 and +5.3 ps) |
+| top setup and hold at SS and FF | met | setup +7.0 ps at SS in func (`axi_rvalid` into `u_axi_manager/r_data[109]`), hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 298.8 ps at SS), the banks' pins judged (run P21: +7.7 ps; run P20: -5.8 ps) | P22 top sign-off |
+| setup and hold, flat, extracted | met | met in both modes at SS and FF, no failing endpoint; across the bank boundary +60.2 ps of setup at SS and +30.6 ps of hold at FF (run P21: +43.2 and +29.2 ps; run P20: -1.2 ps of setup at one endpoint) | P22 flat timing (`runs/flat_timing_p22.txt`) |
+| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 25.2 ps at SS, clock slew 45.9 ps at TT; bank: 16.3 ps and 32.0 ps | P22 sign-off at both levels |
+| SLVT share of cells | at most 25% | bank 7.7% of 34,706 cells, top 13.8% of 55,681 cells (P22 final layouts) | `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P22 sign-off at both levels |
+| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P22 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
-| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% | P13, P14, P21 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P21 floorplan check on the routed top (PASS, 39 checks) |
+| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% (run P23's bank, not yet signed off: 52.3% and 54.0%) | P13, P14, P22 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P22 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P21 (bank, 12 chains; top, 64 chains) | P21 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 28,813 placed, 31,850 after routing and 34,685 in the final layout with taps, without fill; top 40,320 synthesized, 47,386 after routing and 55,644 in the final layout with taps | P21 |
-| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P21 sign-off at both levels |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P22 (bank, 12 chains; top, 64 chains) | P22 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 28,813 placed, 31,871 after routing and 34,706 in the final layout with taps, without fill; top 40,320 synthesized, 47,383 after routing and 55,681 in the final layout with taps | P22 |
+| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P22 sign-off at both levels |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
-| partition budgets held in all four placements | every port | **42 of 43 timed ports held in func at SS** in run P21: `rsp_valid` at `u_bank3` takes 667.2 ps against 660 (flat setup slack +97.3 ps); runs P19 and P20 held all 43 (5 untimed in func: `busy` and the test ports) | `doc/budget_table.rst` (P21), `runs/budget_table_p21_func.rst` |
+| partition budgets held in all four placements | every port | all 43 timed ports held in func at SS in run P22 (5 untimed: `busy` and the test ports); `rsp_valid` at most 644.5 ps against 660 (run P21: 667.2 ps at `u_bank3`, not held) | `doc/budget_table.rst` (P22), `runs/budget_table_p22_func.rst` |
 
 ## Status
 
 Closed:
 
-- Release 1.0, commit e784ec4: run P21 built both levels from a clean clone with an empty build folder and signed both
-  off at the release bars, `SIGNOFF PASS tag_bank: 30 passed` and `SIGNOFF PASS slc_tag_engine: 31 passed`
-  (`signoff run --release`, after each level's record run; `make signoff RELEASE=1` runs the same), and its flat
-  timing is met in both modes at SS and FF. The table's timing, clock, IR, power, cell and scan figures come from that
-  run. What stays open is listed below: one partition budget 7.2 ps over with its flat path met, and the project's own utilization bar.
+- Release 1.1, commit ecbc4d0: run P22 built both levels from a clean clone with an empty build folder and signed
+  both off, `SIGNOFF PASS tag_bank: 29 passed` (record, a19dbbe) and `SIGNOFF PASS slc_tag_engine: 30 passed`
+  (record, 03630f2), and at the release bars at ecbc4d0, `SIGNOFF PASS tag_bank: 30 passed` and `SIGNOFF PASS
+  slc_tag_engine: 31 passed` (`signoff run --release`; `make signoff RELEASE=1` runs the same). Its flat timing is met in both modes at SS and FF and every timed bank port holds its
+  budget in every placement. The table's timing, clock, IR, power, cell and scan figures come from that run. What
+  stays open is listed below: the project's own utilization bar.
+- Release 1.0, commit e784ec4 (run P21, from a clean clone with an empty build folder): `SIGNOFF PASS tag_bank: 30
+  passed` and `SIGNOFF PASS slc_tag_engine: 31 passed` at the release bars, flat timing met, one partition budget
+  (`rsp_valid` at `u_bank3`) 7.2 ps over.
+- Partition budgets: all 43 timed bank ports hold in all four placements in run P22 (`rsp_valid` at most 644.5 ps
+  against 660). Run P21 had `rsp_valid` at `u_bank3` at 667.2 ps. The drive stage (commit d2c64bb) annotates the
+  budgets with 12 ps of margin, measures the ports again after each round's hold repair and repairs setup and hold
+  with the annotations in place; in run P22 it brought three ports that were over before its repair (`rsp_valid` at
+  `u_bank0`, `fill_data` at `u_bank1` and `u_bank3`) within their budgets after both rounds' rerouting.
 - The bank's outline is fixed at the freeze figure, 203.472 x 91.8 um (commit 0b93df6), and the top follows at
   524.34 x 262.17 um.
 - The rebudget, once, in commit **bfff58c**: each bank port's budget comes from run P12's flat extracted timing, split
@@ -74,20 +84,21 @@ Closed:
   `constraints/tag_bank_budget.sdc` and the bank's port budgets in `signoff/tag_bank.toml` have not changed since.
 - Top clock slew: the tree stage moves every register more than 50 um from the buffer that drives its clock to a
   new buffer at the middle of its group (commit 7b2975d); run P19's `beat_clk` leaf drove 8 registers 40 to 95 um
-  away at 98.0 ps at TT. Runs P20 and P21 read 46.0 and 46.1 ps, 0 of 6,634 clock pins over 60 ps.
-- Run P21 rebuilt both levels from a clean clone of 1f50725 with an empty build folder (only the top's drive stage
-  and what follows it ran again, with commit c74910d, after a resizer crash); runs P19 and P20, from clean clones too,
-  agreed to the digit up to the top's placement.
-- The bank is signed off: run P21's whole sign-off run ends `SIGNOFF PASS tag_bank: 29 passed` with its record and
-  `30 passed` with `--release` (setup +18.9 ps, hold +5.3 ps). Runs P15, P16, P18, P19 and P20 had passed too. Its
+  away at 98.0 ps at TT. Runs P20, P21 and P22 read 46.0, 46.1 and 45.9 ps, 0 of 6,634 clock pins over 60 ps.
+- Runs P21 and P22 rebuilt both levels from clean clones with empty build folders (in each, the top's drive stage
+  and what follows it ran again from the saved ECO database, with commit c74910d after a resizer crash in run P21 and
+  in a second session in run P22); runs P19 and P20, from clean clones too, agreed to the digit up to the top's
+  placement, and run P22's bank routed as run P20's.
+- The bank is signed off: run P22's whole sign-off run ends `SIGNOFF PASS tag_bank: 29 passed` with its record and
+  `30 passed` with `--release` (setup +14.5 ps, hold +6.1 ps). Runs P15, P16 and P18 to P21 had passed too. Its
   final takes a threshold stage (`flow/scripts/eco_vt.tcl`, commit 99dc198), which in run P21 moved 25 registers to a
   slower flavour of the same outline and pins, with no new wiring, to hold 5.3 ps at FF.
-- Flat timing across both levels is met in both modes at SS and FF (run P21, `runs/flat_timing_p21.txt`; run P20
-  missed setup by 1.2 ps, run P19 was met). The hand-over table `doc/budget_table.rst` holds run P21's layouts.
+- Flat timing across both levels is met in both modes at SS and FF (run P22, `runs/flat_timing_p22.txt`; runs P19
+  and P21 were met, run P20 missed setup by 1.2 ps). The hand-over table `doc/budget_table.rst` holds run P22's layouts.
 - Top setup (run P20's miss, -5.8 ps from `axi_rvalid` into `u_axi_manager/r_data[4]`): the ECO and drive stages read
   the constraints again after every parasitics read (commit 7bd39bd), so that each input budget counts from the
   register that sign-off picks, and the drive stage repairs setup to 8 ps (commit 8d28235) without buffer removal
-  (commit c74910d); run P21's top reads +7.7 ps at sign-off.
+  (commit c74910d); runs P21 and P22 read +7.7 and +7.0 ps at the top's sign-off.
 - Slew at the banks' pins (found by a probe on run P18): `write_timing_model` gives a view's pins no
   `max_transition`, so nothing judged a bank input, and run P18's top reached 252 of them over 320 ps at SS, up to
   1,396 ps. Every input pin of both levels' Liberty views now carries `max_transition : 320` (commit ffe5878), the
@@ -97,17 +108,21 @@ Closed:
   a driver under it, holds input paths to 14 ps of hold at FF where their setup keeps 60 ps (flat timing's input
   reference runs up to 7.6 ps earlier than the top's), and runs twice, the second round on the first round's
   extracted wiring (commits ffe5878, 340d16f).
-- Top DRC: the DRC deck finds no marker on the top (runs P18 to P21); the bank's core M5 straps stand clear of every
+- A synthesis stage that runs again first removes the flow scripts' own results for its level (commit 700f321): their
+  make decides by file dates, and a changed bank configuration had kept the earlier netlist under a new stamp (found
+  in the trial of utilization attempt 3, `runs/p22.rst`). Runs P21 and P22 began with empty build folders, so
+  neither was touched by it.
+- Top DRC: the DRC deck finds no marker on the top (runs P18 to P22); the bank's core M5 straps stand clear of every
   SRAM pin edge (commit aec349f).
-- Top hold at sign-off: +6.1 ps at FF in both modes, no pin over the slew limit (run P21).
+- Top hold at sign-off: +6.1 ps at FF in both modes, no pin over the slew limit (runs P21 and P22).
 - The ECO and drive stages survive a router stop on a pin without an access point (DRT-1231): the session lists the
   net and stops, and the next reroutes it with the others (`flow/scripts/eco_attempts.sh`, commit 9033c7f); run P19's
   top ECO stage took two sessions and routed to 0 markers.
 - The top routes to 0 router markers, and its sign-off passes routing, LVS and the macros check.
-- Port-register skew: top 24.6 ps at SS against 50 ps, bank 15.7 ps (run P21).
+- Port-register skew: top 25.2 ps at SS against 50 ps, bank 16.3 ps (run P22).
 - The keep-out of the routed top holds no signal or supply wire below M8, and the top's layout holds the routed bank's
   LEF (sign-off's macros check).
-- Bank IR drop: 0.494% on VDD and 0.487% on VSS against 0.5% (runs P13 to P21, at a tag-directory SRAM); top 1.75% and
+- Bank IR drop: 0.494% on VDD and 0.487% on VSS against 0.5% (runs P13 to P22, at a tag-directory SRAM); top 1.75% and
   2.45% against 2.5%.
 - `cln_cmd_ready`: the clean queue was restructured (commit 28cde18) so that the input only selects between prepared
   next states of seven flops; a proof against the previous queue and the bench, coverage and mutants pass.
@@ -117,34 +132,27 @@ Closed:
   (`make model`, under five minutes each); every row of `doc/design_review.rst` names its test and status.
 - Hand-off views: `make handoff` builds and reads back every view of both levels from the final layouts; the LEF,
   Liberty and SDC of both levels are committed under `handoff/` and held equal to the built ones by sign-off's
-  `rebuilt` check, which passed at both levels in run P21 (commits 5512ab9, 81106cf) and at the bank in run P22
-  (commit ad9ee98, run P22's bank views, now committed). The top's committed views are run P21's until run P22's top
-  is finished. Each corner's timing view is written in a session of its own (`flow/scripts/abstract.tcl`,
+  `rebuilt` check, which passed at both levels in runs P21 (commits 5512ab9, 81106cf) and P22 (commits ad9ee98,
+  03630f2); the committed views are run P22's. Each corner's timing view is written in a session of its own (`flow/scripts/abstract.tcl`,
   `flow/scripts/handoff.tcl`).
 - Integration notes (`doc/integration.rst`) and the interface document checked against the frozen RTL.
 
 Open:
 
-- Partition budget (run P21, pending row `budget_table`): `rsp_valid` at `u_bank3` takes 667.2 ps of outside time
-  in func at SS against its budget of 660 ps, while its flat path meets setup by 97.3 ps; the other 42 timed ports
-  hold in all four placements. Run P18, which had this run's bank, read 688.1 ps; runs P19 and P20 held it (651.2 and
-  658.7 ps). The drive stage repaired against the budgets with 8 ps of margin before its reroute and read 664.6 ps
-  after its last one, with no round left. Attempt 1, commit d2c64bb: a 12 ps margin, the ports measured again after
-  each round's hold repair with setup repaired under their annotations, and a third round only where a port is still
-  over after round 2. Run P22 carries it; its top's drive stage had only begun at this commit, so it is not yet
-  measured.
-- Bank utilization on the final layout (runs P18 to P21): 56.5% against `scripts/vt_share.tcl`'s bar of 56.0% (the
-  specification's 54%, which set the outline at RTL freeze, plus 2 points); 54.7% at placement, and the tree and hold
-  repair add the rest: 2,150 hold buffers hold 156.8 um2 (0.84 points) in run P20's final bank; before the tree's
-  repair, 1,369 of the 1,696 endpoints under the hold margin were scan inputs, 1,357 of them fed from another leaf
-  buffer. One attempt: scan chains ordered again by clock leaf after the tree
-  (`flow/scripts/scan_reorder.tcl`, sourced by no stage) cut the hold buffers of the tree and global route from 1,403
-  to 387 on a copy of run P20's bank, but the longer scan hops load the flops' functional outputs and the setup repair
-  took back most of the area: 56.0% at global route, 2 um2 over the bar (`runs/p21.rst`). Not taken. Attempt 2:
-  the kit's delay cells (`HB1xp67` to `HB4xp67`, barred by the platform's `*xp*` pattern) freed for the bank's two
-  hold repairs alone; beside run P22's bank it spent more area (4,607 um2 after the tree against 4,588, 4,615 at
-  global route against 4,606) and left hold at -34.0 ps on scan enables of `u_plru` (`runs/p22.rst`). Not taken, not
-  committed. Run P22's bank reads 56.5% (4,606 um2).
+- Bank utilization on the final layout (runs P18 to P22, pending row `vt_share`): 56.5% against
+  `scripts/vt_share.tcl`'s bar of 56.0% (the specification's 54%, which set the outline at RTL freeze, plus 2 points);
+  54.7% at placement, and the tree and hold repair add the rest (2,150 hold buffers hold 156.8 um2, 0.84 points, in
+  run P20's final bank). Attempt 1: scan chains ordered again by clock leaf after the tree
+  (`flow/scripts/scan_reorder.tcl`, sourced by no stage) cut the hold buffers but the longer scan hops load the flops'
+  functional outputs: 56.0% at global route, 2 um2 over (`runs/p21.rst`), not taken. Attempt 2: the kit's delay cells
+  for the bank's hold repairs: more area and hold misses at global route (`runs/p22.rst`), not taken, not committed.
+  Attempt 3: the kit's fractional-strength cells (barred by the platform's `*xp*` pattern) where a whole-strength twin
+  of the same function exists, so that repair can size them up; allowing all of them left setup at -12.8 ps at
+  global route through functions made only in fractional strength. On its own clone this reads 52.3% at placement and
+  **54.0%** on the final bank, setup +17.4 ps and hold +6.1 ps in the flow, 0 router markers (`runs/p22.rst`); it is
+  run P23, whose bank sign-off and top are not finished, so the signed-off layouts (run P22) still read 56.5%. With
+  it the placed bank sits 1.7 points under the specification's 54% (CI's placement: 52.6%), inside the floorplan
+  check's 2 points but near its edge.
 - Runs are not always repeatable: the bank's placement stage mirrored 11,393 cells in runs P18 and P21 and 11,392 in
   runs P19 and P20, from identical global placement databases (`optimize_mirroring` of the installed OpenROAD, 26Q2;
   OpenROAD pull request 10573 makes it deterministic upstream). Every later bank figure follows from that one cell:
