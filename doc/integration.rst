@@ -761,5 +761,6 @@ These stand in ``signoff/pending`` with the run that measured them:
   scan chains ordered by clock leaf after the tree (56.0% at global route, still over); the kit's delay cells in the
   hold repair (more area, hold misses); and the kit's fractional-strength cells where a whole-strength twin exists,
   which reads 54.0% on the final bank of run P23 ("Closure run from a clean clone: partition budgets in the drive
-  stage", section "Bank utilization, attempt 3"). Run P23's bank sign-off and top are not finished; until they are, the
-  views for integration are run P22's, whose bank reads 56.5%.
+  stage", section "Bank utilization, attempt 3"), but whose sign-off fails on 4 pins up to 6 ps over the slew limit
+  (run P23, "Bank utilization, attempt 3: fractional-strength cells with whole-strength twins (not finished)"). Until
+  it passes, the views for integration are run P22's, whose bank reads 56.5%.

@@ -378,3 +378,26 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 0 (router); deck clean
      - 6,884 (sign-off)
      - "Closure run from a clean clone: partition budgets in the drive stage"
+   * - P23
+     - 80753b0 with the bank's fractional-strength cells (8aba496) and 700f321 in a clone of its own; bank views
+       868625b; ``THREADS=6``
+     - ``tag_bank``
+     - final layout and views; whole sign-off fails on slew (4 pins, up to 326.0 ps at SS against 320)
+     - +17.4 (route stage, flow)
+     - 0
+     - +6.1 (threshold stage, flow)
+     - 0.0985 / 0
+     - 0 (router)
+     - 4,136 with taps (``vt_share``), utilization 54.0%
+     - "Bank utilization, attempt 3: fractional-strength cells with whole-strength twins (not finished)"
+   * - P23
+     - as above
+     - ``slc_tag_engine``
+     - detailed route (a preview on the bank above), not finished
+     - +17.8 (global route, flow)
+     - 0
+     - +8.0 (global route, flow)
+     - 0.0993 / 0
+     - not routed
+     - not read
+     - "Bank utilization, attempt 3: fractional-strength cells with whole-strength twins (not finished)"

@@ -238,10 +238,10 @@ P22's top; utilization is ``scripts/vt_share.tcl`` on each stage's database.
        - 34,706 cells, 56.5%, hold +6.1 ps, SLVT 7.7%
        - 6 cells swapped; 33,829 cells, **54.0%** (PASS), hold +6.1 ps, SLVT 11.2%
 
-  This trial is taken as run P23: its change is one line of ``flow/tag_bank/config.mk`` and its comment, and its bank
-  views were written and read back (``make handoff-bank``, ``check_handoff: PASS``). Run P23's top had begun when
-  this record was written; the bank's sign-off and the top's stages are still to run. Run P22's layouts, the signed-off
-  ones, keep the earlier cell set and 56.5%.
+  This trial is taken as run P23 (its own record): its change is one line of ``flow/tag_bank/config.mk`` and its
+  comment, and its bank views were written and read back (``make handoff-bank``, ``check_handoff: PASS``). That
+  bank's whole sign-off fails on slew at 4 pins, so the change is not committed here; run P22's layouts, the
+  signed-off ones, keep the earlier cell set and 56.5%.
 
 Two faults of the session's own handling, each checked for its effect: the second trial first reached its route stage
 without synthesizing again, since the flow scripts' make judged its netlist newer than the changed configuration and

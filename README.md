@@ -24,12 +24,12 @@ project's own items stays open: the bank's final utilization reads 56.5% against
 Release 1.0 (commit e784ec4, run P21) had the same figures but one partition budget, `rsp_valid` at `u_bank3`, 7.2 ps
 over.
 
-**Run P23, not finished at this commit**: the bank allows the kit's fractional-strength cells that have a
-whole-strength twin of the same function (utilization, attempt 3; `flow/tag_bank/config.mk`). In its own clone the
-bank was built through its final layout and views: 54.0% on the final layout (run P22: 56.5%), setup +17.4 ps and hold
-+6.1 ps in the flow, 0 router markers (`runs/p22.rst`, section "Bank utilization, attempt 3"). Its sign-off and its
-top are still to run; until they pass, the release and the table below stay run P22's, and the committed views are run
-P22's.
+**Run P23, not finished at this commit** (`runs/p23.rst`): the bank allows the kit's fractional-strength cells that
+have a whole-strength twin of the same function (utilization, attempt 3), built in a clone of its own with that one
+line of `flow/tag_bank/config.mk` changed. Its bank reads 54.0% on the final layout (run P22: 56.5%), setup +17.4 ps
+and hold +6.1 ps in the flow, 0 router markers; its whole sign-off fails only on slew, 4 pins up to 326.0 ps against
+320 ps at SS at two `OAI21xp5` drivers in `u_store`, whose global-route estimate read 57.8 ps. The change is not
+committed here until the bank passes; the release, the table below and the committed views stay run P22's.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P22 sign-off at both levels |
 | power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P22 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
-| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% (run P23's bank, not yet signed off: 52.3% and 54.0%) | P13, P14, P22 |
+| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% (run P23's bank, not signed off: 52.3% and 54.0%) | P13, P14, P22 |
 | keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P22 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
 | scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P22 (bank, 12 chains; top, 64 chains) | P22 |
@@ -150,7 +150,8 @@ Open:
   of the same function exists, so that repair can size them up; allowing all of them left setup at -12.8 ps at
   global route through functions made only in fractional strength. On its own clone this reads 52.3% at placement and
   **54.0%** on the final bank, setup +17.4 ps and hold +6.1 ps in the flow, 0 router markers (`runs/p22.rst`); it is
-  run P23, whose bank sign-off and top are not finished, so the signed-off layouts (run P22) still read 56.5%. With
+  run P23 (`runs/p23.rst`), whose bank sign-off fails on 4 pins up to 6 ps over the slew limit and whose top is not
+  finished, so the signed-off layouts (run P22) still read 56.5% and the change is not committed here. With
   it the placed bank sits 1.7 points under the specification's 54% (CI's placement: 52.6%), inside the floorplan
   check's 2 points but near its edge.
 - Runs are not always repeatable: the bank's placement stage mirrored 11,393 cells in runs P18 and P21 and 11,392 in
