@@ -248,9 +248,11 @@ without synthesizing again, since the flow scripts' make judged its netlist newe
 the stage stamped it as built from it (fixed in commit 700f321: a synthesis stage that runs again first removes those
 results); and two route sessions of the first trial, which the trial's stop had missed (it matched the make commands,
 not the router sessions), went on writing into the same build folder, one until about 03:47 UTC and one until it was
-stopped at 03:54 UTC. Every database that run P23 reads from synthesis on was written after the second trial's
-synthesis (03:15 UTC) by its own sessions, and its route stage wrote the routed database and parasitics last (04:23
-UTC). The route log holds lines of all three router sessions, so the second trial's router iterations are not given
+stopped at 03:54 UTC. One of them wrote its globally routed database over the second trial's at 03:40 UTC, so that
+file now holds the first trial's design; the second trial's detailed route went on from its own global route in its
+session, and every database that run P23's later stages read was written by the second trial's sessions after its
+synthesis (03:15 UTC), the routed database and parasitics last (04:23 UTC). The second trial's global-route figures
+above come from its log and from ``scripts/vt_share.tcl`` read before 03:40 UTC. The route log holds lines of all three router sessions, so the second trial's router iterations are not given
 here; ``reports/route_summary.rpt`` holds one entry for each finished session (30,003 cells for the first trial,
 30,994 for the second).
 

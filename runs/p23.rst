@@ -58,9 +58,12 @@ stage) fails one check::
 
 The four pins are two ``OAI21xp5`` outputs (``_31817_``, ``_31824_``, RVT) and the ``D`` pins of
 ``u_store.data_word[21]`` and ``[20]`` that they drive, 30 um away (driver at (172, 14) um, flop at (142, 14) um),
-with 9.5 fF of extracted wire on the net. On the globally routed database the instance of that name read 57.8 ps of slew at
-SS, far inside the limit, so the route stage's 10% slew margin could not have caught it; why the estimate and the
-extracted wire differ so much on this net is not yet found. The run ends::
+with 9.5 fF of extracted wire on the net: a fractional-strength driver on a 30 um wire. The route stage's repair
+works with a 10% slew margin on the global route's estimate. The run's globally routed database can no longer show
+that estimate: a route session of the first trial, started before the trial was stopped, wrote its own globally
+routed database over this run's at 03:40 UTC (30,015 cells, 53.3%; this run's held 30,994 cells and read 54.0% just
+before), so a slew read of 57.8 ps on that file in this session was of another design and is not used. The routed
+and final databases are this run's (30,994 cells, 15,873 fractional-strength cells, as after its tree). The run ends::
 
     SIGNOFF FAIL tag_bank (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
 
@@ -93,5 +96,6 @@ places, routes and times with the smaller bank, and will run again on the mended
 Next
 ----
 
-Find why the net of ``_31817_`` reads 57.8 ps of slew on the global route's estimate and 325.7 ps extracted, mend the
-cause in the bank's flow, and run the bank, its sign-off, then the top, flat timing and the budget table again.
+Run the bank's route stage again on this run's tree database to read the global route's estimate on these nets,
+then mend the cause in the bank's flow (the drivers' strength against their wire, or the slew margin), and run the
+bank, its sign-off, then the top, flat timing and the budget table again.
