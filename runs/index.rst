@@ -393,7 +393,7 @@ hold at FF, extracted), its cell area and its DRC deck's result.
    * - P23
      - as above
      - ``slc_tag_engine``
-     - detailed route (a preview on the bank above), not finished
+     - detailed route (a preview on the bank above), stopped by hand in its pin-access step
      - +17.8 (global route, flow)
      - 0
      - +8.0 (global route, flow)

@@ -58,12 +58,17 @@ stage) fails one check::
 
 The four pins are two ``OAI21xp5`` outputs (``_31817_``, ``_31824_``, RVT) and the ``D`` pins of
 ``u_store.data_word[21]`` and ``[20]`` that they drive, 30 um away (driver at (172, 14) um, flop at (142, 14) um),
-with 9.5 fF of extracted wire on the net: a fractional-strength driver on a 30 um wire. The route stage's repair
-works with a 10% slew margin on the global route's estimate. The run's globally routed database can no longer show
-that estimate: a route session of the first trial, started before the trial was stopped, wrote its own globally
-routed database over this run's at 03:40 UTC (30,015 cells, 53.3%; this run's held 30,994 cells and read 54.0% just
-before), so a slew read of 57.8 ps on that file in this session was of another design and is not used. The routed
-and final databases are this run's (30,994 cells, 15,873 fractional-strength cells, as after its tree). The run ends::
+with 9.5 fF of extracted wire on the net: a fractional-strength driver on a 30 um wire. The run's globally routed
+database on disk is not its own: a route session of the first trial, started before the trial was stopped, wrote its
+globally routed database over this run's at 03:40 UTC (30,015 cells, 53.3%; this run's held 30,994 cells and read
+54.0% just before), so a first slew read on that file (57.8 ps) was of another design and is withdrawn. The routed and
+final databases are this run's (30,994 cells, 15,873 fractional-strength cells, as after its tree). The route stage
+was then run again on this run's tree database in a scratch folder, to global route only
+(``ROUTE_STOP=5_1_grt``, 6 threads): the same figures to the digit (+16.1 / +8.0 ps, 30,994 cells), and on that
+database the global route's estimate gives ``_31817_/Y`` 282.5 ps of slew at SS on 8.29 fF of wire, and ``_31824_/Y``
+263.0 ps on 7.55 fF. The route stage's repair aims 10% under the limit (288 ps); detailed routing then added 15% of
+wire capacitance to the first net (9.53 fF), and a fractional-strength driver turns that into 15% more slew. So the
+10% margin, set in run P9 for three scan enables 0.5 ps over, is too small for these drivers. The run ends::
 
     SIGNOFF FAIL tag_bank (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
 
@@ -96,6 +101,6 @@ places, routes and times with the smaller bank, and will run again on the mended
 Next
 ----
 
-Run the bank's route stage again on this run's tree database to read the global route's estimate on these nets,
-then mend the cause in the bank's flow (the drivers' strength against their wire, or the slew margin), and run the
-bank, its sign-off, then the top, flat timing and the budget table again.
+Mend the slew margin of the bank's route stage for these drivers, then run the bank, its sign-off, the top, flat
+timing and the budget table again. The top's detailed route of this run was stopped by hand at about 06:05 UTC, still
+in its pin-access step, to free the machine for the bank's diagnosis, since the top must run again on a mended bank.

@@ -28,7 +28,8 @@ over.
 have a whole-strength twin of the same function (utilization, attempt 3), built in a clone of its own with that one
 line of `flow/tag_bank/config.mk` changed. Its bank reads 54.0% on the final layout (run P22: 56.5%), setup +17.4 ps
 and hold +6.1 ps in the flow, 0 router markers; its whole sign-off fails only on slew, 4 pins up to 326.0 ps against
-320 ps at SS at two `OAI21xp5` drivers in `u_store` with 30 um of wire each. The change is not
+320 ps at SS at two `OAI21xp5` drivers in `u_store` with 30 um of wire each, which the global route's estimate put at
+282.5 ps, inside the route stage's 10% slew margin, before detailed routing added 15% of wire. The change is not
 committed here until the bank passes; the release, the table below and the committed views stay run P22's.
 
 ## Targets and results
