@@ -21,8 +21,8 @@ with `--release`: `SIGNOFF PASS tag_bank: 29 passed` (record, a19dbbe), `SIGNOFF
 (record, 03630f2), and at ecbc4d0 `SIGNOFF PASS tag_bank: 30 passed` and `SIGNOFF PASS slc_tag_engine: 31 passed`. Flat timing of these layouts is met in both modes at SS
 and FF, and all 43 timed bank ports hold their budgets in all four placements (`doc/budget_table.rst`). One of the
 project's own items stays open: the bank's final utilization reads 56.5% against the project's bar of 56.0%.
-Release 1.0 (commit e784ec4, run P21) had the same figures but one partition budget, `rsp_valid` at `u_bank3`, 7.2 ps
-over.
+Release 1.0 (commit e784ec4, run P21) was signed off the same way, with one partition budget, `rsp_valid` at
+`u_bank3`, 7.2 ps over.
 
 **Run P23, not finished at this commit** (`runs/p23.rst`): the bank allows the kit's fractional-strength cells that
 have a whole-strength twin of the same function (utilization, attempt 3), built in a clone of its own with that one
