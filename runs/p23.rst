@@ -101,6 +101,14 @@ places, routes and times with the smaller bank, and will run again on the mended
 Next
 ----
 
-Mend the slew margin of the bank's route stage for these drivers, then run the bank, its sign-off, the top, flat
-timing and the budget table again. The top's detailed route of this run was stopped by hand at about 06:05 UTC, still
+A trial of a 20% margin (``design_slew_margin 20`` in the bank's route settings, in a scratch clone, from this run's
+tree database, 8 threads, to the end of the route stage): global route +16.1 / +8.0 ps with 31,003 cells, detailed
+route to 0 markers in 8 iterations (10,130, 1,486, 1,138, 36, 9, 6, 6, 0), +14.7 / +5.1 ps; but the route stage's own
+slew report (``reports/route_electrical.rpt``, the flow's extraction, which read the same 4 pins as sign-off in this
+run) lists 53 pins over, up to 362.1 ps, all ``A2`` and ``B`` inputs of pairs of gates in the same ``_317xx_`` to
+``_319xx_`` group, so a wider margin moved the miss to the net that fans out to them rather than mending it. Not
+taken. The next step is to read that net and the repair's buffering of it (``_31817_``'s ``A1`` is ``net5659``, a
+repair net) before another run: the fix belongs where the fanout is driven, not in a global margin.
+
+Then run the bank, its sign-off, the top, flat timing and the budget table again. The top's detailed route of this run was stopped by hand at about 06:05 UTC, still
 in its pin-access step, to free the machine for the bank's diagnosis, since the top must run again on a mended bank.
