@@ -106,9 +106,9 @@ tree database, 8 threads, to the end of the route stage): global route +16.1 / +
 route to 0 markers in 8 iterations (10,130, 1,486, 1,138, 36, 9, 6, 6, 0), +14.7 / +5.1 ps; but the route stage's own
 slew report (``reports/route_electrical.rpt``, the flow's extraction, which read the same 4 pins as sign-off in this
 run) lists 53 pins over, up to 362.1 ps, all ``A2`` and ``B`` inputs of pairs of gates in the same ``_317xx_`` to
-``_319xx_`` group, so a wider margin moved the miss to the net that fans out to them rather than mending it. Not
-taken. The next step is to read that net and the repair's buffering of it (``_31817_``'s ``A1`` is ``net5659``, a
-repair net) before another run: the fix belongs where the fanout is driven, not in a global margin.
+``_319xx_`` group, which suggests one net that fans out to them; their driver was not read. A wider margin changed
+the repair and left more misses, so it is not taken. The next step is to read that net and the repair's buffering of
+it (``_31817_``'s ``A1`` is ``net5659``, a net that the repair made) before another run.
 
 Then run the bank, its sign-off, the top, flat timing and the budget table again. The top's detailed route of this run was stopped by hand at about 06:05 UTC, still
 in its pin-access step, to free the machine for the bank's diagnosis, since the top must run again on a mended bank.
