@@ -317,7 +317,9 @@ module bank_exec
 
   // TAG PATH
   // A line being filled or evicted parks its users on the slot; a hit that the tag store could
-  // not read (the line was installed after this read) retries at once.
+  // not read (the line was installed after this read) retries at once. A tag line that sits in
+  // the way a fill has taken parks on that slot with index bit 2 set: it is the fill's victim, not
+  // its line, so the fill's error is not its own.
   always_comb begin
     tag_wait       = 1'b0;
     tag_wait_kind  = WAIT_NONE;
@@ -333,7 +335,7 @@ module bank_exec
     end else if (thit && fill_way_busy[thit_way]) begin
       tag_wait       = 1'b1;
       tag_wait_kind  = WAIT_SLOT;
-      tag_wait_index = {1'b0, fill_way_slot[thit_way]};
+      tag_wait_index = {1'b1, fill_way_slot[thit_way]};
     end else if (thit && !tags_ready) begin
       tag_wait      = 1'b1;
       tag_wait_kind = WAIT_NONE;
@@ -586,7 +588,7 @@ module bank_exec
             end else if (thit && fill_way_busy[thit_way]) begin
               park            = 1'b1;
               park_wait       = WAIT_SLOT;
-              park_wait_index = {1'b0, fill_way_slot[thit_way]};
+              park_wait_index = {1'b1, fill_way_slot[thit_way]};
             end else if (!thit) begin
               respond = 1'b1;
             end else if (tdir_wdirty[thit_way] == 4'b0000) begin

@@ -175,7 +175,8 @@ module bank_replay
   assign cand_src      = src[cand_index];
   assign cand_id       = id[cand_index];
   assign cand_owner    = owner[cand_index];
-  assign cand_fill_err = fill_err[cand_index] | ((wait_kind[cand_index] == WAIT_SLOT) & slot_err[wait_index[cand_index][1:0]]);
+  assign cand_fill_err = fill_err[cand_index] | ((wait_kind[cand_index] == WAIT_SLOT) & ~wait_index[cand_index][2]
+                                                 & slot_err[wait_index[cand_index][1:0]]);
 
   // ENTRY STATE
   always_ff @(posedge clk) begin

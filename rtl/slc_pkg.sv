@@ -102,6 +102,8 @@ package slc_pkg;
   localparam logic [2:0] PK_FINISH  = 3'd4;   // last step of a tag-line clean
 
   // REPLAY WAIT REASONS
+  // WAIT_SLOT's index is the fill slot in bits 1:0; bit 2 marks a waiter whose tag line is the
+  // slot's victim, which takes no error from that fill.
   localparam logic [2:0] WAIT_NONE     = 3'd0;
   localparam logic [2:0] WAIT_SLOT     = 3'd1;
   localparam logic [2:0] WAIT_ANY_SLOT = 3'd2;
