@@ -48,6 +48,7 @@ module wb_buffer
   logic [WB_INDEX_W-1:0]                free_index;    // entry waiting for B
   logic [COUNT_W-1:0]                   count;
   logic [COUNT_W-1:0]                   count_next;
+  logic [COUNT_W-1:0]                   awaiting_b;    // addresses handed off, write response still due
 
   // INTAKE
   logic                                 owned;
@@ -216,16 +217,20 @@ module wb_buffer
   assign occupied = count_next + COUNT_W'(taken & (in_beat[taken_source] == 2'd0));
 
   // WRITE ADDRESS
-  // One address may run ahead of its data beats, never two.
+  // One address may run ahead of its data beats, never two. With every entry sent and waiting
+  // for its B, send_index has come round to the oldest entry, which is still complete, so no
+  // address is requested until a B frees it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_valid <= 1'b0;
-      aw_sent  <= 1'b0;
+      aw_valid   <= 1'b0;
+      aw_sent    <= 1'b0;
+      awaiting_b <= '0;
     end else begin
+      awaiting_b <= awaiting_b + COUNT_W'(aw_valid & aw_ready) - COUNT_W'(b_done);
       if (aw_valid && aw_ready) begin
         aw_valid <= 1'b0;
         aw_sent  <= 1'b1;
-      end else if (!aw_valid && !aw_sent && complete[send_index]) begin
+      end else if (!aw_valid && !aw_sent && complete[send_index] && (int'(awaiting_b) < WB_LINES)) begin
         aw_valid <= 1'b1;
       end
       if (read && read_beat == 2'd3)
