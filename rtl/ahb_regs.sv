@@ -5,6 +5,7 @@ module ahb_regs
   input  logic                  hclk,
   input  logic                  rst_n,           // hclk domain
   input  logic                  link_rst_n,      // also low while the clk domain is down
+  input  logic                  config_rst_n,    // low only while both domains are down
   input  logic                  scan_en,
 
   // AHB-LITE
@@ -66,6 +67,7 @@ module ahb_regs
   logic                 needs_core;
   logic                 command_write;
   logic                 walker_busy;
+  logic                 command_data_phase;
   logic                 refuse;
 
   // DATA PHASE
@@ -94,9 +96,9 @@ module ahb_regs
 
   // A command is outstanding from its write until the clk side reports its
   // sequence bit back; a command write still in its data phase counts too.
-  assign walker_busy = (status[STS_SEQUENCE] != sequence_bit) | status[STS_BUSY]
-                     | (write_valid & (write_index == R_WALK_CMD));
-  assign walk_done   = status[STS_DONE] & (status[STS_SEQUENCE] == sequence_bit);
+  assign command_data_phase = write_valid & (write_index == R_WALK_CMD);
+  assign walker_busy        = (status[STS_SEQUENCE] != sequence_bit) | status[STS_BUSY] | command_data_phase;
+  assign walk_done          = status[STS_DONE] & (status[STS_SEQUENCE] == sequence_bit) & ~command_data_phase;
 
   // The decision is made in the address phase, before the write data is
   // seen, so a command write while busy is refused even when it holds 0.
@@ -154,15 +156,18 @@ module ahb_regs
 
   assign register_write = write_valid & (write_index >= R_TAG_BASE_LO) & (write_index <= R_END_HI);
 
+  // The clk side keeps its copies through hresetn alone and every command, clear or
+  // configuration write sends this whole image, so these registers keep their values too
+  // and reset only when the clk domain is down as well.
   clock_gate u_register_gate (
     .clk         (hclk),
-    .enable      (register_write | ~rst_n),
+    .enable      (register_write | ~config_rst_n),
     .test_enable (scan_en),
     .gclk        (register_clk)
   );
 
   always_ff @(posedge register_clk) begin
-    if (!rst_n) begin
+    if (!config_rst_n) begin
       tag_base    <= '0;
       slice_mask  <= '0;
       slice_match <= '0;

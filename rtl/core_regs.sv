@@ -155,10 +155,11 @@ module core_regs
   // STATUS
   // Sent whenever the crossing is free. Busy, done and the sequence bit change
   // on the same edge, and ready travels in the same word, so every snapshot is
-  // consistent.
+  // consistent. The walker drops busy on the edge that raises its done pulse,
+  // one edge before done_flag sets, so the pulse counts as done.
   assign status_send = link_rst_n & ~status_busy;
   assign status_data = {banks_ready & ~config_seen, core_ready,
                         stray_errors, parity_errors, write_errors, read_errors,
-                        sequence_seen, done_flag, walk_busy | walk_go};
+                        sequence_seen, done_flag | walk_done, walk_busy | walk_go};
 
 endmodule

@@ -118,7 +118,9 @@ module slc_tag_engine
   // RESETS
   logic rst_core_n;          // clk domain
   logic rst_fabric_n;        // hclk domain
-  logic fabric_up;           // hclk domain out of reset, seen on clk
+  logic fabric_link;         // hclk crossing ends out of reset
+  logic fabric_up;           // the same, seen on clk
+  logic fabric_down_seen;    // hclk ends seen in reset since the last clk reset
   logic banks_ready;         // clk domain out of reset, banks initialized
   logic banks_ready_fabric;  // the same, seen on hclk
   logic core_ready;          // banks ready and the configuration received
@@ -139,13 +141,6 @@ module slc_tag_engine
     .rst_out_n (rst_fabric_n)
   );
 
-  sync_2ff u_fabric_up_sync (
-    .clk   (clk),
-    .rst_n (rst_core_n),
-    .d     (rst_fabric_n),
-    .q     (fabric_up)
-  );
-
   // This level is not cleared by hresetn, so that after an hclk reset alone the
   // crossings open, and the first status word arrives, as soon as the domain
   // leaves reset. It settles during the reset because hclk runs then.
@@ -156,10 +151,35 @@ module slc_tag_engine
     .q     (banks_ready_fabric)
   );
 
-  // Each crossing end is held in reset while either domain is, so that a
-  // reset of one domain alone never looks like a handshake event.
-  assign link_core_n   = rst_core_n & fabric_up;
   assign link_fabric_n = rst_fabric_n & banks_ready_fabric;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_fabric_n)
+      fabric_link <= 1'b0;
+    else
+      fabric_link <= banks_ready_fabric;
+  end
+
+  // A reset of the clk domain alone reaches the hclk ends only through banks_ready, some hclk
+  // edges later, so the clk ends stay in reset until the hclk ends have been seen in reset and
+  // out of it again. Otherwise a clk end could take a toggle that the hclk end still holds from
+  // before the reset as a new transfer. banks_ready stays low until then, so that the hclk
+  // side always sees it fall, at any ratio of the clocks.
+  sync_2ff u_fabric_up_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (fabric_link),
+    .q     (fabric_up)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n)
+      fabric_down_seen <= 1'b0;
+    else if (!fabric_up)
+      fabric_down_seen <= 1'b1;
+  end
+
+  assign link_core_n = rst_core_n & fabric_down_seen & fabric_up;
 
   // BANK SIGNALS
   logic [NUM_BANKS-1:0]                     init_done;
@@ -211,7 +231,7 @@ module slc_tag_engine
     if (!rst_core_n)
       banks_ready <= 1'b0;
     else
-      banks_ready <= &init_done;
+      banks_ready <= &init_done & fabric_down_seen;
   end
 
   // TAG BANKS
@@ -458,6 +478,7 @@ module slc_tag_engine
     .hclk          (hclk),
     .rst_n         (rst_fabric_n),
     .link_rst_n    (link_fabric_n),
+    .config_rst_n  (rst_fabric_n | banks_ready_fabric),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -83,7 +83,7 @@ reason = "registers are whole 32-bit words, and NONSEQ and SEQ both start a tran
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["banks_ready", "u_config_cdc.request", "u_status_cdc.acknowledge"]
+from = ["banks_ready", "fabric_link", "u_config_cdc.request", "u_status_cdc.acknowledge"]
 reason = "levels and handshake toggles into two-stage synchronizers"
 
 [[crossing]]
@@ -91,11 +91,6 @@ scheme = "synchroniser"
 from = ["u_status_cdc.request", "u_config_cdc.acknowledge"]
 gated_by = ["u_banks_ready_sync.q"]
 reason = "handshake toggles into two-stage synchronizers on hclk, held in reset until the banks are ready as seen on hclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_hclk_reset.stage2"]
-reason = "the hclk domain's synchronized reset reaches the clk domain only through the synchronizer of fabric_up"
 
 [[crossing]]
 scheme = "qualified"
