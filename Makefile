@@ -16,7 +16,7 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_SCRIPTS := flow/scripts/setup.tcl
 
 .PHONY: all test function early ci-place ci-top-synth floorplan-check model bank top place views \
-        scan-sim reset-check clean-build bank-final final bumps signoff flat-timing budget-table clock-report vt-share
+        scan-sim reset-check clean-build bank-final final bumps signoff own-checks flat-timing budget-table clock-report vt-share
 
 all: place
 
@@ -210,21 +210,55 @@ bumps: build/$(TOP)/3_pdn.odb
 	  echo "[power]"; cat build/$(TOP)/reports/bumps.toml; } > signoff/$(TOP).bumps.toml
 
 # SIGN-OFF
-# The whole run at each level, the bank first, since the top's levels check reads its report.
+# The hand-off views first, since sign-off's rebuilt check compares them with the committed
+# ones; then the sign-off command at each level, the bank first, since the top's levels check
+# reads its report; then the project's own checks of what the command does not measure. Every
+# step runs, and the target fails if any of them failed.
 # RECORD=1 writes the runs' main figures into runs/signoff.csv (sign-off's record check then
 # has nothing to compare); RELEASE=1 runs the release bars.
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 SIGNOFF_OUT := build/signoff$(if $(RELEASE),_release)
 signoff: final
-	status=0; \
-	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BANK) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	status=0; failed=""; \
+	step() { local name=$$1; shift; echo "signoff step: $$name"; "$$@" || { status=1; failed="$$failed $$name"; }; }; \
+	step handoff $(MAKE) --no-print-directory handoff; \
+	step signoff-$(BANK) signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BANK); \
+	step signoff-$(TOP) signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); \
+	step own-checks $(MAKE) --no-print-directory own-checks; \
+	if (( status )); then echo "make signoff: FAIL:$$failed"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
 # OWN CHECKS
-scan-sim: place
-	scripts/scan_shift_sim.sh $(BANK)
-	scripts/scan_shift_sim.sh $(TOP)
+# What the sign-off command does not measure, on the final layouts: the four-state reset
+# simulation, the scan shift simulation through every chain, the floorplan targets of the
+# routed levels, flat timing with the partition budget table, skew, and the SLVT share and
+# utilization. Every check runs, and the target fails if any of them failed.
+own-checks: final
+	status=0; failed=""; \
+	step() { local name=$$1; shift; echo "own check: $$name"; "$$@" || { status=1; failed="$$failed $$name"; }; }; \
+	step reset-check scripts/reset_xcheck.sh; \
+	step scan-sim-$(BANK) scripts/scan_shift_sim.sh $(BANK) build/$(BANK)/6_final.odb; \
+	step scan-sim-$(TOP) scripts/scan_shift_sim.sh $(TOP) build/$(TOP)/6_final.odb; \
+	step floorplan-$(BANK) env LEVEL=$(BANK) ODB=build/$(BANK)/6_final.odb openroad -no_splash -exit -threads $(THREADS) \
+	  -log build/$(BANK)/logs/check_floorplan_final.log scripts/check_floorplan.tcl; \
+	step floorplan-$(TOP) env LEVEL=$(TOP) ODB=build/$(TOP)/6_final.odb openroad -no_splash -exit -threads $(THREADS) \
+	  -log build/$(TOP)/logs/check_floorplan_final.log scripts/check_floorplan.tcl; \
+	step flat-timing scripts/flat_timing.sh; \
+	step budget-table python3 scripts/handover_budget_table.py --flat-dir build/flat_timing --runs "make own-checks" \
+	  --out build/flat_timing/budget_table.rst --require-held; \
+	step clock-report-$(BANK) env ODB=build/$(BANK)/6_final.odb SPEF=build/$(BANK)/$(BANK_FINAL_SOURCE).spef \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl; \
+	step clock-report-$(TOP) env ODB=build/$(TOP)/6_final.odb SPEF=build/$(TOP)/$(TOP_FINAL_SOURCE).spef \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl; \
+	step vt-share-$(BANK) env ODB=build/$(BANK)/6_final.odb openroad -no_splash -exit scripts/vt_share.tcl; \
+	step vt-share-$(TOP) env ODB=build/$(TOP)/6_final.odb openroad -no_splash -exit scripts/vt_share.tcl; \
+	if (( status )); then echo "own checks: FAIL:$$failed"; else echo "own checks: PASS"; fi; \
+	exit $$status
+
+# The same checks one by one.
+scan-sim: final
+	scripts/scan_shift_sim.sh $(BANK) build/$(BANK)/6_final.odb
+	scripts/scan_shift_sim.sh $(TOP) build/$(TOP)/6_final.odb
 
 reset-check:
 	scripts/reset_xcheck.sh

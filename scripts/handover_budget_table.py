@@ -57,6 +57,8 @@ def main():
     parser.add_argument("--flat-dir", required=True)
     parser.add_argument("--runs", required=True, help="the runs behind the layouts, named in the table")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--require-held", action="store_true",
+                        help="fail when a timed port is over its budget in any placement")
     args = parser.parse_args()
 
     rows_path = os.path.join(args.flat_dir, "func", "SS", "budget_rows.tsv")
@@ -114,6 +116,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"handover_budget_table: {args.out}: {len(budget_rows)} ports, {len(not_held)} not held")
+    if args.require_held and not_held:
+        fail(f"{len(not_held)} ports not held: {', '.join(not_held)}")
 
 
 if __name__ == "__main__":
