@@ -117,6 +117,78 @@ module ahb_manager (
     transfers++;
   endtask
 
+  // Reads one register in every hclk cycle, as poll_walk does, and keeps
+  // every value read until one equals stop_value.
+  logic [31:0] poll_values [$];
+
+  task automatic poll_until(input logic [11:0] address, input logic [31:0] stop_value, input int max_polls);
+    bit in_data;
+    poll_values.delete();
+    in_data = 0;
+    @(posedge hclk);
+    hsel <= 1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= 0;
+    hsize <= 3'd2;
+    for (int i = 0; i < max_polls; i++) begin
+      @(posedge hclk);
+      if (in_data) begin
+        if (!hreadyout || hresp)
+          $error("AHB poll of %h: wait state or ERROR at hclk %0d", address, hcycle);
+        poll_values.push_back(hrdata);
+        if (hrdata == stop_value)
+          break;
+      end
+      in_data = 1;
+    end
+    hsel <= 0;
+    htrans <= 2'b00;
+    @(posedge hclk);
+    transfers++;
+  endtask
+
+  // A write with a read right behind it, so that the read's address phase
+  // falls in the write's data phase.
+  task automatic write_then_read(input logic [11:0] write_address, input logic [31:0] wdata,
+                                 input logic [11:0] read_address, output logic write_resp,
+                                 output logic [31:0] rdata, output logic read_resp);
+    int waited;
+    @(posedge hclk);
+    hsel <= 1;
+    htrans <= 2'b10;
+    haddr <= write_address;
+    hwrite <= 1;
+    hsize <= 3'd2;
+    @(posedge hclk);
+    haddr <= read_address;
+    hwrite <= 0;
+    hwdata <= wdata;
+
+    // write data phase, read address phase
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+    end while (!hreadyout && waited < 64);
+    write_resp = hresp;
+    hsel <= 0;
+    htrans <= 2'b00;
+    hwdata <= 32'd0;
+
+    // read data phase
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+    end while (!hreadyout && waited < 64);
+    if (waited >= 64)
+      $error("AHB write of %h and read of %h never completed", write_address, read_address);
+    rdata = hrdata;
+    read_resp = hresp;
+    transfers += 2;
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] data, output logic resp);
     logic [31:0] unused;
     transfer(1, address, data, 3'd2, unused, resp);

@@ -197,6 +197,7 @@ module slc_tb;
   // BENCH STATE
   slc_ref_model model;
   string        test_name;
+  string        case_names [$];
   int           seed;
   int           errors;
   longint       cycle;
@@ -656,11 +657,8 @@ module slc_tb;
   // RESETS
   event rst_released;
 
-  task automatic core_reset(int hold_cycles, bit take_hclk_config = 0);
-    @(negedge clk);
-    #(period_ns * 0.1 * $urandom_range(4));
-    rst_n = 0;
-    $display("rst_n asserted at cycle %0d", cycle);
+  // Everything in flight on the clk side is lost with rst_n.
+  function automatic void forget_core_state();
     u_req0.flush();
     u_req1.flush();
     foreach (expect_valid[p, i])
@@ -672,6 +670,23 @@ module slc_tb;
     u_rsp1.received.delete();
     u_rsp1.received_cycle.delete();
     model.clear_directory();
+  endfunction
+
+  // Tags the cache held are lost, so the memory is now the reference.
+  function automatic void tags_from_memory();
+    foreach (model.line_tags[line]) begin
+      logic [127:0] w;
+      w = u_axi.word(tag_word_of(model.tag_base, line));
+      model.set_tags(line, w[16*field_of(line) +: 16]);
+    end
+  endfunction
+
+  task automatic core_reset(int hold_cycles, bit take_hclk_config = 0);
+    @(negedge clk);
+    #(period_ns * 0.1 * $urandom_range(4));
+    rst_n = 0;
+    $display("rst_n asserted at cycle %0d", cycle);
+    forget_core_state();
     if (take_hclk_config) begin
       model.tag_base = {hregs.exists(R_TAG_BASE_HI) ? hregs[R_TAG_BASE_HI][7:0] : 8'd0,
                         hregs.exists(R_TAG_BASE_LO) ? hregs[R_TAG_BASE_LO][31:6] : 26'd0, 6'd0};
@@ -683,12 +698,7 @@ module slc_tb;
     -> rst_released;
     $display("rst_n released at cycle %0d", cycle);
     cycles(2);
-    // Tags the cache held are lost, so the memory is now the reference.
-    foreach (model.line_tags[line]) begin
-      logic [127:0] w;
-      w = u_axi.word(tag_word_of(model.tag_base, line));
-      model.set_tags(line, w[16*field_of(line) +: 16]);
-    end
+    tags_from_memory();
   endtask
 
   task automatic start_up();
@@ -784,6 +794,15 @@ module slc_tb;
       period_ns = 1.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          case_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -800,22 +819,29 @@ module slc_tb;
       end
     join_none
 
+    // A run may name several cases, separated by commas. They follow one
+    // another in one simulation, each starting from where the last one left
+    // the design, which keeps the sign-off bench within its count of runs.
     start_up();
-    case (test_name)
-      "workload":     test_workload();
-      "forwarding":   test_forwarding();
-      "eviction":     test_eviction();
-      "errors":       test_errors();
-      "ordering":     test_ordering();
-      "walker":       test_walker();
-      "reservation":  test_reservation();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "boundary":     test_boundary();
-      "stress":       test_stress();
-      "ids":          test_ids();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (case_names[i]) begin
+      if (case_names.size() > 1)
+        $display("case %s at cycle %0d", case_names[i], cycle);
+      case (case_names[i])
+        "workload":             test_workload();
+        "forwarding":           test_forwarding();
+        "eviction":             test_eviction();
+        "errors":               test_errors();
+        "ordering":             test_ordering();
+        "walker":               test_walker();
+        "reservation":          test_reservation();
+        "core_reset":           test_core_reset();
+        "fabric_reset":         test_fabric_reset();
+        "boundary":             test_boundary();
+        "stress":               test_stress();
+        "ids":                  test_ids();
+        default:                fail($sformatf("unknown test %s", case_names[i]));
+      endcase
+    end
 
     cycles(20);
     if (errors == 0 && u_req0.outstanding_count() == 0 && u_req1.outstanding_count() == 0)
