@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=forwarding",
-      "+test=eviction",
+      "+test=eviction,wb_backpressure",
       "+test=errors",
       "+test=ordering",
       "+test=walker",

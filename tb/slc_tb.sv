@@ -839,6 +839,7 @@ module slc_tb;
         "boundary":             test_boundary();
         "stress":               test_stress();
         "ids":                  test_ids();
+        "wb_backpressure":      test_wb_backpressure();
         default:                fail($sformatf("unknown test %s", case_names[i]));
       endcase
     end

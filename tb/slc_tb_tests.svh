@@ -1747,3 +1747,86 @@
     issue(0, OP_LOOKUP, tline_addr(0, 2, 7, 1));
     quiesce();
   endtask
+
+  // WRITE-BACK BUFFER UNDER HELD WRITE RESPONSES
+  // Both ports write one line of every bank in 200 regions, more tag lines
+  // than the tag caches hold, while B is held. The buffer fills, and every
+  // entry must wait for its own B: no more than 64 AWs open, and no tag line
+  // written back again before a fill of it has gone out.
+  task automatic test_wb_backpressure();
+    int          open_writes;
+    int          most_open;
+    int          resent;
+    bit          watching;
+    bit          written_back [logic [39:0]];
+    longint      mark;
+
+    randomize_agents(1);
+    configure(BASE_A, 27'd0, 27'd0);
+    quiesce();
+    mark = cycle;
+    while (u_axi.outstanding_writes != 0 && cycle - mark < 2000)
+      @(posedge clk);
+    if (u_axi.outstanding_writes != 0)
+      fail($sformatf("%0d write-backs still open before the case", u_axi.outstanding_writes));
+
+    open_writes = 0;
+    most_open = 0;
+    resent = 0;
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        if (axi_awvalid && axi_awready) begin
+          open_writes++;
+          if (open_writes > most_open)
+            most_open = open_writes;
+          if (open_writes == WB_LINES + 1)
+            fail($sformatf("write-back %h is AW number %0d without a B response, at most %0d may be open",
+                           axi_awaddr, open_writes, WB_LINES));
+          if (written_back.exists(axi_awaddr)) begin
+            resent++;
+            if (resent <= 4)
+              fail($sformatf("tag line %h written back again, with no fill of it since its last AW", axi_awaddr));
+          end
+          written_back[axi_awaddr] = 1;
+        end
+        if (axi_arvalid && axi_arready)
+          written_back.delete(axi_araddr);
+        if (axi_bvalid && axi_bready)
+          open_writes--;
+      end
+    join_none
+
+    // B held from the first write-back on
+    u_axi.b_hold = 1;
+    mark = cycle;
+    for (int r = 0; r < 200; r++)
+      for (int b = 0; b < 4; b++)
+        issue((r + b) % 2, OP_TAG_WRITE, REGION + (40'(r) << 13) + (40'($urandom_range(31)) << 8) + (40'(b) << 6),
+              16'($urandom), 4'b1111);
+    cycles(6000);
+    $display("write-back buffer with B held: %0d AWs open, %0d requests still open, at cycle %0d",
+             open_writes, u_req0.outstanding_count() + u_req1.outstanding_count() + u_req0.pending.size() +
+             u_req1.pending.size(), cycle);
+    u_axi.b_hold = 0;
+
+    // every request answered once B returns
+    mark = cycle;
+    while (!idle_ports() && cycle - mark < 8000)
+      @(posedge clk);
+    if (!idle_ports())
+      fail($sformatf("8000 cycles after B returned: %0d/%0d requests not sent, %0d/%0d not answered, ready %b%b",
+                     u_req0.pending.size(), u_req1.pending.size(), u_req0.outstanding_count(),
+                     u_req1.outstanding_count(), req0_ready, req1_ready));
+    mark = cycle;
+    while (u_axi.outstanding_writes != 0 && cycle - mark < 4000)
+      @(posedge clk);
+    watching = 0;
+    $display("write-back buffer: at most %0d AWs open without B, %0d resent", most_open, resent);
+    if (most_open < WB_LINES)
+      fail($sformatf("the write-back buffer never filled: at most %0d AWs open", most_open));
+
+    // memory holds the newest tags of every tag line
+    final_check();
+  endtask
