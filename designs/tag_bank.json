@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=forwarding",
       "+test=eviction,wb_backpressure",
-      "+test=errors",
+      "+test=errors,fill_error_victim",
       "+test=ordering",
       "+test=walker",
       "+test=reservation",

@@ -840,6 +840,7 @@ module slc_tb;
         "stress":               test_stress();
         "ids":                  test_ids();
         "wb_backpressure":      test_wb_backpressure();
+        "fill_error_victim":    test_fill_error_victim();
         default:                fail($sformatf("unknown test %s", case_names[i]));
       endcase
     end

@@ -1830,3 +1830,139 @@
     // memory holds the newest tags of every tag line
     final_check();
   endtask
+
+  // FAILED FILL INTO ANOTHER TAG LINE'S WAY
+  // V0 to V3 fill the four ways of one empty tag-line set, in way order, so
+  // the tree PLRU names V0's way, and a fifth tag line W takes it with a
+  // fill that fails. Requests on V0 from the other port meet W's fill in
+  // flight. They must wait for it, miss, fill V0 again and answer without
+  // error; only W's own requests fail. Each round takes fresh tag lines of
+  // another bank outside the window, and rounds 2 and 3 make V0 dirty
+  // before W's fill.
+  localparam logic [39:0] SPARE = 40'h00_5000_0000;
+
+  function automatic logic [39:0] spare_addr(int bank, int ts, int j, int f);
+    logic [39:0] a;
+    a = SPARE;
+    a[22:18] = 5'(j);
+    a[17:13] = 5'(ts) ^ 5'(j);
+    a[12:8] = 5'(f);
+    a[7:6] = 2'(bank);
+    a[5:0] = 6'($urandom);
+    return a;
+  endfunction
+
+  task automatic test_fill_error_victim();
+    bit          watching;
+    logic [39:0] v [4];
+    logic [39:0] w;
+    logic [39:0] v0_base;
+    logic [39:0] w_base;
+    longint      mark;
+
+    // rst_n empties the tag caches
+    randomize_agents(1);
+    quiesce();
+    core_reset(10);
+    wait_core_ready();
+
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        for (int p = 0; p < 2; p++) begin
+          logic        taken;
+          logic [7:0]  id;
+          logic        err;
+          logic [15:0] tags;
+          request_t    r;
+          taken = p ? (rsp1_valid && rsp1_ready) : (rsp0_valid && rsp0_ready);
+          id = p ? rsp1_id : rsp0_id;
+          err = p ? rsp1_err : rsp0_err;
+          tags = p ? rsp1_tags : rsp0_tags;
+          if (!taken || !expect_valid[p][id])
+            continue;
+          r = expect_map[p][id];
+          if (r.addr[39:23] != SPARE[39:23] || tline_base(r.addr) == w_base || r.op == OP_TAG_WRITE)
+            continue;
+          if (err)
+            fail($sformatf("port %0d: op %0d on line %h (tag line %h) answered err = 1, only tag line %h failed",
+                           p, r.op, r.addr, tline_base(r.addr), w_base));
+          else if (tags !== r.expected_tags)
+            fail($sformatf("port %0d: op %0d on line %h (tag line %h) returned tags %h, expected %h",
+                           p, r.op, r.addr, tline_base(r.addr), tags, r.expected_tags));
+        end
+      end
+    join_none
+
+    for (int round = 0; round < 4; round++) begin
+      int bank;
+      int ts;
+      bit dirty;
+      bit writes;
+      bank = round;
+      ts = 3 + 5 * round;
+      dirty = (round >= 2);
+      writes = round[0];
+      for (int j = 0; j < 4; j++)
+        v[j] = spare_addr(bank, ts, j, 4 + j);
+      w = spare_addr(bank, ts, 4, 9);
+      v0_base = tline_base(v[0]);
+      w_base = tline_base(w);
+      $display("round %0d: bank %0d, V0 %h, W %h, V0 %s, %s", round, bank, v0_base, w_base,
+               dirty ? "dirty" : "clean", writes ? "tag writes" : "lookups");
+
+      // four tag lines, one after another, into the four ways
+      for (int j = 0; j < 4; j++) begin
+        if (j == 0 && dirty)
+          issue(0, OP_TAG_WRITE, spare_addr(bank, ts, 0, 20), 16'($urandom), 4'b1111);
+        issue(0, OP_LOOKUP, v[j]);
+        quiesce();
+      end
+
+      // W's fill takes V0's way, and its read data fail 80 cycles on
+      u_axi.r_error_once[w_base] = 1;
+      u_axi.r_delay_min = 80;
+      u_axi.r_delay_max = 80;
+      mark = cycle;
+      issue(0, OP_LOOKUP, w);
+      while (!(u_axi.ar_cycle.exists(w_base) && u_axi.ar_cycle[w_base] >= mark) && cycle - mark < 500)
+        @(posedge clk);
+      u_axi.r_delay_min = 20;
+      u_axi.r_delay_max = 30;
+      if (!(u_axi.ar_cycle.exists(w_base) && u_axi.ar_cycle[w_base] >= mark)) begin
+        fail($sformatf("round %0d: no fill of tag line %h", round, w_base));
+        continue;
+      end
+      cycles(15);
+
+      // the other port on V0 to V3 while W's fill is in flight
+      if (writes) begin
+        for (int j = 0; j < 4; j++)
+          issue(1, OP_TAG_WRITE, v[j], 16'($urandom), 4'b1111);
+        for (int j = 0; j < 4; j++)
+          issue(1, OP_LOOKUP, v[j]);
+      end else begin
+        for (int j = 0; j < 4; j++)
+          issue(1, OP_LOOKUP, v[j]);
+      end
+      quiesce();
+
+      if (!u_axi.r_error_cycle.exists(w_base) || u_axi.r_error_cycle[w_base] < mark)
+        fail($sformatf("round %0d: the fill of tag line %h did not fail as injected", round, w_base));
+      else if (!u_axi.ar_cycle.exists(v0_base) || u_axi.ar_cycle[v0_base] < u_axi.r_error_cycle[w_base])
+        fail($sformatf("round %0d: tag line %h not filled again after the failed fill of %h took its way",
+                       round, v0_base, w_base));
+
+      // V0's tags in the cache, then in memory
+      for (int j = 0; j < 4; j++)
+        issue(0, OP_LOOKUP, v[j]);
+      quiesce();
+      begin
+        int length;
+        walk(WALK_CLEAN, {v[0][39:13], 13'd0}, {v[0][39:13], 13'd0} + 40'h2000, 5000, length);
+      end
+    end
+    watching = 0;
+    quiesce();
+  endtask
