@@ -74,7 +74,7 @@
       "+test=ordering",
       "+test=walker",
       "+test=reservation",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_short",
       "+test=fabric_reset",
       "+test=boundary",
       "+test=stress +seed=1",

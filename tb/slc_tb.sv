@@ -841,6 +841,7 @@ module slc_tb;
         "ids":                  test_ids();
         "wb_backpressure":      test_wb_backpressure();
         "fill_error_victim":    test_fill_error_victim();
+        "core_reset_short":     test_core_reset_short();
         default:                fail($sformatf("unknown test %s", case_names[i]));
       endcase
     end

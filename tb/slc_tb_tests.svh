@@ -1966,3 +1966,94 @@
     watching = 0;
     quiesce();
   endtask
+
+  // RST_N FOR TWO CLK EDGES DURING A WALK
+  // The shortest rst_n that the integration rules allow, at phases that step
+  // over two hclk periods (the clocks' common period), while a walk over 256
+  // empty regions runs. The walk stops for good: STATUS reads 1, a WALK_CMD
+  // write is taken, and a line made dirty near the end of the old range after
+  // the reset gets no clean command.
+  task automatic short_core_reset(real offset);
+    @(posedge hclk);
+    #(offset);
+    rst_n = 0;
+    forget_core_state();
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.85);
+    rst_n = 1;
+    -> rst_released;
+    cycles(2);
+    tags_from_memory();
+  endtask
+
+  task automatic test_core_reset_short();
+    logic [39:0] first;
+    logic [39:0] last_excl;
+    logic [31:0] d;
+    logic [1:0]  commands [12] = '{WALK_CLEAN, WALK_CLEAN, WALK_CLEAN, WALK_CLEAN, WALK_CLEAN, WALK_CLEAN,
+                                   WALK_CLEAN, WALK_CLEAN, WALK_CLEAN, WALK_CLEAN, WALK_INV, WALK_CLEAN_INV};
+
+    randomize_agents(1);
+    configure(BASE_A, 27'd0, 27'd0);
+    first = 40'h00_3000_0000;
+    last_excl = first + (40'd256 << 13);
+    reg_write(R_START_LO, {first[31:6], 6'd0});
+    reg_write(R_START_HI, {24'd0, first[39:32]});
+    reg_write(R_END_HI, {24'd0, last_excl[39:32]});
+
+    // The configuration crossing toggles once per transfer. After rst_n it
+    // stands at 1 (the configuration sent again), and each phase adds a
+    // configuration write and the command, so every reset below meets the
+    // toggle at 1, where a crossing end left out of reset sees a transfer.
+    quiesce();
+    core_reset(10);
+    wait_core_ready();
+
+    foreach (commands[k]) begin
+      real         offset;
+      logic [39:0] x;
+      int          seen;
+      longint      mark;
+      offset = 0.1 + 0.5 * (k % 10);
+
+      reg_write(R_END_LO, {last_excl[31:6], 6'd0});
+      cycles(40);
+      reg_write(R_WALK_CMD, {30'd0, commands[k]});
+      cycles(300);
+      reg_read(R_STATUS, d);
+      if (d != 32'h3)
+        fail($sformatf("phase %0.1f ns: STATUS %h 300 cycles into walk %0d, expected 3", offset, d, commands[k]));
+      short_core_reset(offset);
+      repeat (4) @(posedge hclk);
+      wait_core_ready();
+
+      // no walk after the reset
+      for (int i = 0; i < 8; i++) begin
+        reg_read(R_STATUS, d);
+        if (d != 32'h1) begin
+          fail($sformatf("phase %0.1f ns: STATUS %h after a two-edge rst_n during walk %0d, expected 1",
+                         offset, d, commands[k]));
+          break;
+        end
+      end
+      reg_write(R_WALK_CMD, 32'd0);
+
+      // A line dirtied after the reset near the end of the old range. A walk
+      // run again from its start would reach it about 8,300 cycles on, which
+      // the first and last phases wait for.
+      x = last_excl - 40'h2000 + (40'($urandom_range(24, 16)) << 8) + (40'(k % 4) << 6);
+      seen = u_cln.commands.size();
+      issue(0, OP_ALLOC_UNIQUE, x);
+      issue(0, OP_SET_DIRTY, x);
+      quiesce();
+      mark = cycle;
+      while (u_cln.commands.size() == seen && cycle - mark < ((k == 0 || k == 11) ? 8600 : 600))
+        @(posedge clk);
+      if (u_cln.commands.size() != seen)
+        fail($sformatf("phase %0.1f ns: clean command (line %h op %0d) after a two-edge rst_n during walk %0d",
+                       offset, u_cln.commands[seen].line, u_cln.commands[seen].op, commands[k]));
+      issue(0, OP_LOOKUP, x);
+      issue(0, OP_INVALIDATE, x);
+      quiesce();
+    end
+  endtask
