@@ -86,7 +86,7 @@
       "+test=walker",
       "+test=reservation",
       "+test=core_reset,core_reset_short",
-      "+test=fabric_reset",
+      "+test=fabric_reset,fabric_reset_restore",
       "+test=boundary",
       "+test=stress +seed=1",
       "+test=stress +seed=2"

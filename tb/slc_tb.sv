@@ -842,6 +842,7 @@ module slc_tb;
         "wb_backpressure":      test_wb_backpressure();
         "fill_error_victim":    test_fill_error_victim();
         "core_reset_short":     test_core_reset_short();
+        "fabric_reset_restore": test_fabric_reset_restore();
         default:                fail($sformatf("unknown test %s", case_names[i]));
       endcase
     end

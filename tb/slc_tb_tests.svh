@@ -2057,3 +2057,100 @@
       quiesce();
     end
   endtask
+
+  // CONFIGURATION RESTORED AFTER HRESETN ALONE
+  // TAG_BASE has both halves set and random traffic keeps tag lines filled,
+  // dirty and evicted. After hresetn alone software writes the configuration
+  // again one register at a time, low half first and then high half first.
+  // Every AR and AW must stay in the tag region of the TAG_BASE written as a
+  // whole, also while only one half has been written again. A clear written
+  // after hresetn alone must not bring the reset configuration to clk.
+  localparam logic [39:0] BASE_C = 40'h3C_8A40_0000;
+
+  task automatic fabric_reset_alone();
+    @(negedge hclk);
+    #0.4;
+    hresetn = 0;
+    repeat (3) @(posedge hclk);
+    #0.7;
+    hresetn = 1;
+    repeat (4) @(posedge hclk);
+  endtask
+
+  task automatic test_fabric_reset_restore();
+    bit          watching;
+    int          outside;
+    logic [31:0] d;
+
+    // No tag line may be held while TAG_BASE changes, so rst_n empties the
+    // tag caches first.
+    randomize_agents(1);
+    quiesce();
+    core_reset(10);
+    wait_core_ready();
+    configure(BASE_C, 27'd0, 27'd0);
+    tags_from_memory();
+
+    outside = 0;
+    watching = 1;
+    fork
+      while (watching) begin
+        logic [39:0] offset;
+        @(posedge clk);
+        if (axi_arvalid && axi_arready) begin
+          offset = axi_araddr - BASE_C;
+          if (axi_araddr < BASE_C || offset[39:35] != 0) begin
+            outside++;
+            if (outside <= 4)
+              fail($sformatf("fill AR at %h, outside the tag region of TAG_BASE %h", axi_araddr, BASE_C));
+          end
+        end
+        if (axi_awvalid && axi_awready) begin
+          offset = axi_awaddr - BASE_C;
+          if (axi_awaddr < BASE_C || offset[39:35] != 0) begin
+            outside++;
+            if (outside <= 4)
+              fail($sformatf("write-back AW at %h, outside the tag region of TAG_BASE %h", axi_awaddr, BASE_C));
+          end
+        end
+      end
+    join_none
+
+    for (int round = 0; round < 3; round++) begin
+      $display("case hresetn alone, then %s", round == 0 ? "TAG_BASE low half first" :
+               round == 1 ? "TAG_BASE high half first" : "a clear");
+      background = 1;
+      fork
+        begin
+          random_traffic(1500, 12, 32, 0);
+          background--;
+        end
+      join_none
+      cycles(600);
+      fabric_reset_alone();
+      wait_core_ready();
+      case (round)
+        0: begin
+          reg_write(R_TAG_BASE_LO, {BASE_C[31:6], 6'd0});
+          reg_write(R_TAG_BASE_HI, {24'd0, BASE_C[39:32]});
+          reg_write(R_SLICE_MASK, 32'd0);
+          reg_write(R_SLICE_MATCH, 32'd0);
+        end
+        1: begin
+          reg_write(R_TAG_BASE_HI, {24'd0, BASE_C[39:32]});
+          reg_write(R_TAG_BASE_LO, {BASE_C[31:6], 6'd0});
+          reg_write(R_SLICE_MASK, 32'd0);
+          reg_write(R_SLICE_MATCH, 32'd0);
+        end
+        default: begin
+          reg_write(R_ERR_STATUS, 32'hffff_ffff);
+        end
+      endcase
+      wait (background == 0);
+      quiesce();
+    end
+
+    final_check();
+    watching = 0;
+    $display("%0d AXI addresses outside the tag region", outside);
+  endtask
