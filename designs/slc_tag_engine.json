@@ -83,7 +83,7 @@
       "+test=eviction,wb_backpressure",
       "+test=errors,fill_error_victim",
       "+test=ordering",
-      "+test=walker",
+      "+test=walker,status_walk_end",
       "+test=reservation",
       "+test=core_reset,core_reset_short",
       "+test=fabric_reset,fabric_reset_restore",

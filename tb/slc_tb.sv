@@ -843,6 +843,7 @@ module slc_tb;
         "fill_error_victim":    test_fill_error_victim();
         "core_reset_short":     test_core_reset_short();
         "fabric_reset_restore": test_fabric_reset_restore();
+        "status_walk_end":      test_status_walk_end();
         default:                fail($sformatf("unknown test %s", case_names[i]));
       endcase
     end

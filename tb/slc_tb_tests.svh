@@ -2154,3 +2154,64 @@
     watching = 0;
     $display("%0d AXI addresses outside the tag region", outside);
   endtask
+
+  // STATUS AT THE END OF A WALK
+  // Walks of many lengths over empty lines, so that the end falls at every
+  // phase of the status crossing, with STATUS read in every hclk cycle. From
+  // the command to done it reads 3, and then 5, with nothing between. A
+  // STATUS read in the data phase of a WALK_CMD write after done reads 3.
+  task automatic poll_walk_end(string what);
+    int last;
+    u_ahb.poll_until(R_STATUS, 32'h5, 4000);
+    last = u_ahb.poll_values.size() - 1;
+    if (last < 0 || u_ahb.poll_values[last] != 32'h5) begin
+      fail($sformatf("%s: STATUS never read 5 (last read %h)", what, (last < 0) ? 32'hx : u_ahb.poll_values[last]));
+      return;
+    end
+    for (int i = 0; i < last; i++)
+      if (u_ahb.poll_values[i] != 32'h3) begin
+        fail($sformatf("%s: STATUS read %h in read %0d of %0d, between busy and done", what, u_ahb.poll_values[i],
+                       i + 1, last + 1));
+        break;
+      end
+  endtask
+
+  task automatic test_status_walk_end();
+    logic [39:0] first;
+    logic [31:0] d;
+    logic        write_resp;
+    logic        read_resp;
+
+    randomize_agents(1);
+    configure(BASE_A, 27'd0, 27'd0);
+    first = 40'h00_3100_0000;
+    reg_write(R_START_LO, {first[31:6], 6'd0});
+    reg_write(R_START_HI, {24'd0, first[39:32]});
+    reg_write(R_END_HI, {24'd0, first[39:32]});
+
+    // end of walks of 1 to 40 lines in every bank
+    for (int n = 1; n <= 40; n++) begin
+      logic [39:0] last_excl;
+      last_excl = first + (40'(n) << 8);
+      reg_write(R_END_LO, {last_excl[31:6], 6'd0});
+      reg_write(R_WALK_CMD, {30'd0, WALK_CLEAN});
+      poll_walk_end($sformatf("walk of %0d lines", 4 * n));
+    end
+
+    // a WALK_CMD write after done, with a STATUS read in its data phase
+    reg_expect(R_STATUS, 32'h5);
+    u_ahb.write_then_read(R_WALK_CMD, 32'd0, R_STATUS, write_resp, d, read_resp);
+    if (write_resp || read_resp)
+      fail($sformatf("WALK_CMD 0 and STATUS read back to back: responses %0d and %0d, expected OKAY", write_resp,
+                     read_resp));
+    if (d != 32'h3)
+      fail($sformatf("STATUS %h in the data phase of a WALK_CMD 0 write after done, expected 3", d));
+    cycles(40);
+    u_ahb.write_then_read(R_WALK_CMD, {30'd0, WALK_CLEAN}, R_STATUS, write_resp, d, read_resp);
+    if (write_resp || read_resp)
+      fail($sformatf("WALK_CMD 1 and STATUS read back to back: responses %0d and %0d, expected OKAY", write_resp,
+                     read_resp));
+    if (d != 32'h3)
+      fail($sformatf("STATUS %h in the data phase of a WALK_CMD 1 write after done, expected 3", d));
+    poll_walk_end("walk after a STATUS read in its command's data phase");
+  endtask
