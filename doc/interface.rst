@@ -608,7 +608,8 @@ The registers are 32 bits wide on ``hclk`` and are accessed with word transfers 
      - [7:0] AXI read errors, [15:8] AXI write errors, [23:16] parity errors, [31:24] stray completions. Each bit
        written 1 clears that bit of its count, so writing 0xFF to a field clears the field.
 
-Unlisted bits read 0. Every register resets to 0, except ID.
+Unlisted bits read 0. Every register resets to 0, except ID. TAG_BASE, SLICE_MASK, SLICE_MATCH, WALK_START and WALK_END
+reset only while the ``clk`` domain is also in reset or initializing, so they keep their values through ``hresetn`` alone.
 
 Access rules
 ------------
@@ -679,7 +680,9 @@ Resets
 ======
 
 No port takes a transfer while the logic behind it is in reset or initializing. Each crossing between the domains is reset at
-both ends when either reset is asserted, so neither reset alone ever makes a command or a configuration transfer.
+both ends when either reset is asserted, so neither reset alone ever makes a command or a configuration transfer. After
+``rst_n`` alone the ``clk`` ends stay in reset until the ``hclk`` ends have been reset and released, however short the reset
+and whatever the ratio of the clocks.
 
 ``rst_n`` alone
 ---------------
@@ -708,25 +711,27 @@ released.
 ``hresetn`` alone
 -----------------
 
-The AHB registers return to their reset values and read so. The ``clk`` side keeps working with the last configuration until
-the next command, clear or configuration write, which sends the whole configuration and so replaces every ``clk``-side value.
-Request, response, clean and AXI traffic go on unchanged, and so does a running walk. ``hresetn`` clears the ``clk``-side
-error counts and the done flag.
+TAG_BASE, SLICE_MASK, SLICE_MATCH, WALK_START and WALK_END keep their values, as the ``clk`` side keeps its copies of them.
+The next command, clear or configuration write sends that configuration again, whole, so no sequence of writes makes the
+``clk`` side use a value that software did not write. Writing the configuration again with its old values, in any order,
+changes nothing on the ``clk`` side. Request, response, clean and AXI traffic go on unchanged, and so does a running walk.
+``hresetn`` clears the ``clk``-side error counts and the done flag.
 
 A command or a clear that had not yet reached ``clk`` when ``hresetn`` was asserted is dropped. One that had reached it takes
-effect. After ``hresetn`` releases, transfers get ERROR until the synchronizer has released the ``hclk`` domain. STATUS then
+effect. A configuration write that had not yet been sent reaches ``clk`` with the next command, clear or configuration
+write. After ``hresetn`` releases, transfers get ERROR until the synchronizer has released the ``hclk`` domain. STATUS then
 reads 0 until the first status word of the ``clk`` side has crossed over, about 6 ``hclk`` cycles, and writes that need
 the ``clk`` domain get ERROR until then. That word brings STATUS[0] and STATUS[1] together, so a walk still running shows as
 ready and busy at once, and STATUS[2] sets when it ends. ERR_STATUS reads 0 and counts from there.
 
-A clear does not need the ``clk`` domain, so one written in those cycles is sent, and the configuration that travels with
-it is the registers' reset values. Software therefore writes the configuration again after ``hresetn`` before it writes a
-clear.
+A clear does not need the ``clk`` domain, so one written in those cycles is sent, with the configuration kept in the
+registers.
 
 Both resets
 -----------
 
-Asserted together, the two resets act as ``rst_n`` alone with the registers also returned to their reset values.
+Asserted together, the two resets act as ``rst_n`` alone with the registers also returned to their reset values. The
+configuration registers reset whenever ``hresetn`` is asserted while the ``clk`` domain is in reset or initializing.
 
 Integration rules
 =================
