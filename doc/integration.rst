@@ -273,11 +273,13 @@ Resets
      - The ``clk`` domain: the banks (which then clear their directories for 256 cycles), request ports, router,
        merge buffer, response FIFOs, walker, clean queue, write-back buffer, AXI manager, the ``clk``-side
        configuration copies (to 0) and error counters. Through a synchronizer on ``hclk`` it also holds the ``hclk``
-       ends of both crossings in reset, which drops a command or clear not yet sent and clears the status image.
+       ends of both crossings in reset, which drops a command or clear not yet sent and clears the status image. The
+       ``clk`` ends stay in reset until they have seen the ``hclk`` ends reset and released.
        It leaves the AHB registers alone.
    * - ``hresetn``
      - ``hclk``
-     - The AHB registers (to their reset values) and the ``hclk`` ends of both crossings. Through a synchronizer on
+     - The AHB registers (to their reset values, except the configuration registers, which reset only while the
+       ``clk`` domain is also in reset or initializing) and the ``hclk`` ends of both crossings. Through a synchronizer on
        ``clk`` it also holds the ``clk`` ends of both crossings in reset, with the ``clk``-side error counters, the
        walk-done flag and the command sequence bit. It leaves the ports, the walker, the traffic in flight and the
        ``clk``-side configuration copies alone.

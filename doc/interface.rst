@@ -14,8 +14,9 @@ Addresses
 
 A is a 40-bit byte address. The engine works on 64 B lines (L = A[39:6]). The bank is A[7:6]. Each line carries 16 bits of
 tags, granule g (A[5:4] = g) in bits [4g+3:4g]. Tags of the lines of bank b inside one 8 KB region (tag line T = A[39:13])
-are stored in DRAM as one 64 B tag line at ``TAG_BASE + ({T, b} << 6)``. Beat k of that burst is tag word k = A[12:11], and
-field f = A[10:8] of the word holds bits [16f+15:16f].
+are stored in DRAM as one 64 B tag line at ``TAG_BASE + ({T, b} << 6)``. The sum is taken modulo 2^40, so a tag region that
+passes the top of the address space wraps to address 0. Beat k of that burst is tag word k = A[12:11], and field f = A[10:8]
+of the word holds bits [16f+15:16f].
 
 Ports
 =====
@@ -374,15 +375,15 @@ Response fields that the table below does not name are 0.
    * - 4
      - SET_DIRTY
      - Hit: dirty becomes 1. Miss: none.
-     - ``hit``, ``way``, ``state``, ``dirty`` after the operation, tags
+     - ``hit``, ``way``, ``state``, ``dirty`` after the operation (all 0 on a miss), tags
    * - 5
      - SET_SHARED
      - Hit: state becomes shared. Miss: none.
-     - ``hit``, ``way``, ``state`` after the operation, ``dirty``, tags
+     - ``hit``, ``way``, ``state`` after the operation, ``dirty`` (all 0 on a miss), tags
    * - 6
      - INVALIDATE
      - Hit: the entry becomes invalid, dirty data are dropped and no clean command is sent. Miss: none.
-     - ``hit``, ``way``, ``state`` and ``dirty`` before the operation, tags
+     - ``hit``, ``way``, ``state`` and ``dirty`` before the operation (all 0 on a miss), tags
    * - 7
      -
      - None
@@ -452,7 +453,12 @@ Where requests meet
    * - Walker, port 0, port 1 and the merge-buffer drain on one bank
      - Order free. The bank takes one request a cycle, chosen round-robin among the four. The drain goes first when a port
        request meets its line, when the walker waits on it, or when the buffer holds more than 6 lines. A forced drain
-       yields every other turn to a walker that has an operation ready.
+       yields every other turn to a walker that has an operation ready. A bank holds at most 8 waiting operations: walker
+       line operations waiting for their clean completion, walker tag-line operations parked behind them, and requests
+       waiting for a fill, a completion or an older request of their line. It takes a request only while its free places
+       cover every operation already in its pipeline, so with all 8 taken it takes nothing from either port, the walker or
+       the drain. A walk can thus hold all 8 places of a bank while clean completions are held back, and hold up the ports
+       there. An allocation that arrives then waits, and takes its way only when it is performed.
    * - Responses to one port from several banks and the merge buffer in one cycle
      - All are taken in that cycle, and none waits or is lost. Their order is free (the response FIFO takes them in bank
        order, the acknowledgement last).
@@ -473,7 +479,8 @@ Where requests meet
        or may not be.
    * - A configuration write and a running walk
      - The walk keeps the range and slice fields that it took at its start. ``TAG_BASE`` applies to every fill and
-       write-back issued after it has arrived on the ``clk`` side.
+       write-back issued after it has arrived on the ``clk`` side, at most 8 ``hclk`` cycles after the end of the write's
+       data phase (one transfer of the crossing may be ahead of it).
    * - One write-back entry and a fill of its tag line
      - The fill's AR waits for the write response of every buffered write-back of that tag line. A tag line being written
        back is never read from DRAM before its write response.
@@ -498,7 +505,9 @@ Clean commands and completions
 
 Clean commands come from two sources: walker hits on dirty lines (``cln_cmd_op`` 1 for a clean walk, 3 for a clean and
 invalidate walk) and dirty allocation victims (op 3). Commands are sent in the order in which they reach the clean queue,
-each with the lowest ID from 0 to 15 that is free. The data-array side must answer each command with exactly one completion
+each with the lowest ID from 0 to 15 that is free when the command enters the queue. That can be long before it is sent, so
+a command queued behind a stalled one carries the ID chosen on entry. An ID is free again from the second ``clk`` edge after
+its completion's transfer. The data-array side must answer each command with exactly one completion
 with its ID, in any order. A line with a command outstanding is not touched by the engine until the completion: requests
 to it wait, and its way is not reallocated.
 
@@ -507,8 +516,8 @@ AXI transfers
 
 A fill reads one tag line with a four-beat INCR burst of 16 B beats, ``axi_arid`` = {bank, slot}. Up to 16 fills may be
 outstanding, four for each bank. A write-back writes one tag line with a four-beat INCR burst, ``axi_awid`` = 0, all strobes
-set. Write-backs are sent in buffer order and their write responses return in that order. No W beat is sent before its AW
-has been accepted. The AW of a write-back is sent only after beats 0 and 1 of the previous write-back have been
+set. Write-backs are sent in buffer order and their write responses return in that order. W beats may be sent before
+their AW has been accepted, as AXI4 allows. The AW of a write-back is sent only after beats 0 and 1 of the previous write-back have been
 transferred on W and its beats 2 and 3 have been read out of the buffer, so at most two write-backs have their AW accepted
 and their W burst unfinished. Up to 64 write-backs may be outstanding. R beats of bursts with different IDs may
 interleave.
@@ -525,6 +534,12 @@ Errors
    * - R beat with ``axi_rresp`` SLVERR or DECERR
      - The tag line is not installed, and the way it was fetched into is left invalid. Every request that waited for that
        fill completes its directory part and responds with ``err`` = 1 and tags 0. A TAG_WRITE that waited for it is lost.
+       A request waits for the fill if its bank reaches it before the fill's slot has finished: every request on that tag
+       line accepted before the burst's last beat, and in an otherwise idle bank one accepted up to 5 ``clk`` cycles after
+       that beat's R transfer (the slot finishes 10 cycles after the transfer, and a request reaches its bank's check 5
+       cycles after its acceptance). Fill beats and the install step wait for the bank's pipeline, so in a busy bank that
+       window is longer. A request on the tag line whose way the fill took (its victim) waits for the fill too, and then
+       misses and starts a fill of its own, without the error.
        ERR_STATUS[7:0] counts one for the burst, however many of its beats failed. The next request to that tag line starts
        a new fill.
    * - B with ``axi_bresp`` SLVERR or DECERR
@@ -565,7 +580,8 @@ The registers are 32 bits wide on ``hclk`` and are accessed with word transfers 
      - RO
      - [0] core ready: the ``clk`` domain is out of reset, the banks are initialized and the configuration has arrived.
        [1] walker busy. [2] walk done, set when a walk ends and cleared on the edge that accepts the next command, so
-       [1] and [2] never read 1 together. The three bits always come from one state of the ``clk`` side.
+       [1] and [2] never read 1 together. The three bits always come from one state of the ``clk`` side. A WALK_CMD
+       write of 0 leaves [2] set. It reads 0 only during that write's data phase, in which [1] reads 1.
    * - 0x08
      - TAG_BASE_LO
      - RW
@@ -593,7 +609,7 @@ The registers are 32 bits wide on ``hclk`` and are accessed with word transfers 
    * - 0x20
      - WALK_END_LO
      - RW
-     - A[31:6] in [31:6], exclusive
+     - A[31:6] in [31:6], exclusive. WALK_END holds A[39:6], so the line with A[39:6] all ones is never in a range.
    * - 0x24
      - WALK_END_HI
      - RW
@@ -634,7 +650,26 @@ Access rules
 - ERR_STATUS counts in the ``clk`` domain and is sampled across in the status word, which the ``clk`` side sends again as
   soon as the previous one has been acknowledged. A read shows the counts as they were at most 12 ``hclk`` cycles
   earlier, and a clear shows in reads at most 24 ``hclk`` cycles after its data phase. Both bounds follow from the
-  synchronizer depths of the two crossings. An error in the cycle in which a clear arrives is kept.
+  synchronizer depths of the two crossings. An error in the cycle in which a clear arrives is kept. Each count changes a
+  fixed number of ``clk`` cycles after its event, as below.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 22 78
+
+     * - Count
+       - Event and delay
+     * - AXI read errors
+       - The failed burst's last beat passes from the AXI manager to its bank. The count changes 1 ``clk`` cycle later, so at
+         least 2 cycles after that beat's R transfer, more while the bank has not yet taken the burst's previous beat.
+     * - AXI write errors
+       - The B transfer. The count changes 2 ``clk`` cycles later.
+     * - Parity errors
+       - The bank decides the failed request. The count changes 1 ``clk`` cycle later, at least 2 cycles before the
+         request's response is valid.
+     * - Stray completions
+       - The completion's transfer on ``cln_cpl``. The count changes 3 ``clk`` cycles later.
+
 - A clear is answered OKAY whatever STATUS[0] reads. One written while the ``clk`` domain is in reset or initializing is
   dropped, and until the configuration has arrived after ``rst_n`` there is nothing to clear. One written after
   ``hresetn`` alone, before the first status word has arrived, is sent with the whole configuration like any clear.

@@ -352,9 +352,10 @@ Fill beats are never held for a read-out and never block the read channel, which
 the tag store as it arrives, through the registered grant. After beat 3 the install step writes the tag-line directory
 entry (valid, all words clean), and the parked operations replay.
 
-A fill with an AXI error on any beat installs the way as invalid. Every operation parked on the slot replays once with an
-error flag. It completes its directory part and answers with the error bit set and tags of zero. The next miss on that tag
-line sends a new fill.
+A fill with an AXI error on any beat installs the way as invalid. Every operation parked on the slot for the fill's own tag
+line replays once with an error flag. It completes its directory part and answers with the error bit set and tags of zero.
+The next miss on that tag line sends a new fill. Operations parked on the slot because their tag line is its victim are
+marked apart and replay without the flag, so they miss and fetch their tag line again.
 
 Allocation and pending cleans
 -----------------------------
@@ -584,7 +585,8 @@ The manager sends each bank's fill requests as AR bursts (INCR, four beats of 16
 against the write-back table, and routes R beats to the bank by ID. Beats are counted for each ID, so R beats of interleaved
 bursts reach a bank's fill port told apart by slot. A read error is counted once for each burst. Write-backs go out as AW and
 W bursts in entry order with ID 0, and B responses free entries in order. An AW is issued only after the W beats of the
-previous line have been read out of the buffer, so at most one AW runs ahead of its data. The fill data path from the south
+previous line have been read out of the buffer, so at most one AW runs ahead of its data, and no AW is issued while all 64
+entries wait for their B. The fill data path from the south
 edge reaches all four banks through two register stages.
 
 AHB registers and crossings
@@ -595,12 +597,16 @@ command, clear or configuration write sends the whole configuration as one snaps
 by a second handshake as one word: core ready, walker busy, done, the sequence bit of the last command and the error counts.
 So STATUS always shows one consistent state, also right after ``hresetn``. Each crossing is reset at both ends when either
 reset is asserted, the other domain's reset being brought over through a synchronizer, so a reset of one domain never makes a
-handshake event.
+handshake event. After ``rst_n`` alone the ``clk`` ends stay in reset until they have seen the ``hclk`` ends reset and
+released again, and the banks' ready level that tells the ``hclk`` side of the reset stays low until then, so the order
+holds however short the reset and whatever the ratio of the clocks.
 
 After ``rst_n`` the ``clk`` side's configuration copies hold reset values. Once the banks are initialized, the ``clk`` side
 asks for the configuration in its status word, and the ``hclk`` side sends it again. The request ports, STATUS[0] and
 everything that uses the configuration stay closed until it has arrived. ``hresetn`` clears the ``clk``-side error counters,
-the done flag and the sequence bit, and keeps the ``clk``-side configuration copies and a running walk.
+the done flag and the sequence bit, and keeps the ``clk``-side configuration copies and a running walk. The AHB
+configuration registers keep their values through ``hresetn`` alone too, and reset only while the ``clk`` domain is also
+down, so the snapshot that the next write sends always matches what the ``clk`` side uses.
 
 The AHB side decides OKAY or ERROR in the address phase. A transfer whose address phase falls while the ``hclk`` domain is
 still held by its reset synchronizer gets the two-cycle ERROR response from two flops without reset, and ``ahb_hreadyout``
@@ -1102,8 +1108,8 @@ for the ``hclk`` domain. Each is tested alone in traffic and with an access in t
      - hresetn in mid-traffic
      - ``hresetn`` alone for 5 ``hclk`` cycles after one walk command, with random port traffic running. Before it, a stray
        completion makes ERR_STATUS count 1 and STATUS reads 5. An ID read in the first ``hclk`` cycle after the release gets
-       ERROR and the next read is OKAY. The registers read their reset values, STATUS reads 1 and ERR_STATUS 0 once the
-       status word has crossed, and no walk starts.
+       ERROR and the next read is OKAY. The configuration registers keep their values, STATUS reads 1 and ERR_STATUS 0 once
+       the status word has crossed, and no walk starts.
    * - fabric_reset
      - first cycle after hresetn
      - Both ports stream hitting lookups through ``hresetn``. Each takes at least 8 while it is low, and both take one at
@@ -1114,8 +1120,7 @@ for the ``hclk`` domain. Each is tested alone in traffic and with an access in t
        after the release gets ERROR and is not sent.
    * - fabric_reset
      - rst_n after hresetn
-     - ``rst_n`` alone in traffic after ``hresetn`` has reset the registers, so the ``clk`` side takes the reset
-       configuration.
+     - ``rst_n`` alone in traffic after ``hresetn``, so the ``clk`` side takes the kept configuration again.
 
 Besides these, every run checks from the first reset on that no ready or valid of the ``clk`` ports is high in reset or in
 the 256 cycles after it, and that a port ready comes within 300 cycles of the release.
