@@ -107,8 +107,11 @@ build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl flow/scr
 # detailed route. The top's takes its routed database's hold misses at the scan, AXI and request
 # inputs (run P16: -14.3 ps at FF) and 12 slew misses to -3.4 ps and 9, and the drive stage below
 # the last 9. The bank's ECO stage stalled at 79 router markers after a DRT-1231 retry in run P17
-# (M5 straps clear of the SRAM pin edges); its final takes the threshold stage below instead.
-BANK_FINAL_SOURCE ?= 6_vt
+# (M5 straps clear of the SRAM pin edges), so runs P18 to P23 took the threshold stage below. In
+# run P24 that stage left -1.2 ps of hold at FF on an input path whose gates were already of the
+# slowest flavour, and the routed bank held 17 scan-enable pins 7 to 12 ps over the slew limit,
+# which only the ECO stage mends; its reroute reached 0 markers there.
+BANK_FINAL_SOURCE ?= 6_eco
 TOP_FINAL_SOURCE ?= 6_drive
 export BANK_FINAL_SOURCE TOP_FINAL_SOURCE
 final_stage = $(if $(filter 6_eco,$(1)),eco,$(if $(filter 6_drive,$(1)),drive,$(if $(filter 6_vt,$(1)),vt,route)))

@@ -166,7 +166,9 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # PORT BUFFERS
 # Every switching input meets a buffer first. Chains stitched after the port buffers
-# reached some scan inputs directly.
+# reached some scan inputs directly. An input whose loads are all buffers already (run
+# P24's bank: scan_en into its input buffer and a clone of it) keeps its tree, since a
+# small buffer in front of both cost 50 ps of setup there.
 set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set index 0
 foreach bterm [$block getBTerms] {
@@ -174,8 +176,14 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [get_clocks -quiet [$bterm getName]]]} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   if {![llength $loads]} continue
+  set unbuffered 0
+  foreach load $loads {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} continue
   set box [$bterm getBBox]
   insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer_$index \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
