@@ -508,13 +508,19 @@
         end
 
     // The buffer takes about one eviction every 12 cycles in this traffic, so
-    // no fixed wait is sure to find it full. Each answered lookup has had its
-    // victim taken whole, so the buffer is full once 64 are answered and no
-    // more follow for 200 cycles.
+    // no fixed wait is sure to find it full. A lookup is answered once its
+    // victim, if dirty, has been taken whole. Its victim may also be a clean
+    // tag line that another of these lookups installed, since the tree PLRU
+    // can name a recently filled way, so at least 64 are answered before the
+    // answers stop for 200 cycles.
     begin
       int taken;
       int quiet;
       int waited;
+      int answers_before;
+      int first_aw;
+      int held;
+      bit written [logic [39:0]];
       taken = 0;
       quiet = 0;
       waited = 0;
@@ -529,11 +535,76 @@
         quiet = (now == taken) ? quiet + 1 : 0;
         taken = now;
       end
-      $display("write-back buffer full at cycle %0d: %0d evictions taken, %0d held", cycle - quiet, taken,
+      $display("write-back buffer full at cycle %0d: %0d lookups answered, %0d open", cycle - quiet, taken,
                wb_lookups.size() - taken);
-      if (taken != WB_LINES)
-        fail($sformatf("write-back buffer full: %0d evictions taken with the write channel held, expected %0d",
+      if (taken < WB_LINES)
+        fail($sformatf("write-back buffer full: %0d lookups answered with the write channel held, expected at least %0d",
                        taken, WB_LINES));
+
+      // BUFFER ENTRIES
+      // With every write response held no entry can free, so once AW opens
+      // the buffer sends exactly the write-backs that it holds. Each must be
+      // a dirty tag line of these sets, and no open lookup may be answered.
+      answers_before = 0;
+      foreach (wb_lookups[i])
+        if (answered.exists(wb_lookups[i][39:6]) && answered[wb_lookups[i][39:6]] > mark)
+          answers_before++;
+      first_aw = u_axi.aw_log.size();
+      u_axi.b_hold = 1;
+      u_axi.aw_hold = 0;
+      quiet = 0;
+      waited = 0;
+      held = 0;
+      while (quiet < 200 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+        quiet = (u_axi.aw_log.size() - first_aw == held) ? quiet + 1 : 0;
+        held = u_axi.aw_log.size() - first_aw;
+      end
+      u_axi.aw_hold = 1;
+      if (held != WB_LINES)
+        fail($sformatf("write-back buffer full: %0d write-backs held with the write channel held, expected %0d",
+                       held, WB_LINES));
+      foreach (wb_sets[k])
+        for (int b = 1; b < 4; b++)
+          for (int j = 0; j < 4; j++)
+            written[tline_base(tline_addr(b, wb_sets[k], j, 0))] = 0;
+      for (int i = first_aw; i < u_axi.aw_log.size(); i++) begin
+        logic [39:0] t;
+        t = u_axi.aw_log[i];
+        if (!written.exists(t))
+          fail($sformatf("write-back buffer full: write-back of %h, not a dirty tag line of the evicting sets", t));
+        else if (written[t])
+          fail($sformatf("write-back buffer full: tag line %h held twice", t));
+        else
+          written[t] = 1;
+      end
+
+      // Each write-back held answers one lookup of its tag-line set.
+      foreach (wb_sets[k])
+        for (int b = 1; b < 4; b++) begin
+          int evicted;
+          int answers;
+          evicted = 0;
+          answers = 0;
+          for (int j = 0; j < 4; j++)
+            if (written[tline_base(tline_addr(b, wb_sets[k], j, 0))])
+              evicted++;
+          for (int j = 4; j < 8; j++) begin
+            x = tline_addr(b, wb_sets[k], j, 1);
+            if (answered.exists(x[39:6]) && answered[x[39:6]] > mark)
+              answers++;
+          end
+          if (answers < evicted)
+            fail($sformatf("write-back buffer full: bank %0d tag-line set %0d has %0d write-backs held and %0d lookups answered",
+                           b, wb_sets[k], evicted, answers));
+        end
+      taken = 0;
+      foreach (wb_lookups[i])
+        if (answered.exists(wb_lookups[i][39:6]) && answered[wb_lookups[i][39:6]] > mark)
+          taken++;
+      if (taken != answers_before)
+        fail($sformatf("write-back buffer full: %0d more lookups answered while no entry could free", taken - answers_before));
     end
     if (u_req0.outstanding_count() == 0)
       fail("write-back buffer full: every eviction was taken with the write channel held");
@@ -587,6 +658,7 @@
           issue(1, OP_LOOKUP, tline_addr(b, wb_sets[k], j, k));
     cycles(300);
     u_axi.aw_hold = 0;
+    u_axi.b_hold = 0;
     wait (walk_active == 0);
     quiesce(40000);
 
