@@ -1629,6 +1629,13 @@
     final_check();
   endtask
 
+  // Reads every configuration register and compares it with the value last
+  // written, or 0 when none was.
+  task automatic expect_config();
+    for (logic [11:0] a = R_TAG_BASE_LO; a <= R_END_HI; a += 12'd4)
+      reg_expect(a, hregs.exists(a) ? hregs[a] & register_mask(a) : 32'd0);
+  endtask
+
   task automatic test_fabric_reset();
     int          length;
     logic [31:0] d;
@@ -1661,8 +1668,6 @@
     repeat (5) @(posedge hclk);
     #0.7;
     hresetn = 1;
-    foreach (hregs[r])
-      hregs[r] = 0;
 
     // The read's address phase falls in the first hclk cycle after the
     // release, while the synchronizer still holds the domain, so it gets the
@@ -1674,9 +1679,7 @@
         fail($sformatf("ID read in the first cycle after hresetn: %h OKAY, expected ERROR", d));
     end
     reg_expect(R_ID, 32'h534C_4301);
-    reg_expect(R_TAG_BASE_LO, 32'd0);
-    reg_expect(R_TAG_BASE_HI, 32'd0);
-    reg_expect(R_START_LO, 32'd0);
+    expect_config();
     repeat (12) @(posedge hclk);
     reg_expect(R_STATUS, 32'h1);
     reg_expect(R_ERR_STATUS, 32'd0);
@@ -1713,8 +1716,6 @@
         fail($sformatf("ports took %0d and %0d requests while hresetn was low, expected at least 8 each",
                        u_req0.count - count_at_assert[0], u_req1.count - count_at_assert[1]));
       hresetn = 1;
-      foreach (hregs[r])
-        hregs[r] = 0;
       @(posedge clk);
       if (!(req0_valid && req0_ready && req1_valid && req1_ready))
         fail($sformatf("first clk edge after hresetn: port 0 valid %b ready %b, port 1 valid %b ready %b, expected both taken",
@@ -1738,12 +1739,10 @@
     repeat (4) @(posedge hclk);
     #0.3;
     hresetn = 1;
-    foreach (hregs[r])
-      hregs[r] = 0;
 
     // A configuration write in the first cycle after the release gets ERROR
-    // and is not sent. Had it been, the clk side would take TAG_BASE from the
-    // reset registers and every later fill would leave the tag region.
+    // and changes nothing. Had it been taken, TAG_BASE would move to BASE_B
+    // and every later fill would leave the tag region.
     begin
       logic [31:0] unused;
       logic resp;
@@ -1764,13 +1763,13 @@
       if (d[2:0] != 3'b101)
         fail($sformatf("STATUS %h at the end of a walk that ran through hresetn", d));
     end
-    reg_expect(R_TAG_BASE_HI, 32'd0);
+    expect_config();
     issue(0, OP_LOOKUP, tline_addr(1, 3, 7, 9));
     issue(1, OP_TAG_WRITE, tline_addr(2, 4, 7, 9), 16'($urandom), 4'b1111);
     quiesce();
 
     // RST_N AFTER HRESETN
-    // The reset configuration of the AHB side reaches clk.
+    // The configuration kept through hresetn reaches clk again.
     $display("case rst_n after hresetn");
     background = 1;
     fork
@@ -1785,6 +1784,31 @@
     poll_no_walk(100);
     wait (background == 0);
     quiesce();
+    expect_config();
+
+    // BOTH RESETS
+    // Asserted together in mid-traffic, they return the configuration
+    // registers to 0. No request may follow until TAG_BASE is written again,
+    // so the traffic is issued before the reset and its rest is dropped.
+    $display("case both resets");
+    random_traffic(400, 8, 32, 0);
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    forget_core_state();
+    cycles(25);
+    hresetn = 1;
+    rst_n = 1;
+    cycles(2);
+    tags_from_memory();
+    foreach (hregs[r])
+      hregs[r] = 0;
+    repeat (6) @(posedge hclk);
+    expect_config();
+    wait_core_ready();
+    poll_no_walk(20);
+    expect_config();
+    configure(BASE_A, 27'd0, 27'd0);
     final_check();
   endtask
 
