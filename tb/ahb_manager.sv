@@ -33,6 +33,10 @@ module ahb_manager (
   always @(posedge hclk)
     hcycle <= hcycle + 1;
 
+  // Every output changes 100 ps after the edge that the tasks wait for.
+  // Driven on the edge itself, Verilator may let the design's flops see the
+  // new address phase at that same edge, a cycle early.
+
   // One NONSEQ transfer with an idle bus behind it. A two-cycle ERROR
   // response must show HRESP high with HREADYOUT low first.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -41,15 +45,15 @@ module ahb_manager (
     bit error_first;
     if (!at_once)
       @(posedge hclk);
-    hsel <= 1;
-    htrans <= 2'b10;
-    haddr <= address;
-    hwrite <= write;
-    hsize <= size;
+    hsel <= #0.1 1;
+    htrans <= #0.1 2'b10;
+    haddr <= #0.1 address;
+    hwrite <= #0.1 write;
+    hsize <= #0.1 size;
     @(posedge hclk);
-    hsel <= 0;
-    htrans <= 2'b00;
-    hwdata <= write ? wdata : 32'd0;
+    hsel <= #0.1 0;
+    htrans <= #0.1 2'b00;
+    hwdata <= #0.1 write ? wdata : 32'd0;
     wait_states = 0;
     error_first = 0;
     do begin
@@ -83,11 +87,11 @@ module ahb_manager (
     done_time = -1.0;
     in_data = 0;
     @(posedge hclk);
-    hsel <= 1;
-    htrans <= 2'b10;
-    haddr <= address;
-    hwrite <= 0;
-    hsize <= 3'd2;
+    hsel <= #0.1 1;
+    htrans <= #0.1 2'b10;
+    haddr <= #0.1 address;
+    hwrite <= #0.1 0;
+    hsize <= #0.1 3'd2;
     for (int i = 0; i < max_polls; i++) begin
       @(posedge hclk);
       if (in_data) begin
@@ -111,8 +115,8 @@ module ahb_manager (
       end
       in_data = 1;
     end
-    hsel <= 0;
-    htrans <= 2'b00;
+    hsel <= #0.1 0;
+    htrans <= #0.1 2'b00;
     @(posedge hclk);
     transfers++;
   endtask
@@ -126,11 +130,11 @@ module ahb_manager (
     poll_values.delete();
     in_data = 0;
     @(posedge hclk);
-    hsel <= 1;
-    htrans <= 2'b10;
-    haddr <= address;
-    hwrite <= 0;
-    hsize <= 3'd2;
+    hsel <= #0.1 1;
+    htrans <= #0.1 2'b10;
+    haddr <= #0.1 address;
+    hwrite <= #0.1 0;
+    hsize <= #0.1 3'd2;
     for (int i = 0; i < max_polls; i++) begin
       @(posedge hclk);
       if (in_data) begin
@@ -142,8 +146,8 @@ module ahb_manager (
       end
       in_data = 1;
     end
-    hsel <= 0;
-    htrans <= 2'b00;
+    hsel <= #0.1 0;
+    htrans <= #0.1 2'b00;
     @(posedge hclk);
     transfers++;
   endtask
@@ -155,15 +159,15 @@ module ahb_manager (
                                  output logic [31:0] rdata, output logic read_resp);
     int waited;
     @(posedge hclk);
-    hsel <= 1;
-    htrans <= 2'b10;
-    haddr <= write_address;
-    hwrite <= 1;
-    hsize <= 3'd2;
+    hsel <= #0.1 1;
+    htrans <= #0.1 2'b10;
+    haddr <= #0.1 write_address;
+    hwrite <= #0.1 1;
+    hsize <= #0.1 3'd2;
     @(posedge hclk);
-    haddr <= read_address;
-    hwrite <= 0;
-    hwdata <= wdata;
+    haddr <= #0.1 read_address;
+    hwrite <= #0.1 0;
+    hwdata <= #0.1 wdata;
 
     // write data phase, read address phase
     waited = 0;
@@ -172,9 +176,9 @@ module ahb_manager (
       waited++;
     end while (!hreadyout && waited < 64);
     write_resp = hresp;
-    hsel <= 0;
-    htrans <= 2'b00;
-    hwdata <= 32'd0;
+    hsel <= #0.1 0;
+    htrans <= #0.1 2'b00;
+    hwdata <= #0.1 32'd0;
 
     // read data phase
     waited = 0;
