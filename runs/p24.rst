@@ -1,0 +1,90 @@
+Layout of the mended RTL (not finished)
+=======================================
+
+Run P24 lays out the RTL with the five mends at the ports (commits 1d8f5b6, 29341ab and d362296) in a clean clone of
+main (``/work/p24``) with an empty build folder under /var/cache. The bank ran at 8 threads, the top's synthesis,
+floorplan, grid and placement at 7 beside the bank's route. The clone took the later commits of main as they landed;
+none of them changed an input of a stage that had already run, except the two named below.
+
+Bank
+----
+
+Flow figures (setup at SS, hold at FF), from the stage logs and reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run P22
+     - Run P24
+   * - placement
+     - 28,813 cells, 54.7%
+     - 28,705 cells, 4,178.7 um2, 54.7%, SLVT 6.7%, setup +6.0 ps, 306 s
+   * - tree
+     -
+     - +13.5 / +8.0 ps, 386 s
+   * - global route
+     - +11.4 / +6.6 ps
+     - +4.5 / +8.0 ps (102 hold buffers)
+   * - detailed route
+     - +14.5 / +4.1 ps
+     - +0.2 / -3.4 ps, 0 markers, 30,847 cells, 4,085 s for the stage
+   * - threshold stage
+     - +14.5 / +6.1 ps
+     - 46 cells swapped, hold -1.2 ps left: the stage stops
+   * - ECO stage (second run, commit 0ea9f17)
+     - not run
+     - -3.3 / +5.1 ps in the stage's own reading, 1 net split, 13 hold buffers, 28 nets rerouted to 0 markers, 2,438 s
+
+The routed bank's worst setup path runs from ``scan_en`` through its buffer tree to the SE pins of the PLRU groups.
+Its worst hold path is ``fill_data[117]`` into ``u_fill.write_data[117]``, through ``input28`` (BUFx2), a NAND2x1 and
+an OAI21x1, all RVT after the threshold stage, with the capturing register's clock 30 ps behind the mean arrival.
+The route stage's own electrical report also lists 17 SE pins of the replay queue 7 to 12 ps over the 320 ps slew
+limit (``net4290``, 82 loads). The threshold stage can mend neither, since it changes only the flavour of cells on
+hold paths. So the bank's final takes its ECO stage again (commit 0ea9f17), which splits heavy nets, repairs hold
+with 5 ps of margin on the routed parasitics and reroutes what it changed.
+
+The first ECO run on this routed bank split ``net4290`` (41 of its 82 loads to a BUFx24), inserted 13 hold buffers and
+rerouted 30 nets to 0 markers in 2,257 s, with hold +5.1 ps. But its port-buffer step put a BUFx2 in front of
+``scan_en``, whose two loads (its input buffer and a clone of it) were both buffers, and setup fell to -44.3 ps on the
+same scan-enable paths (the BUFx2 takes 50 ps into the BUFx24). Commit 0ea9f17 makes that step skip an input whose
+loads are all buffers; the ECO stage ran again from the routed database.
+
+The ECO stage reads setup -3.4 ps and hold +1.0 ps on the routed bank before its repair, where the route stage read
++0.2 and -3.4 ps: it reads the constraints again once the parasitics are in, so that each port budget counts from the
+register that sign-off picks. Which of the two sign-off agrees with is read in the bank's sign-off below.
+
+The second ECO run split ``net4290`` as the first did, added 13 hold buffers and rerouted 28 nets to 0 markers in
+2,438 s; the final stage and the views followed (16 s and 148 s).
+
+Bank sign-off, partial
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tag_bank.toml -j 3`` in the clone at commit 0ea9f17, beside the top's tree and route. Its
+timing reports, read while the run went on: setup +19.0 ps at SS in func mode (``u_dir.h1_ways_match[0]`` into
+``u_clean.pend_tag[106]``), hold +5.0 ps at FF in both modes (``fill_data[102]`` into ``u_fill.write_data[102]``), and
+the worst slew 295.1 ps against 320 ps (a PLRU SE pin). So sign-off agrees with the route stage's reading of the
+budgets, not with the ECO stage's -3.3 ps, on this bank. Its ``rebuilt`` check cannot pass until the bank's views are
+written by ``make handoff-bank`` and committed. The run's verdict is in the section below once it ends.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run P22
+     - Run P24
+   * - placement
+     - -17.1 ps, 42,498 cells, 6,233.4 um2, SLVT 17.4%
+     - -0.7 ps, 42,730 cells, 6,272.1 um2, SLVT 20.8%, overflow 0.0990, 1,098 s at 7 threads
+   * - tree
+     - -1.6 / +8.0 ps, 46,741 cells
+     - +19.2 / +7.9 ps, 46,786 cells, 1,194 s
+   * - global route
+     - +19.2 / -3.8 ps, 47,383 cells
+     - +17.7 / +4.3 ps, overflow 0, 47,275 cells
+
+The top's detailed route was running when this record was written. Its ECO and drive stages, the views, the top's
+sign-off, flat timing, the budget table and ``make signoff`` are still to run on the mended design.

@@ -12,6 +12,26 @@ the notes for chip integration in `doc/integration.rst`.
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
+**This commit: the RTL is mended at five defects found at the ports, and the mended design is not yet laid out to
+sign-off.** Commits 1d8f5b6, 29341ab and d362296 mend them, each with a bench case that fails on the RTL before the mend
+and passes after it (commits f2e3e4d to 4c84ed5):
+
+- a failed fill no longer gives its error to requests on the tag line whose way it took (`fill_error_victim`);
+- the write-back buffer requests no address while all 64 entries wait for their write response, where it had sent the
+  oldest entry again and then hung (`wb_backpressure`);
+- after `rst_n` alone the `clk` ends of the crossings wait until the `hclk` ends have been reset and released, where a
+  two-edge `rst_n` had replayed the last walk command (`core_reset_short`);
+- the configuration registers keep their values through `hresetn` alone, so no restore sequence makes the `clk` side
+  use half a TAG_BASE (`fabric_reset_restore`);
+- STATUS never shows busy fallen before done, nor done during a WALK_CMD write's data phase (`status_walk_end`).
+
+`make signoff` now runs the hand-off views, the sign-off command at both levels and every own check, and fails if any
+of them fails. The bank's final now takes its ECO stage (commit 0ea9f17); the threshold stage
+(`flow/scripts/eco_vt.tcl`) that release 1.1 took (runs P18 to P23, commit ecbc4d0) stays in the tree and runs with
+`BANK_FINAL_SOURCE=6_vt`. Run P24 (`runs/p24.rst`) lays out the mended design from a clean clone and is not finished at this
+commit, so no sign-off figure below is of the mended RTL. The release, the figures and the committed hand-off views
+below are those of release 1.1, the RTL before the mends.
+
 **Release 1.1: both levels signed off, flat timing met, every partition budget held.** Release 1.1 is commit
 ecbc4d0, with the layouts of run P22 (`runs/p22.rst`). Run P22 built both levels from RTL in a clean clone of commit
 2af20d4 with an empty build folder, at 8 threads, and took commit d2c64bb (the drive stage's partition-budget repair)
@@ -24,7 +44,7 @@ project's own items stays open: the bank's final utilization reads 56.5% against
 Release 1.0 (commit e784ec4, run P21) was signed off the same way, with one partition budget, `rsp_valid` at
 `u_bank3`, 7.2 ps over.
 
-**Run P23, not finished at this commit** (`runs/p23.rst`): the bank allows the kit's fractional-strength cells that
+**Run P23, not finished** (`runs/p23.rst`, on the RTL of release 1.1): the bank allows the kit's fractional-strength cells that
 have a whole-strength twin of the same function (utilization, attempt 3), built in a clone of its own with that one
 line of `flow/tag_bank/config.mk` changed. Its bank reads 54.0% on the final layout (run P22: 56.5%), setup +17.4 ps
 and hold +6.1 ps in the flow, 0 router markers; its whole sign-off fails only on slew, 4 pins up to 326.0 ps against
@@ -168,8 +188,7 @@ Open:
   committed.
 - Mutant survivors: top 15 (`write_soon` in `bank_tagstore.sv`, a one-cycle delay of an internal read-out that no
   check at the ports can see) and bank 24 (equivalent).
-- RTL weaknesses found while checking the interface, kept as software rules since the RTL is frozen: ERR_STATUS
-  clears bit by bit, and a clear written after `hresetn` alone sends the reset configuration to the `clk` side.
+- An RTL weakness found while checking the interface, kept as a software rule: ERR_STATUS clears bit by bit.
 
 ## RTL freeze
 
@@ -184,7 +203,7 @@ before it, and for one synthesis setting:
 - Synthesis runs without Yosys's state-machine re-encoding (`-nofsm`), which had changed two state registers' codes
   (run P6, RTL comparison).
 
-Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Three have been made:
+Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Six have been made:
 
 - Commit ba11768 gives the clean queue's entries a reset, since run P9's RTL comparison failed on `cln_op[0]`: with
   no reset, synthesis tied the entries' bit 0 to the 1 that every queued code carries. The bench, coverage and mutants
@@ -198,6 +217,10 @@ Later RTL changes need a reason from a report, a review or a failing test, writt
   its reserved free entry; the banks' late drain grant then decides only which of the two is valid after the edge,
   since run P15's sign-off missed setup by 28.0 ps on 399 entry bits from `u_bank1/req_ready`, through 478 ps of
   merge-or-allocate logic. The bench, coverage and mutants pass on it, and run P16's top meets setup (+11.7 ps).
+
+- Commits 1d8f5b6, 29341ab and d362296 mend five defects that driving the top's ports as the interface allows found
+  (listed at the top of this file), each with a bench case that fails before it. The four-state reset check passes on
+  them (no X or Z on 13 control outputs in 710 samples; the request ports ready 284 `clk` cycles after `rst_n` rose).
 
 The bank's outline at 54% of its measured cell area is **203.472 x 91.8 um** (18,678.7 um2), reported at the freeze
 (run P9) and fixed in `flow/tag_bank/settings.tcl` since commit 0b93df6; the top follows at 524.34 x 262.17 um.
@@ -221,10 +244,10 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, power grid and placement with chain stitching, at both levels; bank views in between |
-| `make bank-final` | the bank from synthesis to GDS: clock tree, route, threshold and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_vt`, the threshold stage; `6_eco` the ECO stage; `TOP_FINAL_SOURCE`, default `6_drive`, the top's drive stage after its ECO stage, which in two rounds gives stronger drivers to nets whose slew reads near the limit on the routed parasitics, buffers long wires, repairs setup against the bank ports' budgets, repairs hold to 6 ps and input hold to 14 ps where setup allows); each ECO router pass runs over the whole level |
+| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_eco`, the ECO stage since run P24; `6_vt` the threshold stage of runs P18 to P23; `TOP_FINAL_SOURCE`, default `6_drive`, the top's drive stage after its ECO stage, which in two rounds gives stronger drivers to nets whose slew reads near the limit on the routed parasitics, buffers long wires, repairs setup against the bank ports' budgets, repairs hold to 6 ps and input hold to 14 ps where setup allows); each ECO router pass runs over the whole level |
 | `make views` | the routed bank's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make final` | both levels to GDS, the top with the bank's GDS: the top's synthesis, floorplan and placement read the bank's views after its tree (`views_cts`), so that they can run while the bank routes, and its tree and later stages the routed bank's views |
-| `make signoff` | the whole `signoff run` of the bank, then of the top; `RECORD=1` writes the main figures into `runs/signoff.csv`, `RELEASE=1` runs the release bars |
+| `make signoff` | from the final layouts: `make handoff`, the whole `signoff run` of the bank, then of the top, then `make own-checks` (four-state reset, scan shift of both final layouts, floorplan check of both routed levels, flat timing, the partition budget table with every timed port held, clock report, SLVT share and utilization); every step runs and the target fails, naming the failed steps, if any fails; `RECORD=1` writes the main figures into `runs/signoff.csv`, `RELEASE=1` runs the release bars |
 | `make flat-timing` | flat timing in sta across the levels, both modes at SS and FF, and the partition budget table; `make budget-table RUNS=...` then writes the hand-over table `doc/budget_table.rst` |
 | `make clock-report`, `make vt-share` | clock arrival and skew of each level and bank placement; SLVT share and utilization |
 | `make bumps` | writes the top's bump pattern for the IR analysis (`signoff/slc_tag_engine.bumps.toml`, generated) |
