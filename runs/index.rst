@@ -401,3 +401,25 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - not routed
      - not read
      - "Bank utilization, attempt 3: fractional-strength cells with whole-strength twins (not finished)"
+   * - P24
+     - 1d8f5b6 (the bank's mend), later 0ea9f17 from the ECO stage on; ``THREADS=8``
+     - ``tag_bank``
+     - final layout and views; sign-off partial (timing read, see the record)
+     - +19.0 (sign-off timing report, func, SS)
+     - 0
+     - +5.0 (sign-off timing report)
+     - 0.0993 / 0
+     - 0 (router)
+     - not read
+     - "Layout of the mended RTL (not finished)"
+   * - P24
+     - d362296 and later (the top's mends), ``THREADS=7`` to placement, 8 after
+     - ``slc_tag_engine``
+     - detailed route, running at this commit
+     - +17.7 (global route, flow)
+     - 0
+     - +4.3 (global route, flow)
+     - 0.0990 / 0
+     - not routed
+     - 6,272.1 (placement)
+     - "Layout of the mended RTL (not finished)"

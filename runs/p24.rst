@@ -62,10 +62,10 @@ Bank sign-off, partial
 
 ``signoff run signoff/tag_bank.toml -j 3`` in the clone at commit 0ea9f17, beside the top's tree and route. Its
 timing reports, read while the run went on: setup +19.0 ps at SS in func mode (``u_dir.h1_ways_match[0]`` into
-``u_clean.pend_tag[106]``), hold +5.0 ps at FF in both modes (``fill_data[102]`` into ``u_fill.write_data[102]``), and
+``u_clean.pend_tag[106]``; +9.019 ns in shift mode), hold +5.0 ps at FF in both modes (``fill_data[102]`` into ``u_fill.write_data[102]``), and
 the worst slew 295.1 ps against 320 ps (a PLRU SE pin). So sign-off agrees with the route stage's reading of the
 budgets, not with the ECO stage's -3.3 ps, on this bank. Its ``rebuilt`` check cannot pass until the bank's views are
-written by ``make handoff-bank`` and committed. The run's verdict is in the section below once it ends.
+written by ``make handoff-bank`` and committed.
 
 Top
 ---
@@ -86,5 +86,9 @@ Top
      - +19.2 / -3.8 ps, 47,383 cells
      - +17.7 / +4.3 ps, overflow 0, 47,275 cells
 
-The top's detailed route was running when this record was written. Its ECO and drive stages, the views, the top's
+The first detailed route was stopped after about 25 minutes, with the bank's sign-off run, whose process group it
+shared, when that run was stopped to free the machine for a CI run. It started again from the saved global route
+(``make final ROUTE_FROM=5_1_grt``) and was running when this record was written. The bank's sign-off had by then
+passed lock, placement, grid, size, structure, design, equiv and LVS, and written the timing figures above; its other
+checks did not finish, and ``rebuilt`` erred for want of the bank's hand-off views. Its ECO and drive stages, the views, the top's
 sign-off, flat timing, the budget table and ``make signoff`` are still to run on the mended design.
