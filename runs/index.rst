@@ -415,7 +415,7 @@ hold at FF, extracted), its cell area and its DRC deck's result.
    * - P24
      - d362296 and later (the top's mends), ``THREADS=7`` to placement, 8 after
      - ``slc_tag_engine``
-     - detailed route, running at this commit
+     - global route saved; detailed route stopped by hand (twice), not finished
      - +17.7 (global route, flow)
      - 0
      - +4.3 (global route, flow)

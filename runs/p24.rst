@@ -88,7 +88,8 @@ Top
 
 The first detailed route was stopped after about 25 minutes, with the bank's sign-off run, whose process group it
 shared, when that run was stopped to free the machine for a CI run. It started again from the saved global route
-(``make final ROUTE_FROM=5_1_grt``) and was running when this record was written. The bank's sign-off had by then
+(``make final ROUTE_FROM=5_1_grt``) at 22:11 UTC and was stopped by hand at 22:37, in its first iterations, to free
+the machine for a CI run before the session's end. The saved global route (``5_1_grt.odb``) is where it starts again. The bank's sign-off had by then
 passed lock, placement, grid, size, structure, design, equiv and LVS, and written the timing figures above; its other
 checks did not finish, and ``rebuilt`` erred for want of the bank's hand-off views. Its ECO and drive stages, the views, the top's
 sign-off, flat timing, the budget table and ``make signoff`` are still to run on the mended design.
