@@ -25,6 +25,13 @@ and passes after it (commits f2e3e4d to 4c84ed5):
   use half a TAG_BASE (`fabric_reset_restore`);
 - STATUS never shows busy fallen before done, nor done during a WALK_CMD write's data phase (`status_walk_end`).
 
+Not yet seen at this commit: the whole bench, coverage and mutants at either level with the AHB manager's output delay
+(commit 4a16e40, which mends a race in the bench that made `status_walk_end` read 5 where the design gives 3; the bench
+before it passed 15 of 16 runs, all but that one). The new bench cases made the bench's C++ much larger (one generated
+file of about 20 MB), so its compile, and with it each bench, coverage and mutant build, takes about ten times as long
+as before (about 20 minutes on a loaded machine against 2), and the CI dry run of this commit had not finished its
+first bench when the session ended.
+
 `make signoff` now runs the hand-off views, the sign-off command at both levels and every own check, and fails if any
 of them fails. The bank's final now takes its ECO stage (commit 0ea9f17); the threshold stage
 (`flow/scripts/eco_vt.tcl`) that release 1.1 took (runs P18 to P23, commit ecbc4d0) stays in the tree and runs with
