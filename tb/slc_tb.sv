@@ -458,7 +458,7 @@ module slc_tb;
            !req0_valid && !req1_valid;
   endfunction
 
-  task automatic quiesce(int limit = 20000);
+  task automatic quiesce_steps(int limit);
     int waited;
     waited = 0;
     while (!(idle_ports() && u_cln.open_count() == 0)) begin
@@ -474,32 +474,32 @@ module slc_tb;
     cycles(4);
   endtask
 
-  task automatic reg_write(logic [11:0] a, logic [31:0] d, bit expect_error = 0);
-    logic resp;
-    u_ahb.write(a, d, resp);
-    if (resp != expect_error)
-      fail($sformatf("AHB write %h = %h: response %s, expected %s", a, d, resp ? "ERROR" : "OKAY",
-                     expect_error ? "ERROR" : "OKAY"));
-    if (!resp && u_ahb.wait_states != 0)
-      fail($sformatf("AHB write %h took %0d wait states", a, u_ahb.wait_states));
-    if (!resp && a >= R_TAG_BASE_LO && a <= R_END_HI)
-      hregs[a] = d;
-  endtask
+  // REGISTER ACCESS
+  localparam int REG_WRITE  = 0;
+  localparam int REG_READ   = 1;
+  localparam int REG_EXPECT = 2;
 
-  task automatic reg_read(logic [11:0] a, output logic [31:0] d);
+  task automatic register_steps(int kind, logic [11:0] a, logic [31:0] d, bit expect_error,
+                                output logic [31:0] result);
     logic resp;
-    u_ahb.read(a, d, resp);
+    if (kind == REG_WRITE) begin
+      u_ahb.write(a, d, resp);
+      if (resp != expect_error)
+        fail($sformatf("AHB write %h = %h: response %s, expected %s", a, d, resp ? "ERROR" : "OKAY",
+                       expect_error ? "ERROR" : "OKAY"));
+      if (!resp && u_ahb.wait_states != 0)
+        fail($sformatf("AHB write %h took %0d wait states", a, u_ahb.wait_states));
+      if (!resp && a >= R_TAG_BASE_LO && a <= R_END_HI)
+        hregs[a] = d;
+      return;
+    end
+    u_ahb.read(a, result, resp);
     if (resp)
       fail($sformatf("AHB read %h answered ERROR", a));
     if (u_ahb.wait_states != 0)
       fail($sformatf("AHB read %h took %0d wait states", a, u_ahb.wait_states));
-  endtask
-
-  task automatic reg_expect(logic [11:0] a, logic [31:0] expected);
-    logic [31:0] d;
-    reg_read(a, d);
-    if (d !== expected)
-      fail($sformatf("AHB read %h = %h, expected %h", a, d, expected));
+    if (kind == REG_EXPECT && result !== d)
+      fail($sformatf("AHB read %h = %h, expected %h", a, result, d));
   endtask
 
   function automatic logic [31:0] register_mask(logic [11:0] a);
@@ -538,8 +538,8 @@ module slc_tb;
   // WALKS
   // Returns the clk cycles between the first STATUS read that shows busy and
   // the first that shows done, or -1 when the walk misses its bound.
-  task automatic walk(logic [1:0] command, logic [39:0] first, logic [39:0] last_excl, int bound,
-                      output int length);
+  task automatic walk_steps(logic [1:0] command, logic [39:0] first, logic [39:0] last_excl, int bound,
+                            output int length);
     real         busy_time;
     real         done_time;
     bit          both;
@@ -614,7 +614,7 @@ module slc_tb;
   // FINAL DRAM IMAGE
   // Flushes the window with a clean walk and compares every tag of the window
   // that the memory holds or that the model has seen with the model.
-  task automatic final_check();
+  task automatic final_check_steps();
     int length;
     int checked;
     quiesce();
@@ -652,6 +652,107 @@ module slc_tb;
     end
     $display("final DRAM check: %0d lines compared, %0d words written, %0d fills, %0d responses",
              checked, u_axi.mem.size(), u_axi.reads, responses);
+  endtask
+
+  // SHARED PROCEDURES
+  // Each of these runs in one process of its own, and the task that a case
+  // calls only hands over its arguments and waits. Verilator inlines a task
+  // at every call site, and these bodies inlined into every case made the
+  // bench too large to compile. The request flag is a level, so a request is
+  // seen whichever process runs first. The flags are set where they are
+  // declared, because gate-level runs fill the bench's other variables.
+  bit          register_request = 0;
+  int          register_kind;
+  logic [11:0] register_address;
+  logic [31:0] register_data;
+  bit          register_expect_error;
+  logic [31:0] register_result;
+
+  initial forever begin
+    wait (register_request);
+    register_steps(register_kind, register_address, register_data, register_expect_error, register_result);
+    register_request = 0;
+  end
+
+  task automatic register_access(int kind, logic [11:0] a, logic [31:0] d, bit expect_error,
+                                 output logic [31:0] result);
+    wait (!register_request);
+    register_kind = kind;
+    register_address = a;
+    register_data = d;
+    register_expect_error = expect_error;
+    register_request = 1;
+    wait (!register_request);
+    result = register_result;
+  endtask
+
+  task automatic reg_write(logic [11:0] a, logic [31:0] d, bit expect_error = 0);
+    logic [31:0] unused;
+    register_access(REG_WRITE, a, d, expect_error, unused);
+  endtask
+
+  task automatic reg_read(logic [11:0] a, output logic [31:0] d);
+    register_access(REG_READ, a, 32'd0, 0, d);
+  endtask
+
+  task automatic reg_expect(logic [11:0] a, logic [31:0] expected);
+    logic [31:0] unused;
+    register_access(REG_EXPECT, a, expected, 0, unused);
+  endtask
+
+  bit          quiesce_request = 0;
+  int          quiesce_limit;
+
+  initial forever begin
+    wait (quiesce_request);
+    quiesce_steps(quiesce_limit);
+    quiesce_request = 0;
+  end
+
+  task automatic quiesce(int limit = 20000);
+    wait (!quiesce_request);
+    quiesce_limit = limit;
+    quiesce_request = 1;
+    wait (!quiesce_request);
+  endtask
+
+  bit          walk_request = 0;
+  logic [1:0]  walk_command;
+  logic [39:0] walk_first;
+  logic [39:0] walk_last_excl;
+  int          walk_bound;
+  int          walk_length;
+
+  initial forever begin
+    wait (walk_request);
+    walk_steps(walk_command, walk_first, walk_last_excl, walk_bound, walk_length);
+    walk_request = 0;
+  end
+
+  task automatic walk(logic [1:0] command, logic [39:0] first, logic [39:0] last_excl, int bound,
+                      output int length);
+    wait (!walk_request);
+    walk_command = command;
+    walk_first = first;
+    walk_last_excl = last_excl;
+    walk_bound = bound;
+    walk_request = 1;
+    wait (!walk_request);
+    length = walk_length;
+  endtask
+
+  bit          final_check_request = 0;
+
+  initial forever begin
+    wait (final_check_request);
+    final_check_steps();
+    final_check_request = 0;
+  end
+
+  task automatic final_check();
+    wait (!final_check_request);
+    final_check_request = 1;
+    wait (!final_check_request);
   endtask
 
   // RESETS
