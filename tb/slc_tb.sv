@@ -435,6 +435,7 @@ module slc_tb;
   endtask
 
   function automatic logic [39:0] line_addr(int bank, int set, int k);
+    /*verilator no_inline_task*/
     logic [39:0] a;
     a = REGION;
     a[23:16] = {REGION[23:21], 5'(k)};
@@ -444,12 +445,31 @@ module slc_tb;
     return a;
   endfunction
 
+  // Requests are built outside the caller and queued directly, because the
+  // driver's own push, inlined at every call site, made the bench too large
+  // to compile.
+  function automatic request_t new_request(int port, logic [2:0] op, logic [39:0] addr, logic [15:0] tags,
+                                           logic [3:0] gmask, int gap);
+    /*verilator no_inline_task*/
+    request_t r;
+    r.gap = gap;
+    r.port = port;
+    r.id = '0;
+    r.op = op;
+    r.addr = addr;
+    r.tags = tags;
+    r.gmask = gmask;
+    r.expected_tags = '0;
+    r.accept_cycle = -1;
+    return r;
+  endfunction
+
   function automatic void issue(int port, logic [2:0] op, logic [39:0] addr, logic [15:0] tags = 16'($urandom),
                                 logic [3:0] gmask = 4'($urandom), int gap = 0);
     if (port == 0)
-      u_req0.push(op, addr, tags, gmask, gap);
+      u_req0.pending.push_back(new_request(0, op, addr, tags, gmask, gap));
     else
-      u_req1.push(op, addr, tags, gmask, gap);
+      u_req1.pending.push_back(new_request(1, op, addr, tags, gmask, gap));
   endfunction
 
   function automatic bit idle_ports();

@@ -1,6 +1,7 @@
   // ADDRESS HELPERS FOR DIRECTED CASES
   // Tag line j of tag-line set ts in one bank, inside the window.
   function automatic logic [39:0] tline_addr(int bank, int ts, int j, int line_in_tline);
+    /*verilator no_inline_task*/
     logic [39:0] a;
     a = REGION;
     a[22:18] = {REGION[22:21], 3'(j)};
@@ -16,6 +17,7 @@
   endfunction
 
   function automatic logic [3:0] some_mask();
+    /*verilator no_inline_task*/
     logic [3:0] m;
     m = 4'($urandom);
     return (m == 0) ? 4'b0101 : m;
@@ -1938,6 +1940,7 @@
   localparam logic [39:0] SPARE = 40'h00_5000_0000;
 
   function automatic logic [39:0] spare_addr(int bank, int ts, int j, int f);
+    /*verilator no_inline_task*/
     logic [39:0] a;
     a = SPARE;
     a[22:18] = 5'(j);
