@@ -888,6 +888,135 @@ module slc_tb;
 
   `include "slc_tb_tests.svh"
 
+  // CASE PROCESSES
+  // Each case runs in a process of its own, which Verilator emits as a
+  // function of its own. All cases inlined into the main process gave one
+  // function too large to compile.
+  typedef enum {
+    NO_CASE,
+    CASE_WORKLOAD,
+    CASE_FORWARDING,
+    CASE_EVICTION,
+    CASE_ERRORS,
+    CASE_ORDERING,
+    CASE_WALKER,
+    CASE_RESERVATION,
+    CASE_CORE_RESET,
+    CASE_FABRIC_RESET,
+    CASE_BOUNDARY,
+    CASE_STRESS,
+    CASE_IDS,
+    CASE_WB_BACKPRESSURE,
+    CASE_FILL_ERROR_VICTIM,
+    CASE_CORE_RESET_SHORT,
+    CASE_FABRIC_RESET_RESTORE,
+    CASE_STATUS_WALK_END
+  } case_t;
+
+  case_t running_case = NO_CASE;
+
+  initial forever begin
+    wait (running_case == CASE_WORKLOAD);
+    test_workload();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_FORWARDING);
+    test_forwarding();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_EVICTION);
+    test_eviction();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_ERRORS);
+    test_errors();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_ORDERING);
+    test_ordering();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_WALKER);
+    test_walker();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_RESERVATION);
+    test_reservation();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_CORE_RESET);
+    test_core_reset();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_FABRIC_RESET);
+    test_fabric_reset();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_BOUNDARY);
+    test_boundary();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_STRESS);
+    test_stress();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_IDS);
+    test_ids();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_WB_BACKPRESSURE);
+    test_wb_backpressure();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_FILL_ERROR_VICTIM);
+    test_fill_error_victim();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_CORE_RESET_SHORT);
+    test_core_reset_short();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_FABRIC_RESET_RESTORE);
+    test_fabric_reset_restore();
+    running_case = NO_CASE;
+  end
+
+  initial forever begin
+    wait (running_case == CASE_STATUS_WALK_END);
+    test_status_walk_end();
+    running_case = NO_CASE;
+  end
+
   // RUN SELECTION
   initial begin
     int run_limit;
@@ -948,25 +1077,26 @@ module slc_tb;
       if (case_names.size() > 1)
         $display("case %s at cycle %0d", case_names[i], cycle);
       case (case_names[i])
-        "workload":             test_workload();
-        "forwarding":           test_forwarding();
-        "eviction":             test_eviction();
-        "errors":               test_errors();
-        "ordering":             test_ordering();
-        "walker":               test_walker();
-        "reservation":          test_reservation();
-        "core_reset":           test_core_reset();
-        "fabric_reset":         test_fabric_reset();
-        "boundary":             test_boundary();
-        "stress":               test_stress();
-        "ids":                  test_ids();
-        "wb_backpressure":      test_wb_backpressure();
-        "fill_error_victim":    test_fill_error_victim();
-        "core_reset_short":     test_core_reset_short();
-        "fabric_reset_restore": test_fabric_reset_restore();
-        "status_walk_end":      test_status_walk_end();
+        "workload":             running_case = CASE_WORKLOAD;
+        "forwarding":           running_case = CASE_FORWARDING;
+        "eviction":             running_case = CASE_EVICTION;
+        "errors":               running_case = CASE_ERRORS;
+        "ordering":             running_case = CASE_ORDERING;
+        "walker":               running_case = CASE_WALKER;
+        "reservation":          running_case = CASE_RESERVATION;
+        "core_reset":           running_case = CASE_CORE_RESET;
+        "fabric_reset":         running_case = CASE_FABRIC_RESET;
+        "boundary":             running_case = CASE_BOUNDARY;
+        "stress":               running_case = CASE_STRESS;
+        "ids":                  running_case = CASE_IDS;
+        "wb_backpressure":      running_case = CASE_WB_BACKPRESSURE;
+        "fill_error_victim":    running_case = CASE_FILL_ERROR_VICTIM;
+        "core_reset_short":     running_case = CASE_CORE_RESET_SHORT;
+        "fabric_reset_restore": running_case = CASE_FABRIC_RESET_RESTORE;
+        "status_walk_end":      running_case = CASE_STATUS_WALK_END;
         default:                fail($sformatf("unknown test %s", case_names[i]));
       endcase
+      wait (running_case == NO_CASE);
     end
 
     cycles(20);
