@@ -25,12 +25,12 @@ and passes after it (commits f2e3e4d to 4c84ed5):
   use half a TAG_BASE (`fabric_reset_restore`);
 - STATUS never shows busy fallen before done, nor done during a WALK_CMD write's data phase (`status_walk_end`).
 
-Not yet seen at this commit: the whole bench, coverage and mutants at either level with the AHB manager's output delay
-(commit 4a16e40, which mends a race in the bench that made `status_walk_end` read 5 where the design gives 3; the bench
-before it passed 15 of 16 runs, all but that one). The new bench cases made the bench's C++ much larger (one generated
-file of about 20 MB), so its compile, and with it each bench, coverage and mutant build, takes about ten times as long
-as before (about 20 minutes on a loaded machine against 2), and the CI dry run of this commit had not finished its
-first bench when the session ended.
+The bench's three changes of commits 829cefe, 60b0c33 and 584b84b run the register accesses, the walks, the waits for
+quiescence and the final check each as one process that the cases call through a request flag, and each case as a
+process of its own. Verilator had inlined every call, so its largest generated file was 22.1 MB and a bench build took
+about 50 minutes; it is now 0.92 MB and about one minute, with the same accepts, responses and AHB polls cycle for
+cycle in all 12 runs. The CI run of the commit before them did not finish in its three hours; `bash .ci/run` of commit cd91e1c in a clean
+clone with an empty HOME passed in 1,836 s beside two layout and sign-off runs (`test: 7 passed, 0 failed`).
 
 `make signoff` now runs the hand-off views, the sign-off command at both levels and every own check, and fails if any
 of them fails. The bank's final now takes its ECO stage (commit 0ea9f17); the threshold stage
