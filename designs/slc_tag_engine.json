@@ -86,7 +86,7 @@
       "+test=walker,status_walk_end",
       "+test=reservation",
       "+test=core_reset,core_reset_short",
-      "+test=fabric_reset,fabric_reset_restore",
+      "+test=fabric_reset,fabric_reset_restore,fabric_quarter_rate",
       "+test=boundary",
       "+test=stress +seed=1",
       "+test=stress +seed=2"

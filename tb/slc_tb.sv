@@ -6,13 +6,14 @@ module slc_tb;
 
   // CLOCKS AND RESETS
   real    period_ns = 1.0;
+  real    hclk_half_ns = 1.25;
   logic   clk = 0;
   logic   hclk = 0;
   logic   rst_n = 0;
   logic   hresetn = 0;
 
   always #(period_ns / 2.0) clk = ~clk;
-  always #1.25 hclk = ~hclk;
+  always #(hclk_half_ns) hclk = ~hclk;
 
   // DUT SIGNALS
   logic                   req0_valid, req0_ready, req1_valid, req1_ready;
@@ -910,7 +911,8 @@ module slc_tb;
     CASE_FILL_ERROR_VICTIM,
     CASE_CORE_RESET_SHORT,
     CASE_FABRIC_RESET_RESTORE,
-    CASE_STATUS_WALK_END
+    CASE_STATUS_WALK_END,
+    CASE_FABRIC_QUARTER_RATE
   } case_t;
 
   case_t running_case = NO_CASE;
@@ -1017,6 +1019,12 @@ module slc_tb;
     running_case = NO_CASE;
   end
 
+  initial forever begin
+    wait (running_case == CASE_FABRIC_QUARTER_RATE);
+    test_fabric_quarter_rate();
+    running_case = NO_CASE;
+  end
+
   // RUN SELECTION
   initial begin
     int run_limit;
@@ -1094,6 +1102,7 @@ module slc_tb;
         "core_reset_short":     running_case = CASE_CORE_RESET_SHORT;
         "fabric_reset_restore": running_case = CASE_FABRIC_RESET_RESTORE;
         "status_walk_end":      running_case = CASE_STATUS_WALK_END;
+        "fabric_quarter_rate":  running_case = CASE_FABRIC_QUARTER_RATE;
         default:                fail($sformatf("unknown test %s", case_names[i]));
       endcase
       wait (running_case == NO_CASE);

@@ -2254,6 +2254,89 @@
     $display("%0d AXI addresses outside the tag region", outside);
   endtask
 
+  // FABRIC CLOCK AT A QUARTER OF THE CORE CLOCK
+  // The chip needs no relation between the two clocks. Here hclk runs at
+  // exactly four clk periods, where a toggle that moved at every clk edge
+  // would look constant from the hclk side. Both resets, an error count, a
+  // clear and a walk must work as at 400 MHz, and the crossing bounds, given
+  // in hclk cycles, must still hold.
+  task automatic set_hclk_half(real half_ns);
+    // Changed just after a falling edge, so that rising edges stay a quarter
+    // clk period away from clk's edges at either rate.
+    @(negedge hclk);
+    hclk_half_ns = half_ns;
+    repeat (2) @(posedge hclk);
+  endtask
+
+  task automatic test_fabric_quarter_rate();
+    logic [39:0] base;
+    logic [31:0] d;
+    real         hclk_ns;
+    real         counted_at;
+    longint      mark;
+    int          length;
+
+    randomize_agents(1);
+    quiesce();
+    base = model.tag_base;
+    hclk_ns = 4.0 * period_ns;
+    set_hclk_half(hclk_ns / 2.0);
+
+    // BOTH RESETS
+    $display("case both resets with hclk at %0.1f ns", hclk_ns);
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    forget_core_state();
+    cycles(25);
+    hresetn = 1;
+    rst_n = 1;
+    cycles(2);
+    tags_from_memory();
+    foreach (hregs[r])
+      hregs[r] = 0;
+    repeat (4) @(posedge hclk);
+    wait_core_ready();
+    reg_expect(R_STATUS, 32'h1);
+    configure(base, 27'd0, 27'd0);
+
+    // ERROR COUNT AND CLEAR
+    // The count moves 3 clk cycles after the completion's transfer. A read
+    // whose address phase comes 12 hclk cycles later must show it, and one
+    // 24 hclk cycles after the clear's data phase must show the clear.
+    $display("case stray completion count and clear with hclk at %0.1f ns", hclk_ns);
+    u_cln.stray_request = 1;
+    mark = cycle;
+    do
+      @(negedge clk);
+    while (!(cln_cpl_valid && cln_cpl_ready) && cycle - mark < 100);
+    if (!(cln_cpl_valid && cln_cpl_ready))
+      fail("the stray completion was not taken within 100 cycles");
+    counted_at = $realtime + 3.5 * period_ns;
+    do
+      @(posedge hclk);
+    while ($realtime < counted_at + 11.0 * hclk_ns);
+    reg_read(R_ERR_STATUS, d);
+    if (d != 32'h0100_0000)
+      fail($sformatf("ERR_STATUS %h 12 hclk cycles after a stray completion, expected 01000000", d));
+    reg_write(R_ERR_STATUS, 32'hff00_0000);
+    repeat (23) @(posedge hclk);
+    reg_expect(R_ERR_STATUS, 32'd0);
+
+    // TRAFFIC AND A WALK
+    // The walk's busy and done reach STATUS through the slow side.
+    $display("case traffic and a walk with hclk at %0.1f ns", hclk_ns);
+    random_traffic(600, 8, 4, 0);
+    quiesce();
+    walk(WALK_CLEAN_INV, REGION, REGION + 40'h4_0000, 6000, length);
+    random_traffic(300, 8, 4, 0);
+    quiesce();
+    final_check();
+
+    set_hclk_half(1.25);
+    reg_expect(R_STATUS, 32'h5);
+  endtask
+
   // STATUS AT THE END OF A WALK
   // Walks of many lengths over empty lines, so that the end falls at every
   // phase of the status crossing, with STATUS read in every hclk cycle. From
