@@ -1181,8 +1181,8 @@ Mutants
 -------
 
 The mutants check draws 30 mutants over all modules and 20 more in control logic. We ran it at seed 0 at both levels
-with this testbench, as ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 2``. Both levels
-passed:
+with this testbench (commit d98cca9), as ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``.
+Both levels passed:
 
 .. list-table::
    :header-rows: 1
@@ -1193,9 +1193,9 @@ passed:
      - Control logic
      - Survivors
    * - ``tag_bank``
-     - 29 of 30 caught (3 more proved equivalent and replaced)
+     - 29 of 30 caught
      - 20 of 20
-     - 24
+     - 23 (bank 24 of the older draw)
    * - ``slc_tag_engine``
      - 29 of 30 caught
      - 20 of 20
@@ -1203,7 +1203,8 @@ passed:
 
 Before this testbench the survivors at seed 0 were bank mutants 4 and 24 and top mutants 16, 28, 94 and 105. The top's
 numbers are those of the draw before the clean queue's send entries were restructured. The same changes are drawn now as
-15, 28, 94 and 104. Their records:
+15, 28, 94 and 104. The draw of the current RTL added top 22, which survived the bench until the case
+``fabric_quarter_rate``. Their records:
 
 .. list-table::
    :header-rows: 1
@@ -1229,6 +1230,13 @@ numbers are those of the draw before the clean queue's send entries were restruc
        words 2 and 3, and the operations that read the tag store wait with it. The evict port is inside the top, so the
        ports see at most a write-back that leaves a cycle later, and no bound or order in the specification tells that
        from a legal arbitration. No bench case is written for it.
+   * - top 22
+     - ``cdc_handshake.sv:53``: ``src_busy`` of the status crossing stuck at 0, so the ``clk`` end sends a new word on
+       every edge without waiting for the acknowledge
+     - Caught by ``+test=fabric_reset,fabric_reset_restore,fabric_quarter_rate``: with ``hclk`` at exactly four ``clk``
+       periods every sample lands on the same phase of the request toggle, so STATUS[0] never reads 1 (``no request port
+       ready 300 cycles after rst_n rose``). At the 2.5 ns ``hclk`` of the other runs the words only arrive fresher, which
+       no rule forbids. The case runs ``hclk`` slower than its 400 MHz, on the reading that the clocks have no relation.
    * - top 28
      - ``tag_bank.sv:575``: the replay queue of ``u_bank0`` sees the read-out engine idle at all times
      - Caught by ``+test=eviction``, case M1: lookups parked on the tag line under read-out reissue every cycle and hold
