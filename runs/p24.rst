@@ -57,15 +57,59 @@ register that sign-off picks. Which of the two sign-off agrees with is read in t
 The second ECO run split ``net4290`` as the first did, added 13 hold buffers and rerouted 28 nets to 0 markers in
 2,438 s; the final stage and the views followed (16 s and 148 s).
 
-Bank sign-off, partial
-~~~~~~~~~~~~~~~~~~~~~~
+Bank sign-off
+~~~~~~~~~~~~~
 
-``signoff run signoff/tag_bank.toml -j 3`` in the clone at commit 0ea9f17, beside the top's tree and route. Its
-timing reports, read while the run went on: setup +19.0 ps at SS in func mode (``u_dir.h1_ways_match[0]`` into
-``u_clean.pend_tag[106]``; +9.019 ns in shift mode), hold +5.0 ps at FF in both modes (``fill_data[102]`` into ``u_fill.write_data[102]``), and
-the worst slew 295.1 ps against 320 ps (a PLRU SE pin). So sign-off agrees with the route stage's reading of the
-budgets, not with the ECO stage's -3.3 ps, on this bank. Its ``rebuilt`` check cannot pass until the bank's views are
-written by ``make handoff-bank`` and committed.
+A first run, ``signoff run signoff/tag_bank.toml -j 3`` at commit 0ea9f17 beside the top's tree and route, was stopped
+once its timing reports were written: setup +19.0 ps at SS in func mode, hold +5.0 ps at FF. So sign-off agrees with the
+route stage's reading of the budgets, not with the ECO stage's -3.3 ps, on this bank.
+
+``make handoff-bank`` then wrote the bank's views from the final layout, one corner a session (the fast view's
+clock-to-output at ``rsp_valid`` is 243 ps against 440 ps in the slow view), and the check read every view back
+(``check_handoff: PASS``). They were committed (cd91e1c). A run of the physical checks alone passed all of them
+(antenna, levels and faults not applicable). The whole run with ``--record`` at commit cd91e1c, at 3 threads beside the
+top's detailed route and a CI run, took about 50 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 252 s
+   PASS  equiv        6 of 6 items passed, 331 s
+   PASS  slack        36 of 36 items passed, 595 s
+   PASS  crossings    2 of 2 items passed, 1275 s
+   PASS  mutants      2 of 2 items passed, 2939 s
+   SIGNOFF PASS tag_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run P22
+     - Run P24
+   * - setup at SS, func (shift)
+     - +14.5 ps
+     - +19.0 ps (+9.019 ns)
+   * - hold at FF, both modes
+     - +6.1 ps
+     - +5.0 ps
+   * - cell area, utilization
+     - 4,523 um2, 56.5%
+     - 4,424 um2, 56.0% (55.99% in sign-off's figure)
+   * - clock skew, clock slew at TT, port skew
+     - 16.3 ps, 32.0 ps
+     - 26.6 ps, 34.5 ps, 13.6 ps
+   * - IR drop
+     - 0.494%
+     - 0.494% (3.45 mV)
+   * - power on the workload
+     - 56.8 mW
+     - 55.8 mW (estimate: typical-only SRAM views)
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+
+``scripts/vt_share.tcl`` on the same layout reads utilization 56.0% (4,506 um2 of cells, 5,890 um2 of SRAMs, 18,569 um2
+of core) against its bar of 56.0%, which passes, and SLVT 6.3% of 33,696 cells. The figures are committed in
+``runs/signoff.csv`` (3c7aaa7).
 
 Top
 ---
