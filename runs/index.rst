@@ -402,24 +402,26 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - not read
      - "Bank utilization, attempt 3: fractional-strength cells with whole-strength twins (not finished)"
    * - P24
-     - 1d8f5b6 (the bank's mend), later 0ea9f17 from the ECO stage on; ``THREADS=8``
+     - 1d8f5b6 (the bank's mend), later 0ea9f17 from the ECO stage on; views cd91e1c, record 3c7aaa7;
+       ``THREADS=8``
      - ``tag_bank``
-     - final layout and views; sign-off partial (timing read, see the record)
-     - +19.0 (sign-off timing report, func, SS)
+     - GDS from the ECO stage, whole sign-off: SIGNOFF PASS (29 passed with the record)
+     - +19.0 (sign-off, func, SS)
      - 0
-     - +5.0 (sign-off timing report)
+     - +5.0 (sign-off)
      - 0.0993 / 0
-     - 0 (router)
-     - not read
+     - 0 (router); deck clean
+     - 4,424 (sign-off)
      - "Layout of the mended RTL (not finished)"
    * - P24
      - d362296 and later (the top's mends), ``THREADS=7`` to placement, 8 after
      - ``slc_tag_engine``
-     - global route saved; detailed route stopped by hand (twice), not finished
-     - +17.7 (global route, flow)
+     - detailed route (third start, from the saved global route, 8,602 s beside other runs); ECO stage and later not
+       finished
+     - +4.8 (detailed route, flow)
      - 0
-     - +4.3 (global route, flow)
+     - -18.9 (detailed route, flow; TNS -73.0 ps)
      - 0.0990 / 0
-     - not routed
+     - 0 (router)
      - 6,272.1 (placement)
      - "Layout of the mended RTL (not finished)"

@@ -129,11 +129,19 @@ Top
    * - global route
      - +19.2 / -3.8 ps, 47,383 cells
      - +17.7 / +4.3 ps, overflow 0, 47,275 cells
+   * - detailed route
+     - +11.3 / -2.6 ps (the ECO stage's reading), 5,888 s
+     - +4.8 / -18.9 ps (hold TNS -73.0 ps), 0 markers, 8,602 s
 
 The first detailed route was stopped after about 25 minutes, with the bank's sign-off run, whose process group it
-shared, when that run was stopped to free the machine for a CI run. It started again from the saved global route
-(``make final ROUTE_FROM=5_1_grt``) at 22:11 UTC and was stopped by hand at 22:37, in its first iterations, to free
-the machine for a CI run before the session's end. The saved global route (``5_1_grt.odb``) is where it starts again. The bank's sign-off had by then
-passed lock, placement, grid, size, structure, design, equiv and LVS, and written the timing figures above; its other
-checks did not finish, and ``rebuilt`` erred for want of the bank's hand-off views. Its ECO and drive stages, the views, the top's
-sign-off, flat timing, the budget table and ``make signoff`` are still to run on the mended design.
+shared, and the second, started from the saved global route (``make final ROUTE_FROM=5_1_grt``), was stopped by hand in
+its first iterations to free the machine for a CI run. The third start, from the same ``5_1_grt.odb``, ran at 8 threads
+beside the bank's sign-off, two CI runs and the bench's helper builds (load average up to 19 on 15 cores) and finished in
+8,602 s with 0 markers after five iterations (16,354, 2,399, 1,578, 63, 0)::
+
+    route: setup WNS 4.8 ps, TNS 0.0 ps (slow)
+    route: hold WNS -18.9 ps, TNS -73.0 ps (fast)
+
+The worst hold paths are inputs into the port registers: ``scan_in[61]`` into ``u_wb_buffer`` (-18.9 ps, through its
+hold buffer and a wire buffer) and ``req1_addr[22]`` into ``u_req_port1``, whose capture clocks are 46 to 61 ps later than
+the input's reference. The ECO stage repairs hold on the routed parasitics next.
