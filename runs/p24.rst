@@ -94,12 +94,15 @@ top's detailed route and a CI run, took about 50 minutes:
    * - cell area, utilization
      - 4,523 um2, 56.5%
      - 4,424 um2, 56.0% (55.99% in sign-off's figure)
-   * - clock skew, clock slew at TT, port skew
+   * - port-register skew at SS, clock slew at TT
      - 16.3 ps, 32.0 ps
-     - 26.6 ps, 34.5 ps, 13.6 ps
-   * - IR drop
-     - 0.494%
-     - 0.494% (3.45 mV)
+     - 13.6 ps, 34.5 ps
+   * - IR drop, VDD and VSS
+     - 0.494%, 0.487%
+     - 0.494%, 0.487% (3.45 mV at a tag-directory SRAM)
+   * - worst slew at SS
+     - 263.6 ps
+     - 295.1 ps (a PLRU SE pin), limit 320 ps
    * - power on the workload
      - 56.8 mW
      - 55.8 mW (estimate: typical-only SRAM views)

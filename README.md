@@ -35,9 +35,14 @@ clone with an empty HOME passed in 1,836 s beside two layout and sign-off runs (
 `make signoff` now runs the hand-off views, the sign-off command at both levels and every own check, and fails if any
 of them fails. The bank's final now takes its ECO stage (commit 0ea9f17); the threshold stage
 (`flow/scripts/eco_vt.tcl`) that release 1.1 took (runs P18 to P23, commit ecbc4d0) stays in the tree and runs with
-`BANK_FINAL_SOURCE=6_vt`. Run P24 (`runs/p24.rst`) lays out the mended design from a clean clone and is not finished at this
-commit, so no sign-off figure below is of the mended RTL. The release, the figures and the committed hand-off views
-below are those of release 1.1, the RTL before the mends.
+`BANK_FINAL_SOURCE=6_vt`.
+
+Run P24 (`runs/p24.rst`) lays out the mended design from a clean clone. Its bank is signed off: `SIGNOFF PASS tag_bank:
+29 passed` with `--record` at commit cd91e1c (setup +19.0 ps at SS, hold +5.0 ps at FF, utilization 56.0%, which meets
+the project's bar of 56.0%), and its hand-off views are the committed ones. Its top is routed with 0 markers (setup
++4.8 ps, hold -18.9 ps before the ECO stage) and its ECO and drive stages, views, sign-off and flat timing have not
+finished at this commit. So the top's figures below, the release and the top's committed views are still those of
+release 1.1, the RTL before the mends, while the bank's views are run P24's.
 
 **Release 1.1: both levels signed off, flat timing met, every partition budget held.** Release 1.1 is commit
 ecbc4d0, with the layouts of run P22 (`runs/p22.rst`). Run P22 built both levels from RTL in a clean clone of commit
@@ -69,15 +74,15 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
 | clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +14.5 ps at SS, hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 263.6 ps at SS) | P22 bank sign-off (SIGNOFF PASS with `--record` and with `--release`; P21: +18.9 and +5.3 ps) |
+| bank setup and hold, SS and FF, both modes | met | setup +19.0 ps at SS, hold +5.0 ps at FF, both modes; 0 pins over the slew limit (worst 295.1 ps at SS) | P24 bank sign-off (SIGNOFF PASS with `--record`; P22: +14.5 and +6.1 ps) |
 | top setup and hold at SS and FF | met | setup +7.0 ps at SS in func (`axi_rvalid` into `u_axi_manager/r_data[109]`), hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 298.8 ps at SS), the banks' pins judged (run P21: +7.7 ps; run P20: -5.8 ps) | P22 top sign-off |
 | setup and hold, flat, extracted | met | met in both modes at SS and FF, no failing endpoint; across the bank boundary +60.2 ps of setup at SS and +30.6 ps of hold at FF (run P21: +43.2 and +29.2 ps; run P20: -1.2 ps of setup at one endpoint) | P22 flat timing (`runs/flat_timing_p22.txt`) |
-| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 25.2 ps at SS, clock slew 45.9 ps at TT; bank: 16.3 ps and 32.0 ps | P22 sign-off at both levels |
-| SLVT share of cells | at most 25% | bank 7.7% of 34,706 cells, top 13.8% of 55,681 cells (P22 final layouts) | `scripts/vt_share.tcl` |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS (at a tag-directory SRAM); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P22 sign-off at both levels |
-| power on the workload | | bank 56.8 mW; top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P22 sign-off at both levels |
+| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 25.2 ps at SS, clock slew 45.9 ps at TT; bank: 13.6 ps and 34.5 ps (P24; P22: 16.3 and 32.0 ps) | P22 top, P24 bank sign-off |
+| SLVT share of cells | at most 25% | bank 6.3% of 33,696 cells (P24 final layout), top 13.8% of 55,681 cells (P22 final layout) | `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS at a tag-directory SRAM (P24 and P22 alike); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P22 top, P24 and P22 bank sign-off |
+| power on the workload | | bank 55.8 mW (P24; P22 56.8 mW); top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P22 top, P24 bank sign-off |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
-| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, **56.5% on the final layout** against the project's own bar of 56.0% (run P23's bank, not signed off: 52.3% and 54.0%) | P13, P14, P22 |
+| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, 56.0% on run P24's final layout, at the project's own bar of 56.0% (run P22, release 1.1: **56.5%**, over it) (run P23's bank, not signed off: 52.3% and 54.0%) | P13, P14, P22, P24 |
 | keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P22 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
 | scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P22 (bank, 12 chains; top, 64 chains) | P22 |
@@ -167,7 +172,9 @@ Closed:
 
 Open:
 
-- Bank utilization on the final layout (runs P18 to P22, pending row `vt_share`): 56.5% against
+- Bank utilization on the final layout (runs P18 to P22, pending row `vt_share`): run P24's bank, of the mended RTL,
+  reads 56.0% on its final layout, at the bar, which passes; the row stays until run P24's top is signed off and is the
+  release. Release 1.1's bank reads 56.5% against
   `scripts/vt_share.tcl`'s bar of 56.0% (the specification's 54%, which set the outline at RTL freeze, plus 2 points);
   54.7% at placement, and the tree and hold repair add the rest (2,150 hold buffers hold 156.8 um2, 0.84 points, in
   run P20's final bank). Attempt 1: scan chains ordered again by clock leaf after the tree
