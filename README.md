@@ -200,8 +200,16 @@ Open:
   repair buffered after the tree were reached from a flop under another clock gate); chains that take each gate's
   flops together were tried on a copy of run P15's top (hold buffers after the tree 2,322 to 806) and are not
   committed.
-- Mutant survivors: top 15 (`write_soon` in `bank_tagstore.sv`, a one-cycle delay of an internal read-out that no
-  check at the ports can see) and bank 24 (equivalent).
+- Mutant survivors at commit d98cca9 (both levels 29 of 30 and 20 of 20): top 15 (`write_soon` in
+  `bank_tagstore.sv`, a one-cycle delay of an internal read-out that no rule at the ports tells from a legal
+  arbitration) and bank 23 (the older draw's bank 24, equivalent: an install step's ID reaches no output). Top 22
+  (the status crossing sending without its acknowledge) survived until the case `fabric_quarter_rate`, which runs
+  `hclk` at exactly 4 ns, slower than the interface's 400 MHz, on the reading that the two clocks have no relation; at
+  2.5 ns that mutant only makes STATUS fresher.
+- The bench checks the ERR_STATUS delays of 12 and 24 `hclk` cycles only in `fabric_quarter_rate`, at 4 ns; the runs at
+  2.5 ns wait 60 cycles before reading the counts.
+- The mutants row of the table above is release 1.1's; at commit d98cca9 the function checks pass at both levels
+  (lines 98.6% and branches 98.1% at the top, 97.9% and 97.5% at the bank).
 - An RTL weakness found while checking the interface, kept as a software rule: ERR_STATUS clears bit by bit.
 
 ## RTL freeze
