@@ -150,7 +150,7 @@ hold buffer and a wire buffer) and ``req1_addr[22]`` into ``u_req_port1``, whose
 the input's reference. The ECO stage repairs hold on the routed parasitics next.
 
 The ECO stage read the routed top again on its own parasitics (setup +4.8 ps at SS, hold -19.9 ps and TNS -94.3 ps at
-FF), split one clock-gate enable net at 310.4 ps of slew (``net17385``, 58 of 115 loads to a BUFx16f), buffered 5 nets
+FF), split one net at 310.4 ps of slew (``net17385``, 58 of 115 loads to a BUFx16f), buffered 5 nets
 for slew, resized one cell for setup, added 48 hold buffers for 26 endpoints and a port buffer on ``scan_en``, and sent
 109 nets to the router. Its first session took the router from 633 markers to 416 in two iterations (about 35 and 40
 minutes each over the whole top at 8 threads) and stopped in the third on a pin without an access point::
@@ -159,7 +159,7 @@ minutes each over the whole top at 8 threads) and stopped in the third on a pin 
     eco_attempts: session 1 stopped on a pin without an access point; 1 nets listed for rerouting
 
 As in run P22, ``scripts/eco_attempts.sh`` began a second session, which makes the same edits and reroutes the listed
-net (``net13599``) with them; it was still routing when the session's time ran out and was stopped with it. The list
+net (``net13599``) with them; it was still routing when this record was committed, and the landing stops it. The list
 (``build/slc_tag_engine/eco_extra_nets.txt``) stays in the build folder, so the stage's next run reroutes that net in
 its first session. The drive stage, the views, the top's sign-off, flat timing and the budget table have not run on the
 mended design.
