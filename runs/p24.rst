@@ -139,7 +139,7 @@ Top
 The first detailed route was stopped after about 25 minutes, with the bank's sign-off run, whose process group it
 shared, and the second, started from the saved global route (``make final ROUTE_FROM=5_1_grt``), was stopped by hand in
 its first iterations to free the machine for a CI run. The third start, from the same ``5_1_grt.odb``, ran at 8 threads
-beside the bank's sign-off, two CI runs and the bench's helper builds (load average up to 19 on 15 cores) and finished in
+beside the bank's sign-off, two CI runs and other bench builds (load average up to 19 on 15 cores) and finished in
 8,602 s with 0 markers after five iterations (16,354, 2,399, 1,578, 63, 0)::
 
     route: setup WNS 4.8 ps, TNS 0.0 ps (slow)
