@@ -535,9 +535,8 @@ Errors
      - The tag line is not installed, and the way it was fetched into is left invalid. Every request that waited for that
        fill completes its directory part and responds with ``err`` = 1 and tags 0. A TAG_WRITE that waited for it is lost.
        A request waits for the fill if its bank reaches it before the fill's slot has finished: every request on that tag
-       line accepted before the burst's last beat, and in an otherwise idle bank one accepted up to 5 ``clk`` cycles after
-       that beat's R transfer (the slot finishes 10 cycles after the transfer, and a request reaches its bank's check 5
-       cycles after its acceptance). Fill beats and the install step wait for the bank's pipeline, so in a busy bank that
+       line accepted before the burst's last beat, and in an otherwise idle bank one accepted up to 4 ``clk`` cycles after
+       that beat's R transfer. Fill beats and the install step wait for the bank's pipeline, so in a busy bank that
        window is longer. A request on the tag line whose way the fill took (its victim) waits for the fill too, and then
        misses and starts a fill of its own, without the error.
        ERR_STATUS[7:0] counts one for the burst, however many of its beats failed. The next request to that tag line starts

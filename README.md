@@ -212,7 +212,7 @@ Open:
 - The mutants row of the table above is release 1.1's; at commit d98cca9 the function checks pass at both levels
   (lines 98.6% and branches 98.1% at the top, 97.9% and 97.5% at the bank).
 - An RTL weakness found while checking the interface, kept as a software rule: ERR_STATUS clears bit by bit.
-- A failed fill's window has no fixed bound in a busy bank: 5 cycles after the last beat's R transfer in an idle bank,
+- A failed fill's window has no fixed bound in a busy bank: 4 cycles after the last beat's R transfer in an idle bank,
   measured, and longer behind other work.
 - A miss that waits for any fill slot can be overtaken by newer misses of the same set, which the interface allows.
 - The ECO stage's own reading of the bank's port budgets (-3.3 ps in run P24) differs from sign-off's (+19.0 ps on the
