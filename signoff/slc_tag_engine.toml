@@ -83,8 +83,14 @@ reason = "registers are whole 32-bit words, and NONSEQ and SEQ both start a tran
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["banks_ready", "fabric_link", "u_config_cdc.request", "u_status_cdc.acknowledge"]
-reason = "levels and handshake toggles into two-stage synchronizers"
+from = ["banks_ready", "fabric_link"]
+reason = "levels into two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_status_cdc.acknowledge"]
+gated_by = ["fabric_down_seen", "u_fabric_up_sync.q"]
+reason = "handshake toggles into two-stage synchronizers on clk, held in reset until the hclk ends have been seen in reset and out of it again after a clk reset (fabric_down_seen, and fabric_link as synchronized on clk)"
 
 [[crossing]]
 scheme = "synchroniser"
