@@ -112,9 +112,9 @@ build/$(BANK)/6_eco.odb: build/$(BANK)/6_route.odb flow/scripts/eco.tcl flow/scr
 # slowest flavour, and the routed bank held 17 scan-enable pins 7 to 12 ps over the slew limit,
 # which only the ECO stage mends; its reroute reached 0 markers there.
 BANK_FINAL_SOURCE ?= 6_eco
-TOP_FINAL_SOURCE ?= 6_drive
+TOP_FINAL_SOURCE ?= 6_budget
 export BANK_FINAL_SOURCE TOP_FINAL_SOURCE
-final_stage = $(if $(filter 6_eco,$(1)),eco,$(if $(filter 6_drive,$(1)),drive,$(if $(filter 6_vt,$(1)),vt,route)))
+final_stage = $(if $(filter 6_eco,$(1)),eco,$(if $(filter 6_drive,$(1)),drive,$(if $(filter 6_budget,$(1)),budget,$(if $(filter 6_vt,$(1)),vt,route))))
 
 # The last hold misses of the routed bank, mended by threshold swaps without new wiring (run P18's
 # routed bank: -2.0 ps at FF on two scan-shift paths, 29 endpoints under the 6 ps that flat timing
@@ -198,6 +198,14 @@ build/$(TOP)/6_drive.odb: build/$(TOP)/6_eco.odb flow/scripts/eco_drive.tcl flow
                            constraints/tag_bank_budget.sdc constraints/tag_bank.sdc constraints/slc_tag_engine.sdc
 	STAGE_INPUTS="build/$(TOP)/stamps/eco.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) drive $@ -- env LEVEL=$(TOP) BANK_VIEWS=$(TOP_BANK_VIEWS) ECO_EXTRA_NETS=build/$(TOP)/drive_extra_nets.txt \
 	  flow/scripts/eco_attempts.sh openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/drive.log flow/scripts/eco_drive.tcl
+
+# The last repair, on the drive stage's database: a buffer halfway along each long wire of the paths
+# through bank ports still over, or within 10 ps of, their budget (run P25: rsp_valid at u_bank3,
+# 667.3 ps against 660 after the drive stage, 671.4 ps in flat timing).
+build/$(TOP)/6_budget.odb: build/$(TOP)/6_drive.odb flow/scripts/eco_budget.tcl flow/scripts/eco_route.tcl flow/scripts/eco_attempts.sh \
+                            flow/scripts/budget_ports.tcl constraints/tag_bank_budget.sdc constraints/tag_bank.sdc constraints/slc_tag_engine.sdc
+	STAGE_INPUTS="build/$(TOP)/stamps/drive.sum $(filter-out %.odb,$^)" scripts/stage.sh $(TOP) budget $@ -- env LEVEL=$(TOP) BANK_VIEWS=$(TOP_BANK_VIEWS) ECO_EXTRA_NETS=build/$(TOP)/budget_extra_nets.txt \
+	  flow/scripts/eco_attempts.sh openroad -no_splash -exit -threads $(THREADS) -log build/$(TOP)/logs/budget.log flow/scripts/eco_budget.tcl
 
 # The top was laid out against the committed bank views; they must be the routed bank's.
 build/$(TOP)/6_final.odb: build/$(TOP)/$(TOP_FINAL_SOURCE).odb flow/scripts/final.tcl build/$(BANK)/6_final.odb \

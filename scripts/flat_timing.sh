@@ -16,7 +16,7 @@ fail() {
 # INPUTS
 command -v sta > /dev/null || fail "sta is not installed"
 for file in "${BANK_NETLIST:=$root/build/tag_bank/6_final.v}" "${TOP_NETLIST:=$root/build/slc_tag_engine/6_final.v}" \
-            "${BANK_SPEF:=$root/build/tag_bank/${BANK_FINAL_SOURCE:-6_eco}.spef}" "${TOP_SPEF:=$root/build/slc_tag_engine/${TOP_FINAL_SOURCE:-6_drive}.spef}"; do
+            "${BANK_SPEF:=$root/build/tag_bank/${BANK_FINAL_SOURCE:-6_eco}.spef}" "${TOP_SPEF:=$root/build/slc_tag_engine/${TOP_FINAL_SOURCE:-6_budget}.spef}"; do
   [[ -s $file ]] || fail "missing $file"
 done
 export BANK_NETLIST TOP_NETLIST BANK_SPEF TOP_SPEF
