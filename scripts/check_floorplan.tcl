@@ -113,13 +113,15 @@ expect {$high_pins == 0} "no signal pin above $max_routing_layer ($high_pins)"
 # LEVEL TARGETS
 if {$level eq "tag_bank"} {
   # OUTLINE AND UTILIZATION
-  # Cells, taps and macros over the core, as the specification counts it. The placed
-  # figure may sit up to 2 points from the target: flops are counted at their scan
-  # twin's size when the outline is derived, and repair adds cells later.
+  # Cells, taps and macros over the core, as the specification counts it; the final
+  # layout's fill and decap cells are not (run P25's final bank read 92.4% with them,
+  # 56.0% without). The figure may sit up to 2 points from the target: flops are counted
+  # at their scan twin's size when the outline is derived, and repair adds cells later.
   set tolerance 2.0
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set used [expr {$used + [$master getWidth] * [$master getHeight] / 1e6}]
   }
   set utilization [expr {100 * $used / ([$core dx] * [$core dy] / 1e6)}]
