@@ -1,23 +1,23 @@
 name,figure,value
-slc_tag_engine,bench_clean_1mb_cycles,4268
+slc_tag_engine,bench_clean_1mb_cycles,4271
 slc_tag_engine,bench_lookup_interval_cycles,1
 slc_tag_engine,bench_lookup_latency_cycles,8
-slc_tag_engine,bench_tag_write_boundary_interval_cycles,3.883
+slc_tag_engine,bench_tag_write_boundary_interval_cycles,3.801
 slc_tag_engine,bench_tag_write_interval_cycles,2
-slc_tag_engine,cell_area_um2,6884.06
+slc_tag_engine,cell_area_um2,6943.16
 slc_tag_engine,core_area_um2,137183
 slc_tag_engine,die_area_um2,137466
-slc_tag_engine,excepted_endpoints,4864
+slc_tag_engine,excepted_endpoints,4892
 slc_tag_engine,exceptions,10
-slc_tag_engine,hold_slack_ns,0.006056
+slc_tag_engine,hold_slack_ns,0.006035
 slc_tag_engine,max_delays_ns,1
 slc_tag_engine,period_ns,1
-slc_tag_engine,power_mw,254.987
-slc_tag_engine,setup_slack_ns,0.007043
-slc_tag_engine,synth_cells,40320
-slc_tag_engine,timed_endpoints,30218
+slc_tag_engine,power_mw,250.988
+slc_tag_engine,setup_slack_ns,0.017112
+slc_tag_engine,synth_cells,40651
+slc_tag_engine,timed_endpoints,30254
 slc_tag_engine,top_aspect_ratio,2
-slc_tag_engine,wire_length_um,694125
+slc_tag_engine,wire_length_um,709982
 tag_bank,bench_clean_1mb_cycles,4271
 tag_bank,bench_lookup_interval_cycles,1
 tag_bank,bench_lookup_latency_cycles,8
