@@ -10,7 +10,10 @@ Figures come from the runs that made them: run P15 for the bank and, in the sect
 (which holds the bank of run P11), except where run P16, P18, P19, P20, P21 or P22 is named. Runs P21 and P22 rebuilt
 both levels from clean clones with empty build folders (commits 1f50725 and 2af20d4); both levels' whole sign-off runs
 pass (``SIGNOFF PASS``; "Tajumulco-SLC", section Status), and their flat timing is met in both modes at SS and FF
-(below). Run P22's layouts are those of release 1.1. Anything else is stated as a target. What is open is listed at the end.
+(below). Run P22's layouts are those of release 1.1. Run P25 laid out the RTL as mended after release 1.1 from an
+empty build folder; its layouts pass both levels' whole sign-off runs in ``make signoff`` (commit 9535a67), and their
+flat timing is met with every timed bank port held (``runs/p25.rst``). Anything else is stated as a target. What is
+open is listed at the end.
 
 Outline and layers
 ==================
@@ -419,12 +422,13 @@ layouts must close. Run P16's flat timing (``runs/flat_timing_p16.txt``) meets s
 FF, and its budget table (``runs/budget_table_p16_func.rst``) holds 40 of 48 ports in all four placements, with 5
 untimed in ``func`` and 3 not held: ``fill_data`` at ``u_bank1``, ``rsp_src`` at ``u_bank3`` and ``rsp_valid`` at
 ``u_bank1`` and ``u_bank3``, by 5 to 32 ps of outside time while their flat paths meet timing. The hand-over table
-("Partition budget table", ``doc/budget_table.rst``) gives run P22's: all 43 timed ports held in every placement,
-with ``rsp_valid`` at most 644.5 ps of outside time against its 660 ps budget in func at SS (run P21: 667.2 ps at
+("Partition budget table", ``doc/budget_table.rst``) gives run P25's: all 43 timed ports held in every placement,
+with ``rsp_valid`` at most 657.7 ps of outside time against its 660 ps budget in func at SS, after the top's budget
+stage split the worst path's longest wire (671.4 ps at ``u_bank3`` before it; run P22: 644.5 ps; run P21: 667.2 ps at
 ``u_bank3``, not held, with +97.3 ps of flat setup slack; runs P19 and P20 held every port; run P18 read ``rsp_src`` and
 ``rsp_valid`` at ``u_bank3`` not held, 701.3 ps against 700 and 688.1 against 660), with each port's worst flat setup
-and hold slack by placement in both modes at SS and FF. Run P22's flat timing (``runs/flat_timing_p22.txt``) meets
-setup and hold in both modes at SS and FF.
+and hold slack by placement in both modes at SS and FF. The flat timing of runs P22 and P25
+(``runs/flat_timing_p22.txt``, ``runs/flat_timing_p25.txt``) meets setup and hold in both modes at SS and FF.
 
 A bank input must be reached with a slew within the limit (320 ps at SS), as the bank's constraint set assumes a
 ``BUFx4`` at each input, and the bank's Liberty view does not charge a slower slew in its arcs. Run P18's top reached
@@ -760,7 +764,9 @@ b990efd), and sign-off's ``rebuilt`` check of run P18 held them equal to the vie
 run P22's (commits ad9ee98 for the bank and 03630f2 for the top). Their Liberty views carry ``max_transition`` on every
 input pin, and sign-off's ``rebuilt`` check of runs P21 and P22 held them equal to the views built at both levels.
 
-The committed bank views are run P24's (commit cd91e1c). Run P25 built the bank again from an empty build folder at
+The committed top views are run P25's, from its final layout after the budget stage (commit 9535a67), and sign-off's
+``rebuilt`` check of run P25 held both levels' committed views equal to the views built. The committed bank views are
+run P24's (commit cd91e1c). Run P25 built the bank again from an empty build folder at
 commit 1758087, and its LEF and three Liberty views came out byte for byte equal to them; its clock arrival files were
 committed then (f7c1a26). ``make handoff-faults`` on run P25's bank views caught every damaged view above, the
 clock arrival case included, with the same first failures (the truncated Liberty now at line 5,141, the truncated SPEF
@@ -770,16 +776,9 @@ at line 931,472).
 Open items
 ==========
 
-These stand in ``signoff/pending`` with the run that measured them:
-
-- Bank utilization (``scripts/vt_share.tcl``): 56.5% on the final layout of run P22 (4,606 um2 of cells and 5,890
-  um2 of SRAMs on 18,569 um2 of core; runs P18 to P21 the same) against the script's bar of 56.0%, the specification's
-  54% plus the 2 points that the floorplan check allows a placed bank. The bank stood at 54.7% after placement, and the
-  clock tree, its balancing buffers and the hold repair add the rest. This is one of the project's own checks and not
-  part of the bank's sign-off run, which passes. The bank's SLVT share, 7.7% of 34,706 cells, passes. Three attempts:
-  scan chains ordered by clock leaf after the tree (56.0% at global route, still over); the kit's delay cells in the
-  hold repair (more area, hold misses); and the kit's fractional-strength cells where a whole-strength twin exists,
-  which reads 54.0% on the final bank of run P23 ("Closure run from a clean clone: partition budgets in the drive
-  stage", section "Bank utilization, attempt 3"), but whose sign-off fails on 4 pins up to 6 ps over the slew limit
-  (run P23, "Bank utilization, attempt 3: fractional-strength cells with whole-strength twins (not finished)"). Until
-  it passes, the views for integration are run P22's, whose bank reads 56.5%.
+No row stands in ``signoff/pending``. Its last row, the bank's utilization on the final layout (``scripts/vt_share.tcl``),
+read 56.5% on run P22's bank, the layout of release 1.1, against the script's bar of 56.0% (the specification's 54%
+plus the 2 points that the floorplan check allows a placed bank). The bank of runs P24 and P25 reads 56.0%, at the bar,
+and the row was removed once run P25's top was signed off. The bank has no margin left on that bar. The attempts that
+would lower it (scan chains ordered by clock leaf, delay cells in the hold repair, fractional-strength cells) are in
+runs P21 to P23, none of them taken. The known weaknesses are listed in "Tajumulco-SLC", section Status.

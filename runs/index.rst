@@ -438,13 +438,15 @@ hold at FF, extracted), its cell area and its DRC deck's result.
      - 4,424 (sign-off)
      - "Layout of the mended RTL, built again from an empty folder"
    * - P25
-     - as above, with 20a4fc6 for the drive stage's second run; ``THREADS=8`` to the route, 14 after
+     - as above, with 20a4fc6 for the drive stage's second run and 84cac32 for the budget stage; ``THREADS=8`` to the
+       route, 14 after; sign-off at 9535a67 (``make signoff RECORD=1``), record 9393174
      - ``slc_tag_engine``
-     - ECO stage (0 markers); drive stage: first run stopped (RSZ-0074), second run done (0 markers, ``rsp_valid`` at ``u_bank3`` 667.3 ps against its 660 ps budget); final stage; views and sign-off not run
-     - +19.9 (drive stage, flow)
+     - GDS from the budget stage (one wire split, 0 markers); drive stage's first run stopped (RSZ-0074); whole
+       sign-off: SIGNOFF PASS (30 passed); flat timing met, all 43 timed ports held (``rsp_valid`` 657.7 ps against 660)
+     - +17.1 (sign-off, func, SS)
      - 0
-     - +6.0 (drive stage, flow)
+     - +6.0 (sign-off)
      - 0.0994 / 0
-     - 0 (router)
-     - 6,274.5 (placement)
+     - 0 (router); deck clean
+     - 6,943.2 (sign-off)
      - "Layout of the mended RTL, built again from an empty folder"

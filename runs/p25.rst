@@ -164,5 +164,121 @@ The second round's repair left ``rsp_valid`` at ``u_bank3`` over (707.3 ps with 
 The third and last round's repair left it at 682.6 ps with the 12 ps of margin and rerouted 18 nets to 0 markers; the
 stage ended in 4,919 s with setup +19.9 ps at SS, hold +6.0 ps at FF, 0 markers, and ``rsp_valid`` at ``u_bank3`` at
 667.3 ps against its 660 ps budget, the one port over. The top's final stage followed (the routed bank's views equal the
-committed ones, so its check passed); ``make handoff`` then wrote and read back every view of both levels (``check_handoff: PASS, every view of tag_bank slc_tag_engine ... read back``); the top's views are not committed, since its sign-off has not run. The top's views,
-sign-off, flat timing and the budget table have not run on the mended top. The databases stay in the build folder under /var/cache.
+committed ones, so its check passed); ``make handoff`` then wrote and read back every view of both levels
+(``check_handoff: PASS, every view of tag_bank slc_tag_engine ... read back``). The databases stayed in the build folder
+under /var/cache, and the next session went on from them in a clone of main at commit c4e881a.
+
+Top sign-off and flat timing of the drive stage's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's views from that layout were committed (e26967f), and ``signoff run signoff/slc_tag_engine.toml --record -j
+10`` ran beside flat timing (``THREADS=3``). Sign-off failed on one check::
+
+    FAIL  crossings    5 of 6 items passed, 53 s
+            fail synchroniser/banks_ready: u_config_cdc.request to u_config_cdc.u_request_sync.stage1: logic between
+            stage 1 (u_config_cdc.u_request_sync.stage1) and u_config_cdc.u_request_sync.q takes fabric_down_seen,
+            u_fabric_up_sync.q (a clear or an enable goes under gated_by), u_status_cdc.acknowledge to ...
+    SIGNOFF FAIL slc_tag_engine (not signed off): 29 passed; failed: crossings; not applicable: frozen, antenna, faults, record
+
+The mend of the short ``rst_n`` case holds the ``clk`` ends of both handshake crossings in reset until the ``hclk`` ends
+have been seen in reset and out of it again, so ``fabric_down_seen`` and the synchronized ``fabric_link`` enter those
+synchronizers' reset. The configuration's crossing entry did not name them. Commit 1ec307a gives the two toggles an
+entry of their own with ``gated_by = ["fabric_down_seen", "u_fabric_up_sync.q"]``, and ``signoff run --only crossings``
+then passed, 7 of 7 items. The record that the failed run wrote into ``runs/signoff.csv`` was not kept. The other 29
+checks passed, the DRC deck among them (1,817 s).
+
+Flat timing of the same layout was met in both modes at SS and FF, with no failing endpoint. Across the bank boundary
+it read +40.3 ps of setup at SS and +57.2 ps of hold at SS (+9.0 ps at FF). But the budget table in func at SS held 42
+of the 43 timed ports::
+
+    rsp_valid      output     1     600     660     86.8     75.7     96.4     69.3     671.4          no (u_bank3)
+
+The other own checks passed on that layout:
+
+- the four-state reset check (13 control outputs, 710 samples);
+- the top's scan shift simulation (64 chains, 3,257 bits over 473 shift cycles);
+- the floorplan check of both routed levels (top 39 checks);
+- ``vt_share.tcl`` at the top: 56,071 cells, SLVT 16.5%, utilization 62.0%.
+
+Budget stage
+~~~~~~~~~~~~
+
+``rsp_valid``'s worst path at ``u_bank3``, read in flat timing (``report_checks -through u_bank3/rsp_valid``), ran
+from the bank's output through a BUFx6f and a BUFx12f of the repeater chain (31.0 and 40.3 ps of wire) to the spine's
+AND3. A BUFx10 beside the AND3 drove 16 loads of response FIFO 1's write logic, all about 90 um away at (190, 157) um,
+with 58.3 ps of wire and 177 ps of slew at the far end. An OA211x2 there took 84.4 ps on that slew, and the path went
+on into ``g_entry[2]``'s clock-gate enable with 69.3 ps of slack. A split wire gains back about half its delay and most
+of the far end's slew, for one buffer's delay. That pays on the 58.3 ps wire and not on the repeater chain's 31 and
+40 ps ones.
+
+Commit 84cac32 adds the budget stage (``flow/scripts/eco_budget.tcl``) after the drive stage. On the drive stage's
+database (8 threads, 2,153 s, most of it the router's pin access), it found two ports within 10 ps of their budgets:
+
+- ``rsp_valid`` at ``u_bank1``, 652.2 ps;
+- ``rsp_valid`` at ``u_bank3``, 667.3 ps.
+
+It split one wire::
+
+    budget: u_rsp_xbar.g_port\[1\].u_fifo/net10161, 59.8 ps of wire from u_rsp_xbar.g_port[1].u_fifo/place10162/Y
+      to u_rsp_xbar.g_port[1].u_fifo/place10161/A; budget_buffer_0 at (212.2, 132.1) before 16 of 16 loads
+
+It then rerouted 2 nets to 0 markers (124, 117, 0) and read setup +19.5 ps at SS, hold +6.0 ps at FF, and no port
+over its budget. The final stage took its database (27 s). ``make handoff`` passed; the top's Liberty and SDC views
+changed and its LEF did not, and they were committed (9535a67).
+
+Flat timing of the new layout (``THREADS=3``, 171,422 cells) was met in both modes at SS and FF, with no failing
+endpoint. Across the bank boundary it read +44.7 ps of setup at SS, and +57.1 ps of hold at SS, +9.0 ps at FF. The
+budget table in func at SS holds all 43 timed ports (5 untimed). ``rsp_valid`` reads 657.7 ps at worst against 660,
+and its slack at ``u_bank3`` went from 69.3 ps to 87.0 ps. In shift, only ``scan_in`` and ``scan_out`` are not held,
+the test ports, as in runs P20 to P22.
+
+``make signoff``
+~~~~~~~~~~~~~~~~
+
+``make signoff RECORD=1 THREADS=14`` at commit 9535a67 took 53 minutes, in the clone whose build folder run P25 had
+filled from empty. ``scripts/stage.sh`` kept every stage, since no stage input had changed, and the target ran
+``make handoff``, each level's whole sign-off and ``make own-checks``. The sign-off runs ended::
+
+    SIGNOFF PASS tag_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS slc_tag_engine: 30 passed; not applicable: frozen, antenna, faults, record
+
+The bank's record is unchanged. The top's record (committed as 9393174) reads:
+
+- setup +17.1 ps at SS in func (``axi_rdata[78]`` into ``u_axi_manager/r_data[78]``), hold +6.0 ps at FF in both modes;
+- 0 pins over the slew limit (worst 301.8 ps at SS, ``input210/A``);
+- port-register skew 23.8 ps at SS on ``clk`` (28.1 ps on ``hclk``), clock slew 49.7 ps at TT, 0 of 6,643 clock pins
+  over 60 ps;
+- IR drop 1.72% on VDD and 2.41% on VSS at ``u_bank0``, against 2.5%;
+- power 251.0 mW (estimate: typical-only SRAM views);
+- cell area 6,943.2 um2, 47,944 cells after routing, 30,254 timed endpoints;
+- the DRC deck clean on 287 windows, and routing, LVS, macros, levels and rebuilt passed;
+- bench, gate-level simulation, coverage (lines 98.6%, branches 98.1%) and mutants (29 of 30, survivor 15) passed.
+
+Release 1.1's top read +7.0 ps of setup and 255.0 mW.
+
+The own checks all passed but one:
+
+- the four-state reset check: no X or Z on 13 control outputs in 710 samples;
+- the scan shift simulation: 12 chains of the bank, 64 of the top;
+- the floorplan check of the routed top: 39 checks;
+- flat timing: met;
+- the budget table: 48 ports, 0 not held;
+- the clock reports;
+- the SLVT share and utilization of both levels: bank 6.3% and 56.0%, top 16.5% and 62.0%.
+
+The floorplan check of the final bank failed::
+
+    check_floorplan: FAIL  utilization 92.4% within 2.0 of 54%
+
+It counted the final layout's fill cells, which the specification's utilization leaves out. That part of the check had
+only run on placed databases before ``make signoff`` took it in. Commit 1f96d16 leaves fill and decap cells out, as
+``vt_share.tcl`` does. The same database then reads 56.0%, and the check passes 22 of 22. ``make signoff`` was
+therefore not yet a pass at 9535a67. The runs after that commit follow below.
+
+``make own-checks THREADS=14`` at commit 9393174, which holds commit 1f96d16, took 13 minutes and passed every check:
+``own checks: PASS``. The final bank's floorplan check passed 22 of 22 (utilization 56.0%). Its flat timing
+(``runs/flat_timing_p25.txt``; budget tables ``runs/budget_table_p25_func.rst`` and ``runs/budget_table_p25_shift.rst``)
+equals the run above. ``doc/budget_table.rst`` is generated from it (``make budget-table``). The pending row
+``vt_share`` is removed: the bank reads 56.0% against the bar of 56.0%, and run P25's top is signed off.
+
+The layout pictures (``doc/layout_top.png``, ``doc/layout_bank.png``) are drawn from run P25's final databases.

@@ -7,13 +7,13 @@ hardened `tag_bank` partition (one GDS, one constraint set) inside the top, `slc
 `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and
 the notes for chip integration in `doc/integration.rst`.
 
-![The routed top of run P22 (its final database): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
+![The routed top of run P25 (its final database, after the budget stage): the four banks and the write-back buffer's two SRAMs as outlines, the keep-out in red, and the top's cells coloured by unit](doc/layout_top.png)
 
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**This commit: the RTL is mended at five defects found at the ports, and the mended design is not yet laid out to
-sign-off.** Commits 1d8f5b6, 29341ab and d362296 mend them, each with a bench case that fails on the RTL before the mend
+**This commit: the RTL mended at five defects found at the ports, laid out once more (run P25), signed off at both
+levels, with flat timing met and every partition budget held.** Commits 1d8f5b6, 29341ab and d362296 mend them, each with a bench case that fails on the RTL before the mend
 and passes after it (commits f2e3e4d to 4c84ed5):
 
 - a failed fill no longer gives its error to requests on the tag line whose way it took (`fill_error_victim`);
@@ -33,17 +33,33 @@ cycle in all 12 runs. The CI run of the commit before them did not finish in its
 clone with an empty HOME passed in 1,836 s beside two layout and sign-off runs (`test: 7 passed, 0 failed`), and
 at commit 07a2457 in 1,415 s beside the top's ECO stage; at commit 1758087's content (the flow's use of the bank's committed views) in 707 s, and at commit d8eba48 in 874 s beside the top's drive stage.
 
-`make signoff` now runs the hand-off views, the sign-off command at both levels and every own check, and fails if any
-of them fails. The bank's final now takes its ECO stage (commit 0ea9f17); the threshold stage
-(`flow/scripts/eco_vt.tcl`) that release 1.1 took (runs P18 to P23, commit ecbc4d0) stays in the tree and runs with
-`BANK_FINAL_SOURCE=6_vt`.
+`make signoff` runs the hand-off views, the sign-off command at both levels and every own check, and fails if any of
+them fails. The bank's final takes its ECO stage (commit 0ea9f17); the threshold stage (`flow/scripts/eco_vt.tcl`) that
+release 1.1 took (runs P18 to P23, commit ecbc4d0) stays in the tree and runs with `BANK_FINAL_SOURCE=6_vt`. The top's
+final takes the budget stage (commit 84cac32), after its drive stage.
 
-Run P24 (`runs/p24.rst`) laid out the mended design and signed off its bank, but its build folder was lost before the
-top's ECO stage finished. Run P25 (`runs/p25.rst`) lays the same RTL out again from an empty build folder, with the
-top now laid out against the bank's committed hand-off views (commits 6648692 and 1758087), so that it no longer waits
-for the bank's route. Its bank came out equal to run P24's at every stage and in every view, and is signed off:
-`SIGNOFF PASS tag_bank: 29 passed` with `--record` at commit 1dfe463 (setup +19.0 ps at SS, hold +5.0 ps at FF,
-utilization 56.0%, which meets the project's bar of 56.0%). Its top is routed with 0 markers (setup +12.8 ps, hold -7.0 ps) and through its ECO stage (setup +12.5 ps, hold +0.2 ps, 0 markers). The drive stage's first run stopped: its budget repair cloned a buffer on the path from `u_bank1/rsp_valid` into a response FIFO's clock-gate enable, which read -13.0 ps after rerouting, and rebuffering then crashed the resizer (RSZ-0074). Commit 20a4fc6 makes that stage's setup repairs skip gate cloning and rebuffering; its second run, from the ECO stage's database, brought setup to +19.9 ps and hold to +6.0 ps after its first round's reroute, with `rsp_valid` at `u_bank1` and `u_bank3` still over their budget (668.2 and 686.2 ps against 660); after its second round's reroute setup read +19.9 ps and hold +6.0 ps with 0 markers and one port over, `rsp_valid` at `u_bank3` (667.1 ps against 660), and its third and last round ended with setup +19.9 ps, hold +6.0 ps, 0 markers and that port at 667.3 ps, and the top's final stage followed. The top's views, sign-off, flat timing and budget table have not run on the mended design at this commit. So the top's figures below, the release and the top's committed views are still those of release 1.1, the RTL before the mends, while the bank's views are run P24's, which run P25 rebuilt byte for byte.
+Run P25 (`runs/p25.rst`) laid out the mended RTL from an empty build folder, after run P24's folder was lost
+(`runs/p24.rst`). Every stage of the top reads the bank's committed hand-off views (commits 6648692 and 1758087), so the
+top ran beside the bank from the start. The bank came out equal to run P24's at every stage and in every view. The top
+went through its route, ECO and drive stages (commit 20a4fc6 for the drive stage's repairs), and then the new budget
+stage: the drive stage had left `rsp_valid` at `u_bank3` 7.3 ps over its budget (flat timing: 671.4 ps against 660),
+and the budget stage split the path's 58.3 ps wire to response FIFO 1 (flat timing: 657.7 ps at worst, all 43 timed
+ports held). The first sign-off of the top failed on its crossings check, since the configuration did not name the
+two signals that the short-`rst_n` mend puts into the `clk` ends' synchronizer reset (commit 1ec307a names them).
+
+`make signoff RECORD=1 THREADS=14` at commit 9535a67, in the clone whose build folder run P25 had filled from empty,
+took 53 minutes:
+
+- `SIGNOFF PASS tag_bank: 29 passed` (record unchanged: setup +19.0 ps at SS, hold +5.0 ps at FF);
+- `SIGNOFF PASS slc_tag_engine: 30 passed` (setup +17.1 ps at SS, hold +6.0 ps at FF, committed as 9393174);
+- own checks: the four-state reset check, scan shift of both levels (12 and 64 chains), flat timing (met in both
+  modes at SS and FF), the budget table (48 ports, 0 not held), the clock reports and the SLVT share and utilization
+  (bank 56.0%, at its bar) all passed, and the floorplan check of the final bank failed, since it counted the fill
+  cells (92.4%). Commit 1f96d16 leaves fill and decap out, as the specification does: 56.0%, 22 of 22 checks.
+
+The stages were not run again from a clean checkout in one go after those commits: the build folder holds run P25's
+databases, made from empty with the same stage inputs, and `scripts/stage.sh` kept every stage whose inputs' content
+was unchanged. Release runs, the CI dry run and `make own-checks` after commit 1f96d16 are in `runs/p25.rst`.
 
 **Release 1.1: both levels signed off, flat timing met, every partition budget held.** Release 1.1 is commit
 ecbc4d0, with the layouts of run P22 (`runs/p22.rst`). Run P22 built both levels from RTL in a clean clone of commit
@@ -71,31 +87,39 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P22 sign-off at both levels) |
+| lookup latency, request accept to response valid | at most 8 cycles | 8 | bench, `+test=workload` (P25 sign-off at both levels) |
 | lookup interval, one port to one bank | at most 1.0 cycle | 1.000 | bench, `+test=workload` |
 | partial tag-write interval per bank | at most 2.0 cycles | 2.000 | bench, `+test=workload` |
-| clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,268 | bench, `+test=workload` |
-| bank setup and hold, SS and FF, both modes | met | setup +19.0 ps at SS, hold +5.0 ps at FF, both modes; 0 pins over the slew limit (worst 295.1 ps at SS) | P24 bank sign-off (SIGNOFF PASS with `--record`; P25's, on the rebuilt bank, the same; P22: +14.5 and +6.1 ps) |
-| top setup and hold at SS and FF | met | setup +7.0 ps at SS in func (`axi_rvalid` into `u_axi_manager/r_data[109]`), hold +6.1 ps at FF, both modes; 0 pins over the slew limit (worst 298.8 ps at SS), the banks' pins judged (run P21: +7.7 ps; run P20: -5.8 ps) | P22 top sign-off |
-| setup and hold, flat, extracted | met | met in both modes at SS and FF, no failing endpoint; across the bank boundary +60.2 ps of setup at SS and +30.6 ps of hold at FF (run P21: +43.2 and +29.2 ps; run P20: -1.2 ps of setup at one endpoint) | P22 flat timing (`runs/flat_timing_p22.txt`) |
-| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 25.2 ps at SS, clock slew 45.9 ps at TT; bank: 13.6 ps and 34.5 ps (P24; P22: 16.3 and 32.0 ps) | P22 top, P24 bank sign-off |
-| SLVT share of cells | at most 25% | bank 6.3% of 33,696 cells (P24 final layout), top 13.8% of 55,681 cells (P22 final layout) | `scripts/vt_share.tcl` |
-| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS at a tag-directory SRAM (P24 and P22 alike); top 1.75% on VDD and 2.45% on VSS at `u_bank0` | P22 top, P24 and P22 bank sign-off |
-| power on the workload | | bank 55.8 mW (P24; P22 56.8 mW); top 255.0 mW with the four banks (estimates: typical-only SRAM views) | P22 top, P24 bank sign-off |
+| clean of 1 MB of the slice's lines, all clean | at most 4,400 cycles | 4,271 (release 1.1: 4,268) | bench, `+test=workload` |
+| bank setup and hold, SS and FF, both modes | met | setup +19.0 ps at SS, hold +5.0 ps at FF, both modes; 0 pins over the slew limit (worst 295.1 ps at SS) (release 1.1: +14.5 and +6.1 ps) | P24 and P25 bank sign-off, the same figures (`make signoff RECORD=1`, commit 9535a67) |
+| top setup and hold at SS and FF | met | setup +17.1 ps at SS in func (`axi_rdata[78]` into `u_axi_manager/r_data[78]`), hold +6.0 ps at FF, both modes; 0 pins over the slew limit (worst 301.8 ps at SS, `input210/A`), the banks' pins judged (release 1.1: +7.0 and +6.1 ps) | P25 top sign-off (`make signoff RECORD=1`, commit 9535a67) |
+| setup and hold, flat, extracted | met | met in both modes at SS and FF, no failing endpoint; across the bank boundary +44.7 ps of setup at SS and +9.0 ps of hold at FF (release 1.1: +60.2 and +30.6 ps) | P25 flat timing (`runs/flat_timing_p25.txt`) |
+| clock tree | port-register skew 50 ps, clock slew 60 ps at TT | top: skew 23.8 ps at SS on `clk` (28.1 ps on `hclk`), clock slew 49.7 ps at TT; bank: 13.6 ps and 34.5 ps | P25 sign-off at both levels |
+| SLVT share of cells | at most 25% | bank 6.3% of 33,696 cells, top 16.5% of 56,071 cells (final layouts, without fill) | P25, `scripts/vt_share.tcl` |
+| static IR drop per rail | 3% (bank 0.5%, top 2.5%) | bank 0.494% on VDD and 0.487% on VSS at a tag-directory SRAM; top 1.72% on VDD and 2.41% on VSS at `u_bank0` | P25 sign-off at both levels |
+| power on the workload | | bank 55.8 mW; top 251.0 mW with the four banks (estimates: typical-only SRAM views) | P25 sign-off at both levels |
 | top aspect ratio | 2:1 | 524.34 x 262.17 um | P13 floorplan |
-| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, 56.0% on run P24's final layout, at the project's own bar of 56.0% (run P22, release 1.1: **56.5%**, over it) (run P23's bank, not signed off: 52.3% and 54.0%) | P13, P14, P22, P24 |
-| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P22 floorplan check on the routed top (PASS, 39 checks) |
+| bank outline at 54% of the frozen cells and SRAMs | 203.472 x 91.8 um | 203.472 x 91.8 um, fixed in the settings; 54.7% at placement, 56.0% on the final layout of runs P24 and P25, at the project's own bar of 56.0% (run P22, release 1.1: **56.5%**, over it) (run P23's bank, not signed off: 52.3% and 54.0%) | P13, P14, P22, P24 |
+| keep-out 24 x 24 um at 60% of width, 45% of height | no cells, macros or routing below M8 | (302.604, 105.977) to (326.604, 129.977), 14.18 um above the south row; no cell, macro, signal or supply wire below M8 in it on the routed top | P25 floorplan check on the routed top (PASS, 39 checks) |
 | channels between banks | at most 12 um | 12.00 um | P13 floorplan |
-| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 14 `clk` of at most 441 and 2 `hclk`; shift simulation through every chain passes on the final layouts of P22 (bank, 12 chains; top, 64 chains) | P22 |
-| cells | bank 24,000, top 16,000 (estimates) | bank 28,726 synthesized, 28,813 placed, 31,871 after routing and 34,706 in the final layout with taps, without fill; top 40,320 synthesized, 47,383 after routing and 55,681 in the final layout with taps | P22 |
-| mutants, coverage | 26 of 30; 90% of lines and branches | both levels pass sign-off's mutants and coverage checks (survivors: bank 24, shown equivalent; top 15) | P22 sign-off at both levels |
+| scan chains | at most 500 flops, inside one level | bank 12 of at most 426 flops; top 16 of at most 441 (`clk` and `hclk`); shift simulation through every chain passes on the final layouts (bank, 12 chains; top, 64 chains with the banks') | P25 |
+| cells | bank 24,000, top 16,000 (estimates) | bank 28,846 synthesized, 30,861 after routing and 33,696 in the final layout with taps, without fill; top 40,651 synthesized, 47,944 after routing and 56,071 in the final layout with taps, without fill | P25 sign-off and `vt_share.tcl` |
+| mutants, coverage | 26 of 30; 90% of lines and branches | top 29 of 30 (survivor 15), lines 98.6%, branches 98.1%; bank 29 of 30 (survivor 23, equivalent: an install step's ID reaches no output), lines 97.9%, branches 97.5% | P25 sign-off at both levels |
 | one partition constraint set and one bank GDS | | `constraints/tag_bank_budget.sdc` (unchanged since the rebudget, commit bfff58c) | |
-| partition budgets held in all four placements | every port | all 43 timed ports held in func at SS in run P22 (5 untimed: `busy` and the test ports); `rsp_valid` at most 644.5 ps against 660 (run P21: 667.2 ps at `u_bank3`, not held) | `doc/budget_table.rst` (P22), `runs/budget_table_p22_func.rst` |
+| partition budgets held in all four placements | every port | all 43 timed ports held in func at SS (5 untimed: `busy` and the test ports); `rsp_valid` at most 657.7 ps against 660 (before the budget stage 671.4 ps at `u_bank3`, not held; release 1.1: 644.5 ps) | `doc/budget_table.rst` (P25), `runs/budget_table_p25_func.rst` |
 
 ## Status
 
 Closed:
 
+- The mended RTL (issue of the five port defects and `make signoff`): run P25's layouts pass `make signoff RECORD=1`
+  at commit 9535a67 at both levels (`SIGNOFF PASS tag_bank: 29 passed`, `SIGNOFF PASS slc_tag_engine: 30 passed`),
+  with flat timing met and all 43 timed bank ports held; its one failed own check, the final bank's floorplan
+  utilization with fill counted, is mended in commit 1f96d16 (`runs/p25.rst`).
+- Bank utilization on the final layout (pending row `vt_share` of runs P18 to P22, release 1.1's 56.5%): the bank of
+  runs P24 and P25 reads 56.0% against `scripts/vt_share.tcl`'s bar of 56.0% (the specification's 54%, which set the
+  outline at RTL freeze, plus 2 points), and the row is removed now that run P25's top is signed off. It sits at the
+  bar with nothing to spare; the attempts that would have lowered it are listed in `runs/p21.rst` to `runs/p23.rst`.
 - Release 1.1, commit ecbc4d0: run P22 built both levels from a clean clone with an empty build folder and signed
   both off, `SIGNOFF PASS tag_bank: 29 passed` (record, a19dbbe) and `SIGNOFF PASS slc_tag_engine: 30 passed`
   (record, 03630f2), and at the release bars at ecbc4d0, `SIGNOFF PASS tag_bank: 30 passed` and `SIGNOFF PASS
@@ -173,23 +197,6 @@ Closed:
 
 Open:
 
-- Bank utilization on the final layout (runs P18 to P22, pending row `vt_share`): the bank of runs P24 and P25, of
-  the mended RTL, reads 56.0% on its final layout, at the bar, which passes; the row stays until run P25's top is
-  signed off and is the release. Release 1.1's bank reads 56.5% against
-  `scripts/vt_share.tcl`'s bar of 56.0% (the specification's 54%, which set the outline at RTL freeze, plus 2 points);
-  54.7% at placement, and the tree and hold repair add the rest (2,150 hold buffers hold 156.8 um2, 0.84 points, in
-  run P20's final bank). Attempt 1: scan chains ordered again by clock leaf after the tree
-  (`flow/scripts/scan_reorder.tcl`, sourced by no stage) cut the hold buffers but the longer scan hops load the flops'
-  functional outputs: 56.0% at global route, 2 um2 over (`runs/p21.rst`), not taken. Attempt 2: the kit's delay cells
-  for the bank's hold repairs: more area and hold misses at global route (`runs/p22.rst`), not taken, not committed.
-  Attempt 3: the kit's fractional-strength cells (barred by the platform's `*xp*` pattern) where a whole-strength twin
-  of the same function exists, so that repair can size them up; allowing all of them left setup at -12.8 ps at
-  global route through functions made only in fractional strength. On its own clone this reads 52.3% at placement and
-  **54.0%** on the final bank, setup +17.4 ps and hold +6.1 ps in the flow, 0 router markers (`runs/p22.rst`); it is
-  run P23 (`runs/p23.rst`), whose bank sign-off fails on 4 pins up to 6 ps over the slew limit and whose top is not
-  finished, so the signed-off layouts (run P22) still read 56.5% and the change is not committed here. With
-  it the placed bank sits 1.7 points under the specification's 54% (CI's placement: 52.6%), inside the floorplan
-  check's 2 points but near its edge.
 - Runs are not always repeatable: the bank's placement stage mirrored 11,393 cells in runs P18 and P21 and 11,392 in
   runs P19 and P20, from identical global placement databases (`optimize_mirroring` of the installed OpenROAD, 26Q2;
   OpenROAD pull request 10573 makes it deterministic upstream). Every later bank figure follows from that one cell:
@@ -209,8 +216,6 @@ Open:
   2.5 ns that mutant only makes STATUS fresher.
 - The bench checks the ERR_STATUS delays of 12 and 24 `hclk` cycles only in `fabric_quarter_rate`, at 4 ns; the runs at
   2.5 ns wait 60 cycles before reading the counts.
-- The mutants row of the table above is release 1.1's; at commit d98cca9 the function checks pass at both levels
-  (lines 98.6% and branches 98.1% at the top, 97.9% and 97.5% at the bank).
 - An RTL weakness found while checking the interface, kept as a software rule: ERR_STATUS clears bit by bit.
 - A failed fill's window has no fixed bound in a busy bank: 4 cycles after the last beat's R transfer in an idle bank,
   measured, and longer behind other work.
@@ -220,8 +225,10 @@ Open:
 - The mended top's `rsp_valid` and `rsp_src` paths from `u_bank1` cross 79 ps of wire to response FIFO 1 in
   `u_rsp_xbar`: run P25's drive stage read `rsp_valid` at `u_bank1` 696.6 ps of outside time against its 660 ps budget
   before its repair (run P22: 667.3 ps at `u_bank0`). The drive stage now mends such ports by sizing, threshold and
-  pin swaps alone (commit 20a4fc6), and its own reading at the end leaves `rsp_valid` at `u_bank3` 7.3 ps over
-  (667.3 ps against 660); flat timing, which judges the budgets, has not run on the mended top.
+  pin swaps alone (commit 20a4fc6), and its own reading at the end left `rsp_valid` at `u_bank3` 7.3 ps over
+  (667.3 ps against 660; flat timing 671.4 ps). The budget stage (commit 84cac32) split the worst path's longest wire,
+  and flat timing then read `rsp_valid` at 657.7 ps at worst over the four placements, held with 2.3 ps to spare: the tightest port of the
+  table, and a placement of response FIFO 1 nearer the spine's middle would give it more.
 - The build folder lives under /var/cache and was lost once (run P24's); a build from an empty folder takes about
   3.5 hours to the end of the top's ECO stage on an idle machine (run P25: bank and top side by side).
 
@@ -279,7 +286,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, power grid and placement with chain stitching, at both levels; bank views in between |
-| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_eco`, the ECO stage since run P24; `6_vt` the threshold stage of runs P18 to P23; `TOP_FINAL_SOURCE`, default `6_drive`, the top's drive stage after its ECO stage, which in two rounds gives stronger drivers to nets whose slew reads near the limit on the routed parasitics, buffers long wires, repairs setup against the bank ports' budgets, repairs hold to 6 ps and input hold to 14 ps where setup allows); each ECO router pass runs over the whole level |
+| `make bank-final` | the bank from synthesis to GDS: clock tree, route, ECO and final stages after placement; each level names the stage its final takes (`BANK_FINAL_SOURCE`, default `6_eco`, the ECO stage since run P24; `6_vt` the threshold stage of runs P18 to P23; `TOP_FINAL_SOURCE`, default `6_budget`, the top's budget stage after its drive stage: the drive stage, after the ECO stage, in up to three rounds gives stronger drivers to nets whose slew reads near the limit on the routed parasitics, buffers long wires, repairs setup against the bank ports' budgets by sizing and swaps, repairs hold to 6 ps and input hold to 14 ps where setup allows; the budget stage (`flow/scripts/eco_budget.tcl`) then puts a buffer halfway along each wire of more than 45 ps on the paths through bank ports within 10 ps of their budget, and reroutes only the nets it changed); each ECO router pass runs over the whole level |
 | `make views` | the routed bank's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make final` | both levels to GDS, the top with the bank's GDS: every stage of the top reads the bank's committed hand-off views (`handoff/tag_bank`, copied to `build/tag_bank/views_committed`), so that the top runs beside the bank from the start; the top's final stage stops unless the routed bank's views of the same build equal them byte for byte (after a change of the bank, `make handoff-bank handoff-commit HANDOFF_LEVELS=tag_bank` first) |
 | `make signoff` | from the final layouts: `make handoff`, the whole `signoff run` of the bank, then of the top, then `make own-checks` (four-state reset, scan shift of both final layouts, floorplan check of both routed levels, flat timing, the partition budget table with every timed port held, clock report, SLVT share and utilization); every step runs and the target fails, naming the failed steps, if any fails; `RECORD=1` writes the main figures into `runs/signoff.csv`, `RELEASE=1` runs the release bars |
