@@ -11,8 +11,9 @@ Figures come from the runs that made them: run P15 for the bank and, in the sect
 both levels from clean clones with empty build folders (commits 1f50725 and 2af20d4); both levels' whole sign-off runs
 pass (``SIGNOFF PASS``; "Tajumulco-SLC", section Status), and their flat timing is met in both modes at SS and FF
 (below). Run P22's layouts are those of release 1.1. Run P25 laid out the RTL as mended after release 1.1 from an
-empty build folder; its layouts pass both levels' whole sign-off runs in ``make signoff`` (commit 9535a67), and their
-flat timing is met with every timed bank port held (``runs/p25.rst``). Anything else is stated as a target. What is
+empty build folder; its layouts pass both levels' whole sign-off runs in ``make signoff`` (commit 9535a67) and at the
+release bars (commit fcc1aa8, release 1.2), and their flat timing is met with every timed bank port held
+(``runs/p25.rst``). Run P25's layouts are those of release 1.2. Anything else is stated as a target. What is
 open is listed at the end.
 
 Outline and layers

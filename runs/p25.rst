@@ -282,3 +282,19 @@ equals the run above. ``doc/budget_table.rst`` is generated from it (``make budg
 ``vt_share`` is removed: the bank reads 56.0% against the bar of 56.0%, and run P25's top is signed off.
 
 The layout pictures (``doc/layout_top.png``, ``doc/layout_bank.png``) are drawn from run P25's final databases.
+
+Release 1.2
+~~~~~~~~~~~
+
+``make signoff RELEASE=1 THREADS=8`` at commit fcc1aa8, which holds the record, the removal of the pending row and the
+budget table, took 72 minutes. It began a clean CI run (``bash .ci/run`` in a fresh clone of fcc1aa8 with an empty
+HOME), which passed in 840 s (``test: 7 passed, 0 failed``) beside it. Every stage was kept, and each step passed::
+
+    SIGNOFF PASS tag_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS slc_tag_engine: 31 passed; not applicable: frozen, antenna, faults
+    own checks: PASS
+    make signoff: PASS
+
+Both records compared equal (tag_bank 19 of 19 figures, slc_tag_engine 21 of 21), and the rebuilt check held both
+levels' committed views equal to those built. The flat budget table held 48 ports, 0 not held. Release 1.2 is commit
+fcc1aa8.

@@ -12,8 +12,11 @@ the notes for chip integration in `doc/integration.rst`.
 The picture is drawn from the database by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`; the
 bank's is in `doc/layout_bank.png`.
 
-**This commit: the RTL mended at five defects found at the ports, laid out once more (run P25), signed off at both
-levels, with flat timing met and every partition budget held.** Commits 1d8f5b6, 29341ab and d362296 mend them, each with a bench case that fails on the RTL before the mend
+**Release 1.2, commit fcc1aa8: the RTL mended at five defects found at the ports, laid out once more (run P25),
+signed off at both levels at the release bars, with flat timing met and every partition budget held.** At fcc1aa8
+`make signoff RELEASE=1 THREADS=8` passed in 72 minutes (`SIGNOFF PASS tag_bank: 30 passed`, `SIGNOFF PASS
+slc_tag_engine: 31 passed`, `own checks: PASS`, `make signoff: PASS`), and `bash .ci/run` in a clean clone with an
+empty HOME passed in 840 s (`test: 7 passed, 0 failed`). Commits 1d8f5b6, 29341ab and d362296 mend them, each with a bench case that fails on the RTL before the mend
 and passes after it (commits f2e3e4d to 4c84ed5):
 
 - a failed fill no longer gives its error to requests on the tag line whose way it took (`fill_error_victim`);
@@ -59,9 +62,11 @@ took 53 minutes:
 
 The stages were not run again from a clean checkout in one go after those commits: the build folder holds run P25's
 databases, made from empty with the same stage inputs, and `scripts/stage.sh` kept every stage whose inputs' content
-was unchanged. Release runs, the CI dry run and `make own-checks` after commit 1f96d16 are in `runs/p25.rst`.
+was unchanged. `make own-checks` at commit 9393174 then passed every check, and the release run at fcc1aa8 above
+passed every step (`runs/p25.rst`).
 
-**Release 1.1: both levels signed off, flat timing met, every partition budget held.** Release 1.1 is commit
+**Release 1.1, the RTL before the mends: both levels signed off, flat timing met, every partition budget held.**
+Release 1.1 is commit
 ecbc4d0, with the layouts of run P22 (`runs/p22.rst`). Run P22 built both levels from RTL in a clean clone of commit
 2af20d4 with an empty build folder, at 8 threads, and took commit d2c64bb (the drive stage's partition-budget repair)
 before the top's drive stage, which ran in a second session from the saved ECO database. The views were committed in
@@ -112,7 +117,9 @@ Figures come from the runs named; `runs/index.rst` lists the runs and their reco
 
 Closed:
 
-- The mended RTL (issue of the five port defects and `make signoff`): run P25's layouts pass `make signoff RECORD=1`
+- Release 1.2, commit fcc1aa8: `make signoff RELEASE=1` passes there at both levels (`SIGNOFF PASS tag_bank: 30
+  passed`, `SIGNOFF PASS slc_tag_engine: 31 passed`) with every own check, on run P25's layouts.
+- The mended RTL (the five port defects and `make signoff`): run P25's layouts pass `make signoff RECORD=1`
   at commit 9535a67 at both levels (`SIGNOFF PASS tag_bank: 29 passed`, `SIGNOFF PASS slc_tag_engine: 30 passed`),
   with flat timing met and all 43 timed bank ports held; its one failed own check, the final bank's floorplan
   utilization with fill counted, is mended in commit 1f96d16 (`runs/p25.rst`).
@@ -124,8 +131,7 @@ Closed:
   both off, `SIGNOFF PASS tag_bank: 29 passed` (record, a19dbbe) and `SIGNOFF PASS slc_tag_engine: 30 passed`
   (record, 03630f2), and at the release bars at ecbc4d0, `SIGNOFF PASS tag_bank: 30 passed` and `SIGNOFF PASS
   slc_tag_engine: 31 passed` (`signoff run --release`; `make signoff RELEASE=1` runs the same). Its flat timing is met in both modes at SS and FF and every timed bank port holds its
-  budget in every placement. The table's timing, clock, IR, power, cell and scan figures come from that run. What
-  stays open is listed below: the project's own utilization bar.
+  budget in every placement. Its bank read 56.5% utilization, over the project's own bar of 56.0%.
 - Release 1.0, commit e784ec4 (run P21, from a clean clone with an empty build folder): `SIGNOFF PASS tag_bank: 30
   passed` and `SIGNOFF PASS slc_tag_engine: 31 passed` at the release bars, flat timing met, one partition budget
   (`rsp_valid` at `u_bank3`) 7.2 ps over.
@@ -230,7 +236,15 @@ Open:
   and flat timing then read `rsp_valid` at 657.7 ps at worst over the four placements, held with 2.3 ps to spare: the tightest port of the
   table, and a placement of response FIFO 1 nearer the spine's middle would give it more.
 - The build folder lives under /var/cache and was lost once (run P24's); a build from an empty folder takes about
-  3.5 hours to the end of the top's ECO stage on an idle machine (run P25: bank and top side by side).
+  3.5 hours to the end of the top's ECO stage on an idle machine (run P25: bank and top side by side), and about 2.2
+  hours more through the drive and budget stages at 14 and 8 threads.
+- `make signoff` has not run from a clean checkout and an empty build folder in one go. Run P25's databases were made
+  from an empty folder over two sessions, with two flow commits between its stages (20a4fc6 before the drive stage's
+  second run, 84cac32 before the budget stage), and `scripts/stage.sh` redid each stage whose inputs' content had
+  changed; the passing `make signoff` runs kept every stage. Runs are not always repeatable (above), so a rebuild may
+  differ in detail.
+- The budget stage places its buffer at the midpoint of the driver and the far loads without a timing-driven search,
+  and `rsp_valid` keeps 2.3 ps of its budget in run P25, the least of any port.
 
 ## RTL freeze
 
