@@ -13,7 +13,8 @@ The covering tests are of four kinds:
   (``signoff run --only lock,design,bench,coverage,mutants``) and in the whole sign-off run of the bank, run P14. As of
   release 1.0 they pass in the whole sign-off runs of both levels of run P21 (the bench check's 15 of 15 items at the bank and
   16 of 16 at the top), and as of release 1.1 in those of run P22 (the same counts), with the same bench; the statuses
-  below hold for both releases.
+  below hold for both releases. As of release 1.2 they pass in the whole sign-off runs of both levels of run P25 (the
+  same counts), with the bench as extended by the cases of the mended RTL.
 - The protocol models ``messages`` and ``bank_pipeline``, with the planted faults that each must catch. Their results
   are those of ``make -C formal`` on commit 131f10a: no error in either model, and all 20 planted faults caught, each
   on its own error. The pipeline model follows the frozen pipeline (directory writes at b+4, two bypasses, the

@@ -287,8 +287,8 @@ Release 1.2
 ~~~~~~~~~~~
 
 ``make signoff RELEASE=1 THREADS=8`` at commit fcc1aa8, which holds the record, the removal of the pending row and the
-budget table, took 72 minutes. It began a clean CI run (``bash .ci/run`` in a fresh clone of fcc1aa8 with an empty
-HOME), which passed in 840 s (``test: 7 passed, 0 failed``) beside it. Every stage was kept, and each step passed::
+budget table, took 72 minutes. A CI run (``bash .ci/run`` in a fresh clone of fcc1aa8 with an empty HOME) ran beside
+it and passed in 840 s (``test: 7 passed, 0 failed``). Every stage was kept, and each step passed::
 
     SIGNOFF PASS tag_bank: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS slc_tag_engine: 31 passed; not applicable: frozen, antenna, faults
