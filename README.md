@@ -16,8 +16,8 @@ bank's is in `doc/layout_bank.png`.
 signed off at both levels at the release bars, with flat timing met and every partition budget held.** At fcc1aa8
 `make signoff RELEASE=1 THREADS=8` passed in 72 minutes (`SIGNOFF PASS tag_bank: 30 passed`, `SIGNOFF PASS
 slc_tag_engine: 31 passed`, `own checks: PASS`, `make signoff: PASS`), and `bash .ci/run` in a clean clone with an
-empty HOME passed in 840 s (`test: 7 passed, 0 failed`). Commits 1d8f5b6, 29341ab and d362296 mend them, each with a bench case that fails on the RTL before the mend
-and passes after it (commits f2e3e4d to 4c84ed5):
+empty HOME passed in 840 s (`test: 7 passed, 0 failed`). Commits 1d8f5b6, 29341ab and d362296 mend the five defects,
+each with a bench case that fails on the RTL before the mend and passes after it (commits f2e3e4d to 4c84ed5):
 
 - a failed fill no longer gives its error to requests on the tag line whose way it took (`fill_error_victim`);
 - the write-back buffer requests no address while all 64 entries wait for their write response, where it had sent the
@@ -60,9 +60,9 @@ took 53 minutes:
   (bank 56.0%, at its bar) all passed, and the floorplan check of the final bank failed, since it counted the fill
   cells (92.4%). Commit 1f96d16 leaves fill and decap out, as the specification does: 56.0%, 22 of 22 checks.
 
-The stages were not run again from a clean checkout in one go after those commits: the build folder holds run P25's
-databases, made from empty with the same stage inputs, and `scripts/stage.sh` kept every stage whose inputs' content
-was unchanged. `make own-checks` at commit 9393174 then passed every check, and the release run at fcc1aa8 above
+The stages were not run again from a clean checkout in one go: the build folder holds run P25's databases, made from
+empty by the committed flow over two sessions (the drive stage's second run after commit 20a4fc6, the budget stage
+after commit 84cac32), and `scripts/stage.sh` kept every stage whose inputs' content was unchanged. `make own-checks` at commit 9393174 then passed every check, and the release run at fcc1aa8 above
 passed every step (`runs/p25.rst`).
 
 **Release 1.1, the RTL before the mends: both levels signed off, flat timing met, every partition budget held.**
